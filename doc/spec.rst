@@ -1,0 +1,324 @@
+Gurnard-DLC specification
+=========================
+
+Gurnard-DLC is the data-lane codec between a GPU memory controller's
+scheduler and four PAM4 PHY channels. Each channel codes 32-byte write
+bursts for the line, decodes and checks read bursts, and keeps a retry window
+so that a burst that fails its check is sent again after the PHY retrains.
+The block is built in ASAP7 for 1.5 GHz at the slow corner (SS, 0.63 V,
+100 C). It has two levels: the top ``dlc_top`` and the channel partition
+``dlc_channel``, hardened once and placed four times as ``u_channel0`` to
+``u_channel3``. Ports and registers are given in ``doc/interface.rst``.
+
+Block diagram
+-------------
+
+Per channel, the request path runs from the scheduler port through the top's
+skid register (``dlc_port``) into the partition's request stage
+(``dlc_window``), then through the coder (``dlc_tx_coder``), the crossing
+FIFO into ``pclk`` (``dlc_tx_fifo``) and the gearbox (``dlc_tx_gearbox``) to
+the PHY. Read words enter the capture register file in ``rclk``
+(``dlc_rx_capture``), are read in ``clk_mc``, deframed
+(``dlc_rx_deframer``), decoded and checked (``dlc_rx_decoder``), verified
+against the window (``dlc_retry_ctrl``) and leave the partition towards the
+top's response path in ``dlc_port``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level, domain
+     - function
+   * - ``dlc_window``
+     - channel, ``clk_mc``
+     - request stage, ``RETRY_DEPTH`` window entries, hazard compare, replay slots
+   * - ``dlc_retry_ctrl``
+     - channel, ``clk_mc``
+     - verification, time-outs, retraining handshake, reissue, link-failed state, resets, counters
+   * - ``dlc_tx_coder``
+     - channel, ``clk_mc``
+     - CRC-8, line code, inversion, boundary mirroring, Gray mapping, three stages
+   * - ``dlc_tx_fifo``
+     - channel, ``clk_mc`` to ``pclk``
+     - 8 entries of coded burst and command, Gray pointers both ways
+   * - ``dlc_tx_gearbox``
+     - channel, ``pclk``
+     - 360-bit bursts into 288-bit words, runs, idle fill, commands
+   * - ``dlc_rx_capture``
+     - channel, ``rclk`` to ``clk_mc``
+     - 8 entries of 292 bits written at the pins, read in ``clk_mc``
+   * - ``dlc_rx_deframer``
+     - channel, ``clk_mc``
+     - words back into bursts, up to one burst a cycle, statuses in order
+   * - ``dlc_rx_decoder``
+     - channel, ``clk_mc``
+     - inversion removal, decoding, CRC and flag check, two stages
+   * - ``dlc_port``
+     - top, ``clk_mc``
+     - request and response skid registers, response FIFO, replay and reorder pairs
+   * - ``dlc_regs``
+     - top, ``clk_cfg``
+     - AXI4-Lite registers and the interrupt
+   * - ``dlc_sram``
+     - top
+     - one ``fakeram_256x128`` behind its clock gate
+   * - ``dlc_clock_gate``
+     - both
+     - the kit's integrated clock gate, test enable on ``scan_en``
+   * - ``dlc_sync``
+     - both
+     - two-stage synchronizer
+
+Line format
+-----------
+
+Each channel has two byte groups of 8 DQ pins and one DBI pin. A burst takes
+10 unit intervals (UI) on every pin. The 256 data bits of a burst are split
+so that group g carries bits ``[128*g +: 128]`` and DQ pin j of the group
+carries bits ``[128*g + 16*j +: 16]``.
+
+CRC
+~~~
+
+Each group's 128 data bits are protected by CRC-8 with the polynomial
+x^8+x^4+x^3+x^2+1 (0x1D), initial value 0xFF, no final inversion, data bit
+127 of the group first. The polynomial is primitive, so its period of 255
+exceeds the 136 bits of a protected group and every two-bit error is found.
+The plan's x^8+x^2+x+1 has a period of 127 and misses two errors 127 bits
+apart, of which a group holds nine pairs. CRC bit j goes to DQ pin j.
+
+Information bits
+~~~~~~~~~~~~~~~~
+
+Each DQ pin carries 17 information bits: ``info[15:0]`` are its 16 data bits
+and ``info[16]`` its CRC bit. The DBI pin carries the group's eight inversion
+flags twice, so that one wrong symbol cannot change a flag unseen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DBI ``info`` bits
+     - content
+     - code word
+   * - ``[6:0]``
+     - flags 0 to 6
+     - first 7-bit word
+   * - ``[7]``
+     - flag 7
+     - second 7-bit word
+   * - ``[13:8]``
+     - copies of flags 0 to 5
+     - second 7-bit word
+   * - ``[15:14]``
+     - copies of flags 6 and 7
+     - 3-bit word
+   * - ``[16]``
+     - zero
+     - 3-bit word
+
+Every flag and its copy lie in different code words. The decoder treats a
+flag that differs from its copy as a failure of the group.
+
+Code words
+~~~~~~~~~~
+
+``info[6:0]`` is coded as the first 7-bit word (UI 0 to 3), ``info[13:7]`` as
+the second (UI 4 to 7) and ``info[16:14]`` as the 3-bit word (UI 8 and 9).
+Levels run from 0 to 3 and a maximum transition is a step between levels 0
+and 3. A four-symbol word is legal when it has no maximum transition inside.
+
+* 7-bit values 0 to 99 are the 100 legal words whose first symbol is level 1
+  or 2, in ascending order of the word read as a base-4 number with UI 0 as
+  the most significant digit.
+* 7-bit values 100 to 127 are the first 28, in the same order, of the 39
+  legal words that start on level 0. Each of them has a mirror (every level
+  x replaced by 3-x) that starts on level 3 and decodes to the same value.
+  The form that starts on level 0 is the canonical one.
+* 3-bit values 0 to 7 are the two-symbol words (1,0), (1,1), (1,2), (1,3),
+  (2,0), (2,1), (2,2), (2,3).
+
+The tables are generated by ``model/gen_code_tables.py`` into
+``rtl/dlc_code_pkg.sv``.
+
+Inversion and boundary mirroring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each DQ pin the coder counts the level-0 symbols of its ten canonical
+symbols. With more than five, every level of the pin's burst is mirrored and
+the pin's flag is set. The DBI pin is never inverted. After inversion, each
+7-bit word that starts on an outer level is mirrored again when its first
+symbol would step between levels 0 and 3 from the pin's previous symbol. The
+previous symbol of the first word is the last symbol that the coder produced
+for that pin, or level 1 after a reset or a retraining. Because a run can
+also start after idle (level 1), any first symbol is then legal. The 3-bit
+word starts on an inner level and needs no mirroring.
+
+The decoder mirrors every symbol of a flagged pin, then decodes each word,
+taking a word that starts on level 3 as its mirror. A word that is not in the
+code is a failure of its group, as is a CRC mismatch.
+
+Symbols are Gray-mapped to the two wire bits of each UI: level 0 is ``00``,
+level 1 ``01``, level 2 ``11`` and level 3 ``10``. The idle symbol is level
+1, so no step into or out of idle is a maximum transition.
+
+Framing
+~~~~~~~
+
+A burst is 360 bits, ``burst[20*p + 2*u +: 2]`` for pin p and UI u. The
+gearbox packs bursts back to back into runs. Burst k of a run takes UIs
+``10*k`` to ``10*k+9`` of the run and word m carries UIs ``8*m`` to
+``8*m+7``, so four bursts fill five words. The first word of a run has
+``phy_tx_first`` set, and every word of a run has ``phy_tx_valid`` set. A
+run ends when no further burst is ready in time, and the rest of its last
+word is idle. The gearbox starts a run when the FIFO holds two entries or
+when its head has waited four ``pclk`` cycles, so a lone burst still leaves
+(DR1).
+
+A write command is given in the cycle whose word carries UI 0 of its burst.
+A read command is given when it is at the head of the FIFO in a cycle in
+which no burst starts. When the head is a read where a run needs its next
+burst, the run ends. The read side uses the same framing on
+``phy_rx_valid`` and ``phy_rx_first``. The link carries 0.8 bursts per ns
+against the 0.75 that one burst every two core cycles needs.
+
+Request path
+------------
+
+The top's ``dlc_port`` holds a two-entry skid register on each scheduler
+port, so ``schN_req_ready`` leaves a flip-flop. Its output feeds the
+partition's request stage. In the cycle of a write transfer into the
+partition, the top writes the burst into the replay pair at
+``replay_wr_addr``. The replay pair is a ring of 256 slots in acceptance
+order of writes.
+
+``dlc_window`` registers the request at the partition's input, so
+``req_ready`` leaves a register (DR10). A request in the stage waits while:
+
+* it is a read and an unverified write in the window, or one of the two
+  commands accepted before it, has the same address;
+* it is a write and an unverified read has the same address;
+* the window is full, or it is a read and ``rsp_hold`` is high;
+* the channel is not ready (reset, retraining, reissue).
+
+Once taken, the request gets the next window entry in order. Entries hold
+the command (40 bits) and a state: issued, verified. Entries retire from the
+oldest end once verified; a read's result has then left the partition.
+
+The coder takes a burst every two cycles. A write's data come from the
+request on its first issue and from the replay pair on a reissue. A read
+passes the coder with its command only.
+
+Read path
+---------
+
+``dlc_rx_capture`` follows the scheme of *ni_resync, resynchronization unit
+from DDR input to sync. output* of the ALICE TRD TRAP2 network interface
+(its register bank written under a Gray counter in the strobe domain, and
+the section that synchronizes to the system clock), as used by *ni2res*. Every ``rclk``
+cycle with ``phy_rx_valid`` or ``phy_rx_ack_valid`` high writes one entry of
+292 bits (word, valid, first, status valid, status error) and advances a
+Gray-coded write pointer. The pointer crosses into ``clk_mc`` through two
+synchronizer stages. The reader takes one entry in every ``clk_mc`` cycle in
+which one is available, so the 8 entries never overrun (DR4).
+
+The deframer rebuilds bursts at up to one a cycle and passes statuses in the
+order of the line. The decoder checks and decodes a burst every cycle in two
+stages. ``dlc_retry_ctrl`` verifies each answer against the oldest issued,
+unverified entry:
+
+* a read burst that passes its checks verifies a read entry, and its data
+  leave the partition on ``rsp_*`` in the next cycle;
+* a status without error verifies a write entry;
+* any other answer (a failed burst, a status with error, a burst where a
+  write is expected, or a status where a read is expected) is a failure.
+
+Response path
+-------------
+
+The top takes every partition result. A result goes straight to the
+response skid register when nothing is waiting and the register is free.
+Otherwise it enters an 8-burst response FIFO, and only when the FIFO is full
+is it written into the reorder pair, a ring of 256 slots. Short stalls of
+``schN_rsp_ready`` are absorbed by the FIFO and leave the reorder pair alone.
+While the pair holds data, ``rsp_hold`` stops new reads. The pair then drains
+into the FIFO at one burst a cycle, since the reads already in flight are at
+most ``RETRY_DEPTH`` and the pair has room for them. Writes into the pair
+take priority over its reads, because the read stream cannot stall (DR3).
+
+Retry rules
+-----------
+
+1. Every accepted read and write takes the next window entry in order. A
+   write takes the next replay slot, freed when it is verified.
+2. Hazards wait in the request stage as listed above.
+3. A write is verified by its status and a read by its checked data. The PHY
+   answers in command order and drops answers only when it retrains or when
+   one of the channel's domains is in reset.
+4. On a failure or a time-out of the oldest unverified entry, the controller
+   stops issuing and ignores every later answer. It flushes ``dlc_tx_fifo``
+   and the gearbox and waits until the transmit side is idle. It then raises
+   ``phy_train_req`` (only with ``phy_train_done`` low) and waits for
+   ``phy_train_done``. A synchronized copy of the request stops capture
+   writes in ``rclk``. After ``phy_train_done`` it waits six cycles for the
+   pointer synchronizer, discards the capture FIFO, lowers the request and
+   waits for ``phy_train_done`` to fall. It then reissues every entry that
+   was not verified before the failure, oldest first, writes from the replay
+   pair (go-back-N, DR2, DR5).
+5. After ``retry_limit`` retrainings in a row with no entry verified, or when
+   a wait on ``phy_train_done`` passes ``TRAIN_TIMEOUT``, the channel enters
+   the link-failed state. Every unverified read completes in order with
+   ``rsp_err`` set and zero data, every unverified write is counted as lost,
+   and ``IRQ_STATUS`` is set. The failed channel keeps taking requests: each
+   read completes with an error and each write is counted as lost, until
+   software writes the restart bit. A restart retrains the link before the
+   channel takes requests again.
+6. A reset of ``clk_mc``, ``pclk`` or ``rclk`` is a failure at once:
+   ``req_ready`` falls, nothing is issued and all that is received is
+   ignored. When every reset of the channel has ended, the controller
+   retrains (four phases) and discards the capture FIFO before it raises
+   ready or reissues. After ``rst_n`` the window is empty and the controller
+   still retrains before its first accept, so no answer to a command from
+   before the reset can be taken (DR7).
+
+The time-out counts ``clk_mc`` cycles while the oldest unverified entry is
+issued and restarts when that entry changes. Verified reads waiting for
+delivery are not timed (DR11). The count of retrainings in a row is cleared
+when an entry is verified and by ``rst_n``.
+
+Crossing FIFOs and resets
+-------------------------
+
+A reset of either side of ``dlc_tx_fifo`` or ``dlc_rx_capture`` resets both
+sides, the far side through a synchronized copy, and each side leaves reset
+only after both synchronized resets have ended (DR6).
+
+Throughput and read latency
+---------------------------
+
+The port accepts one request a cycle and the coder a burst every two cycles,
+so a channel sustains 500 bursts per 1000 cycles. The link carries 0.8 bursts
+per ns, 0.533 a core cycle. The budget from the ``rclk`` edge that captures a
+burst's last word to ``schN_rsp_valid`` is below, against the limit of 18
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pointer to first synchronizer stage, with phase
+     - 1.6
+   * - second stage and read of the entry
+     - 2
+   * - deframing, decoding, CRC check
+     - 3
+   * - verification and partition output register
+     - 1
+   * - top register and response skid register
+     - 2
+   * - total, with nothing waiting
+     - 9.6
+   * - through the response FIFO
+     - 10.6
+   * - through the reorder pair
+     - 13.6

@@ -85,7 +85,9 @@ x^8+x^4+x^3+x^2+1 (0x1D), initial value 0xFF, no final inversion, data bit
 127 of the group first. The polynomial is primitive, so its period of 255
 exceeds the 136 bits of a protected group and every two-bit error is found.
 The plan's x^8+x^2+x+1 has a period of 127 and misses two errors 127 bits
-apart, of which a group holds nine pairs. CRC bit j goes to DQ pin j.
+apart, of which a group holds nine pairs. CRC bit j (bit 7 holds the x^7
+term) goes to DQ pin j, and the protected group is ordered data bit 127 to 0,
+then CRC bit 7 to 0.
 
 Information bits
 ~~~~~~~~~~~~~~~~
@@ -117,7 +119,8 @@ flags twice, so that one wrong symbol cannot change a flag unseen:
      - 3-bit word
 
 Every flag and its copy lie in different code words. The decoder treats a
-flag that differs from its copy as a failure of the group.
+flag that differs from its copy as a failure of the group. ``info[16]`` of
+the DBI pin is not checked, since it changes no flag and no data.
 
 Code words
 ~~~~~~~~~~
@@ -147,9 +150,10 @@ For each DQ pin the coder counts the level-0 symbols of its ten canonical
 symbols. With more than five, every level of the pin's burst is mirrored and
 the pin's flag is set. The DBI pin is never inverted. After inversion, each
 7-bit word that starts on an outer level is mirrored again when its first
-symbol would step between levels 0 and 3 from the pin's previous symbol. The
-previous symbol of the first word is the last symbol that the coder produced
-for that pin, or level 1 after a reset or a retraining. Because a run can
+symbol would step between levels 0 and 3 from the pin's previous symbol.
+This applies to the DBI pin too. The previous symbol of the first word is the
+last symbol that the coder produced for that pin, or level 1 after a reset or
+a retraining, and that of the second word is UI 3 of the same pin. Because a run can
 also start after idle (level 1), any first symbol is then legal. The 3-bit
 word starts on an inner level and needs no mirroring.
 
@@ -170,14 +174,15 @@ gearbox packs bursts back to back into runs. Burst k of a run takes UIs
 ``8*m+7``, so four bursts fill five words. The first word of a run has
 ``phy_tx_first`` set, and every word of a run has ``phy_tx_valid`` set. A
 run ends when no further burst is ready in time, and the rest of its last
-word is idle. The gearbox starts a run when the FIFO holds two entries or
-when its head has waited four ``pclk`` cycles, so a lone burst still leaves
-(DR1).
+word is idle. The gearbox starts a run when the FIFO holds two entries
+(reads count) or when its head has waited four ``pclk`` cycles, so a lone
+burst still leaves in its fifth cycle at the head (DR1).
 
 A write command is given in the cycle whose word carries UI 0 of its burst.
 A read command is given when it is at the head of the FIFO in a cycle in
-which no burst starts. When the head is a read where a run needs its next
-burst, the run ends. The read side uses the same framing on
+which no burst starts. Inside a run that is the fifth word, which holds no
+burst start. When the head is a read where a run needs its next burst, the
+run ends and the read's command goes out in that same cycle. The read side uses the same framing on
 ``phy_rx_valid`` and ``phy_rx_first``. The link carries 0.8 bursts per ns
 against the 0.75 that one burst every two core cycles needs.
 
@@ -196,7 +201,8 @@ order of writes.
 
 * it is a read and an unverified write in the window, or one of the two
   commands accepted before it, has the same address;
-* it is a write and an unverified read has the same address;
+* it is a write and an unverified read in the window, or one of the two
+  commands accepted before it, has the same address;
 * the window is full, or it is a read and ``rsp_hold`` is high;
 * the channel is not ready (reset, retraining, reissue).
 
@@ -204,9 +210,11 @@ Once taken, the request gets the next window entry in order. Entries hold
 the command (40 bits) and a state: issued, verified. Entries retire from the
 oldest end once verified; a read's result has then left the partition.
 
-The coder takes a burst every two cycles. A write's data come from the
-request on its first issue and from the replay pair on a reissue. A read
-passes the coder with its command only.
+A request is issued to the coder in the cycle in which it is taken into the
+window, so a write's data come from the request stage on its first issue and
+from the replay pair only on a reissue. A read passes the coder with its
+command only. The coder is pipelined for a burst every cycle, and the link
+(0.533 bursts a cycle) sets the sustained rate.
 
 Read path
 ---------
@@ -281,9 +289,23 @@ Retry rules
    before the reset can be taken (DR7).
 
 The time-out counts ``clk_mc`` cycles while the oldest unverified entry is
-issued and restarts when that entry changes. Verified reads waiting for
-delivery are not timed (DR11). The count of retrainings in a row is cleared
-when an entry is verified and by ``rst_n``.
+issued, restarts when that entry changes, and fires when the count reaches
+``TIMEOUT``. Verified reads waiting for delivery are not timed (DR11). A
+training wait fails when it lasts ``TRAIN_TIMEOUT`` cycles. A setting of 0
+turns either time-out off.
+
+The limit is checked before each retraining, so with a limit of N the link
+fails at the (N+1)th failure in a row, and with 0 at the first. Retrainings
+for failures and for resets of ``pclk`` or ``rclk`` count in the run, which
+is cleared when an entry is verified, by a restart and by ``rst_n``.
+``RETRAINS`` counts the retrainings for failures, domain resets and restarts,
+but not the one after ``rst_n``. ``CRC_ERRORS`` and ``ACK_ERRORS`` count only
+answers that are not ignored.
+
+In the link-failed state, reads still wait while ``rsp_hold`` is high, and
+lost writes take no replay slot. During the retraining after a restart the
+channel reports retraining, not failed, and takes no requests. No request is
+taken during a reissue.
 
 Crossing FIFOs and resets
 -------------------------
@@ -295,9 +317,11 @@ only after both synchronized resets have ended (DR6).
 Throughput and read latency
 ---------------------------
 
-The port accepts one request a cycle and the coder a burst every two cycles,
-so a channel sustains 500 bursts per 1000 cycles. The link carries 0.8 bursts
-per ns, 0.533 a core cycle. The budget from the ``rclk`` edge that captures a
+The port accepts one request a cycle and the coder a burst every cycle, so
+the link, at 0.8 bursts per ns or 0.533 a core cycle, bounds a channel at
+533 bursts per 1000 cycles. The requirement is 500. A coder that took a burst
+every second cycle would meet it only with no bubble at all, so we pipeline
+it for full rate and keep 6% in hand for run breaks and hazards. The budget from the ``rclk`` edge that captures a
 burst's last word to ``schN_rsp_valid`` is below, against the limit of 18
 cycles.
 

@@ -263,8 +263,8 @@ Retraining handshake, four phases:
    The block issues nothing and raises no new request until it has seen
    ``phyN_train_done`` low.
 
-Each wait of the block on ``phyN_train_done`` (rising in phase 2, falling
-in phase 4) is bounded by ``TRAIN_TIMEOUT``. When the limit is reached the
+Each wait of the block on ``phyN_train_done`` (low before phase 1, rising
+in phase 2, falling in phase 4) is bounded by ``TRAIN_TIMEOUT``. When the limit is reached the
 channel enters the link-failed state.
 
 Register port (``clk_cfg``)

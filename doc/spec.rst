@@ -199,12 +199,20 @@ order of writes.
 ``dlc_window`` registers the request at the partition's input, so
 ``req_ready`` leaves a register (DR10). A request in the stage waits while:
 
-* it is a read and an unverified write in the window, or one of the two
-  commands accepted before it, has the same address;
-* it is a write and an unverified read in the window, or one of the two
-  commands accepted before it, has the same address;
+* it is a read and an unverified write in the window, or a write taken in
+  one of the two cycles before, has the same address;
+* it is a write and an unverified read in the window, or a read taken in one
+  of the two cycles before, has the same address;
 * the window is full, or it is a read and ``rsp_hold`` is high;
 * the channel is not ready (reset, retraining, reissue).
+
+The compare runs one cycle before the take against the table as it stands,
+and an entry is written into the table one cycle after its take, so the
+bypass holds what was taken in each of the two cycles before. A bypass that
+held the last two commands instead would keep a read waiting behind a write
+that was verified long ago, and the window would deadlock. The request stage
+holds two requests, so ``req_ready`` can leave a register and the stage can
+still take a request in every cycle.
 
 Once taken, the request gets the next window entry in order. Entries hold
 the command (40 bits) and a state: issued, verified. Entries retire from the
@@ -257,7 +265,9 @@ Retry rules
 -----------
 
 1. Every accepted read and write takes the next window entry in order. A
-   write takes the next replay slot, freed when it is verified.
+   write takes the next replay slot, freed when it is verified. The replay
+   pair must hold ``RETRY_DEPTH`` + 1 writes, since the write waiting in the
+   request stage already has its data there, and its 256 slots cover that.
 2. Hazards wait in the request stage as listed above.
 3. A write is verified by its status and a read by its checked data. The PHY
    answers in command order and drops answers only when it retrains or when
@@ -265,13 +275,17 @@ Retry rules
 4. On a failure or a time-out of the oldest unverified entry, the controller
    stops issuing and ignores every later answer. It flushes ``dlc_tx_fifo``
    and the gearbox and waits until the transmit side is idle. It then raises
-   ``phy_train_req`` (only with ``phy_train_done`` low) and waits for
-   ``phy_train_done``. A synchronized copy of the request stops capture
-   writes in ``rclk``. After ``phy_train_done`` it waits six cycles for the
-   pointer synchronizer, discards the capture FIFO, lowers the request and
-   waits for ``phy_train_done`` to fall. It then reissues every entry that
-   was not verified before the failure, oldest first, writes from the replay
-   pair (go-back-N, DR2, DR5).
+   ``phy_train_req`` (only with ``phy_train_done`` low, a wait that
+   ``TRAIN_TIMEOUT`` also bounds) and waits for ``phy_train_done``. A
+   synchronized copy of the request stops capture writes in ``rclk``, and
+   the ``rclk`` side returns a synchronized copy of its stop to ``clk_mc``.
+   Once ``phy_train_done`` is high and the stop has come back, the
+   controller waits six cycles for the pointer synchronizer, discards the
+   capture FIFO, lowers the request and waits for ``phy_train_done`` to
+   fall. It then waits until the returned stop shows capture writes running
+   again, so that no answer to a reissued command meets a stopped capture.
+   It reissues every entry that was not verified before the failure, oldest
+   first, writes from the replay pair (go-back-N, DR2, DR5).
 5. After ``retry_limit`` retrainings in a row with no entry verified, or when
    a wait on ``phy_train_done`` passes ``TRAIN_TIMEOUT``, the channel enters
    the link-failed state. Every unverified read completes in order with
@@ -286,7 +300,12 @@ Retry rules
    retrains (four phases) and discards the capture FIFO before it raises
    ready or reissues. After ``rst_n`` the window is empty and the controller
    still retrains before its first accept, so no answer to a command from
-   before the reset can be taken (DR7).
+   before the reset can be taken (DR7). A reset abandons a retraining in
+   progress (``train_req`` falls), and the retraining after the reset does
+   not count against ``retry_limit``. In the link-failed state a ``pclk`` or
+   ``rclk`` reset only holds ready low while it lasts, and the channel stays
+   failed. ``rst_n`` clears the failed state. Reads outstanding at ``rst_n``
+   get no response, since the scheduler is reset with the block.
 
 The time-out counts ``clk_mc`` cycles while the oldest unverified entry is
 issued, restarts when that entry changes, and fires when the count reaches
@@ -295,9 +314,11 @@ training wait fails when it lasts ``TRAIN_TIMEOUT`` cycles. A setting of 0
 turns either time-out off.
 
 The limit is checked before each retraining, so with a limit of N the link
-fails at the (N+1)th failure in a row, and with 0 at the first. Retrainings
-for failures and for resets of ``pclk`` or ``rclk`` count in the run, which
-is cleared when an entry is verified, by a restart and by ``rst_n``.
+fails at the (N+1)th failure in a row, and with 0 at the first. Only
+retrainings that a failure starts count in the run, which is cleared when an
+entry is verified, by a restart and by ``rst_n``. Entering the link-failed
+state flushes the transmit side, lowers ``train_req`` and frees the lost
+writes' replay slots.
 ``RETRAINS`` counts the retrainings for failures, domain resets and restarts,
 but not the one after ``rst_n``. ``CRC_ERRORS`` and ``ACK_ERRORS`` count only
 answers that are not ignored.

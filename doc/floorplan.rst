@@ -1,0 +1,305 @@
+Gurnard-DLC floorplan
+=====================
+
+The channel partition ``dlc_channel`` is hardened once and placed four times,
+unmirrored, in a row along the south edge of ``dlc_top``. Each copy has its
+PHY pins on its south edge, facing the PHY, and its core pins on its north
+edge, facing its four ``fakeram_256x128`` SRAMs and, beyond them, its
+scheduler port on the top's north edge. Data therefore run in straight
+columns: PHY, coder or decoder slice, window, SRAM wrapper, scheduler.
+
+This note derives the outlines, the pin plan, the placement regions, the
+power grid and the scan chains. The layout scripts compute every figure below
+from the synthesized netlists and the settings of each level, so the tables
+give the rules and the values they produced for the netlists at hand.
+
+Partition outline
+-----------------
+
+The outline is sized from the synthesized cell area after the swap of every
+flop to its scan twin. An ASAP7 ``DFFHQNx1`` takes 0.2916 um2 and its twin
+``SDFHx1`` 0.3645 um2, so the swap adds 0.0729 um2 a flop (25%). We add 15%
+for the clock tree, hold and repair buffers and size the core for 68%
+utilization at an aspect ratio of 2:1:
+
+* core area = scan-swapped area x 1.15 / 0.68
+* core height = sqrt(core area / 2), rounded up to a pair of rows (0.54 um)
+* core width = core area / height, rounded up to 0.432 um (eight sites, and
+  whole M3 and M5 track pitches)
+* die = core with 0.432 um at each side and 0.54 um at top and bottom
+
+The scan-swapped cells alone then fill 59% of the core. The check holds the
+placed partition to the 68% limit, so repair and taps may take the margin and
+no more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - flops
+     - cell area (um2)
+     - after scan swap (um2)
+     - die (um)
+   * - plan estimate
+     - 50,000 to 55,000
+     - about 17,000
+     -
+     - 12,365
+     - 205 x 102
+   * - full-size trial netlist, ``RETRY_DEPTH`` 128
+     - 87,861
+     - 15,931
+     - 11,619
+     - 12,780
+     - 208.656 x 105.300
+   * - present synthesized netlist (window and controller not yet written)
+     - 14,345
+     - 4,252
+     - 2,149
+     - 2,459
+     - 91.584 x 46.980
+
+Partition pins
+--------------
+
+Pins stand on the two long edges only, on M3 and M5 in turn, so neighbours
+never share a track. The edges are cut into a middle zone of 22 um and two
+halves, each half into nine slices, one for each PHY pin of a byte group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - zone
+     - pins, west to east
+   * - south
+     - slices 0 to 8 (west half)
+     - for PHY pin p, ``phy_tx_data[16p+k]`` and ``phy_rx_data[16p+k]`` in
+       turn, k = 0 to 15
+   * - south
+     - middle
+     - transmit control (``phy_tx_cmd_*``, ``phy_tx_valid``,
+       ``phy_tx_first``), ``prst_n``, ``pclk``, ``tclk_out``, ``rclk``,
+       ``rrst_n``, receive control, ``phy_train_*``
+   * - south
+     - slices 9 to 17 (east half)
+     - as the west half, byte group 1
+   * - north
+     - DQ slices
+     - ``req_wdata[k]``, ``replay_rdata[k]``, ``rsp_rdata[k]`` in turn, for
+       the 16 bits k that the slice's DQ pin carries
+   * - north
+     - middle
+     - all other ports in name order, ``clk_mc`` at the centre
+
+About 630 pins stand on the south edge and 860 on the north edge, at 0.3 um
+or more in each slice and 0.1 um in the north middle zone, against track
+pitches of 0.036 um (M3) and 0.048 um (M5). The DBI slices carry no north
+pins.
+
+Placement regions
+-----------------
+
+The router's placer closes every region that holds cells to all other cells,
+whatever the region's type. Regions therefore hold registers alone, packed to
+70%, and serve as anchors; the logic between registers follows them by wire
+length. Registers are sorted by connectivity, not by name:
+
+* the south band (full width, along the south edge) holds the registers that
+  the PHY inputs write and those that drive the PHY outputs: the capture
+  entries and the launch flops;
+* slice p holds the registers within four register stages of PHY pin p's
+  south registers and of no other pin (a DQ pin may share a register with
+  its group's DBI pin), in a box across the pin's slice, midway up;
+* the north band holds the remaining registers that the core ports reach
+  through at most three cells: request stage, results and status.
+
+Tracing stops at nets of more than 40 pins, so that enables, resets and
+selects do not join unrelated registers. The window itself is not bound. On
+the full-size trial netlist, a north band that held all 128 window entries
+left their compare and read logic below the band, and global routing at
+placement found 16,006 gcell edges over capacity (by up to 34 tracks). With
+the north band limited to the port registers it found 1,906 (by up to 7).
+
+Top outline
+-----------
+
+The top's outline follows from the partition's abstract and the SRAM's size
+(16.72 x 84 um), not from its own cells, which fill under 10% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - rule
+     - full-size trial (um)
+   * - width
+     - four partitions, three channels of 10 um (12 um at most), 10 um at
+       each side
+     - 884.736
+   * - partition row
+     - 6 um above the south edge, for the PHY port buffers
+     - 6.48 to 111.78
+   * - SRAM row
+     - 12 um above the partitions
+     - 124.2 to 208.2
+   * - north band
+     - 40 um or more above the SRAMs and their 2 um halo, for the scheduler
+       registers, ``dlc_regs`` and the north pins
+     - 42.4
+   * - height
+     - sum of the above
+     - 250.56
+
+Over each byte group of a partition stands a pair of SRAMs whose pin edges
+face each other across a 20 um wrapper channel: the west macro mirrored
+(``MY``), the east one as drawn, since the macro's pins lie on its west edge
+on M4. The pair over byte group 0 holds ``u_replay_lo`` (west) and
+``u_reorder_lo`` (east), the pair over group 1 the ``_hi`` halves, so each
+pair stores the bits that its half of the partition carries. A 2 um halo
+around every macro stays free of cells.
+
+Top pins
+--------
+
+A top port wired to exactly one partition pin stands straight under or over
+it, on the same layer: every PHY port, ``pclk[N]``, ``rclk[N]``,
+``tclk_out[N]``, the PHY resets and the partitions' scan ports. A scheduler
+port bit stands over the partition pin of the same bit (``schN_req_*`` over
+``req_*``, ``schN_rsp_*`` over ``rsp_*``), and the port's other bits share
+30 um at the middle of the partition's north edge. Everything else, the
+register port, ``clk_mc`` and ``clk_cfg`` at the centre, the resets and the
+top's own scan ports, takes 30 um at the middle of the top's north edge.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - levels
+   * - M1, M2
+     - horizontal rails
+     - 0.018
+     - 0.54
+     - both
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - both
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - both; the partition's supply pins
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - top, over the partitions too
+   * - M5 over each SRAM
+     - vertical
+     - 0.12
+     - 2.16
+     - top
+
+The partition's M6 straps run to its outline, and its abstract offers them as
+supply pins, which the top's M7 straps cross and join. The vias between M6
+and M7 get a cut pitch of 0.078 um, since those that pdngen packs by default
+stand 34 nm apart and the rules want 45. Each SRAM's supply pins run across
+it on M4 and are joined by the SRAM grid's M5 straps to the core grid's M6.
+Once the grid is built, the flow checks that every shape of VDD and VSS is
+connected.
+
+Scan
+----
+
+The flops are swapped for their scan twins (``DFFHQN`` to ``SDFH``, same
+drive) after the floorplan and before placement, by database edits, under the
+same instance names. A flop with a Q output would get an inverter behind its
+twin, since ``SDFH`` has only QN. The chains are stitched after global
+placement, by clock domain and by location: each domain's flops are cut into
+upright strips, one a chain, and each strip is walked down its west half and
+up its east half, so both ends of a chain lie at the north edge. The chains
+invert at every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - chains
+   * - partition
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 0 to 5 ``clk_mc``, 6 ``rclk``, 7 ``pclk``
+   * - top
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - 32, 33 and 35 ``clk_mc``, 34 ``clk_cfg``
+
+A flop whose data come straight (through buffers and inverters) from an
+asynchronous input, or from a register of a clock that is not synchronous to
+its own, is taken as a synchronizer's first stage and never ends a chain;
+``clk_mc`` and ``clk_cfg`` count as synchronous. The stitch replaces the tie
+that drives each ``scan_out`` bit in the netlist.
+
+Checks
+------
+
+``flow/check_layout.py`` reads a placed level's DEF with the level's settings
+and derivation and fails on any of these, or on any file or section it cannot
+read:
+
+* die different from the derived outline, or placed utilization over 68%;
+* a cell outside the core or inside a macro's 2 um halo;
+* ``MAX_ROUTING_LAYER`` other than the level's top layer in its sign-off
+  limits (M6 partition, M7 top), or pins or supply wires above it;
+* partition: a PHY pin off the south edge or in the other byte group's half,
+  a clock away from the middle of its edge, any other pin off the north edge;
+* top: a partition mirrored or out of the row, a channel outside 10 to 12 um,
+  an SRAM that is not north of the partitions or has no partner facing it
+  across the wrapper channel, a PHY port not under its partition, a
+  scheduler port not over it, ``clk_mc`` or ``clk_cfg`` away from the middle;
+* scan: an unswapped register, a chain that is missing or broken, a chain
+  holding flops of another clock, a chain ending on a synchronizer's first
+  stage, or a scan flop on no chain.
+
+``make layout-check`` runs it on both levels and then once more on the
+partition with ``phy_tx_data[0]`` moved to the north edge, which must fail.
+
+Flow
+----
+
+The layout runs the stock OpenROAD flow scripts for ASAP7 with hooks, through
+placement at both levels. The router that runs them is named, with its
+version, among the tools in ``tools/``. Each stage keeps a stamp holding a
+hash of its inputs (netlist, constraints, the settings of its section of the
+level's ``config.mk`` and its scripts), so a stage is redone when their
+content changes, not their dates. Every stage leaves a database for the
+router and a DEF for pictures and sign-off. The partition's views go to
+``build/dlc_channel/views``, where the top's synthesis also reads its timing
+view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``layout-channel``, ``layout-top``
+     - the placed level, ``3_place.odb`` and ``3_place.def``
+   * - ``layout-abstract``
+     - the partition's LEF and its Liberty view at the slow corner, written
+       from its constraints without the ``set_driving_cell`` lines
+   * - ``layout-report``
+     - ``place_report.txt`` of each level: WNS and TNS by clock,
+       utilization, SLVT share, global-route overflow and the worst paths
+   * - ``layout-pictures``
+     - ``build/dlc_channel/dlc_channel_place.png``,
+       ``build/dlc_top/dlc_top_place.png``
+   * - ``layout-check``
+     - the checks above

@@ -1,0 +1,68 @@
+# COMMON
+export DESIGN_NAME = dlc_top
+export DESIGN_NICKNAME = dlc_top
+export PLATFORM = asap7
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SDC_FILE = $(LAYOUT_SDC)
+export NUM_CORES = $(LAYOUT_THREADS)
+export SKIP_REPORT_METRICS = 1
+
+# Flops and clock buffers stay LVT, and DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* \
+	*DF*_ASAP7_75t_R *DF*_ASAP7_75t_SL
+
+# The partition enters by its abstract: LEF of the placed block and its
+# Liberty view at the slow corner. The SRAM has a typical view only.
+export ADDITIONAL_LEFS = $(LAYOUT_ABSTRACT)/dlc_channel.lef $(PLATFORM_DIR)/lef/$(LAYOUT_SRAM).lef
+export ADDITIONAL_LIBS = $(LAYOUT_ABSTRACT)/dlc_channel_slow.lib $(PLATFORM_DIR)/lib/NLDM/$(LAYOUT_SRAM).lib
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PIN_LAYERS_VERTICAL = M3 M5
+
+# FLOORPLAN
+include $(LAYOUT_DIR)/floorplan.mk
+export FLOORPLAN_UTILIZATION = 0.68
+export FLOORPLAN_MARGIN = 0.15
+export FLOORPLAN_CHANNEL = 10
+export FLOORPLAN_CHANNEL_MAX = 12
+export FLOORPLAN_SIDE = 10
+export FLOORPLAN_SOUTH = 6
+export FLOORPLAN_SRAM_GAP = 12
+export FLOORPLAN_WRAPPER = 20
+export FLOORPLAN_HALO = 2
+export FLOORPLAN_NORTH_MIN = 40
+export REMOVE_ABC_BUFFERS = 1
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/top_floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export TOP_PARTITION = dlc_channel
+export TOP_PARTITION_INSTANCE = u_channel%d
+export TOP_SRAM_OWNER = *u_port%d.*
+export TOP_SRAM_PAIRS = *replay_lo*:*reorder_lo* *replay_hi*:*reorder_hi*
+export TOP_CHANNEL_PORTS = sch%d_req_:req_ sch%d_rsp_:rsp_
+export TOP_MIDDLE_WIDTH = 30
+
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CHAINS = clk_mc clk_mc clk_cfg clk_mc
+export SCAN_FIRST_BIT = 32
+export SCAN_ASYNC_PORTS = rst_n rst_cfg_n
+export SCAN_SYNCHRONOUS = clk_mc clk_cfg
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+
+# PLACE
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_REPAIR_TNS = 100
+export PLACE_REPAIR_MARGIN = 0

@@ -1,0 +1,172 @@
+# LAYOUT
+LAYOUT_THREADS ?= 4
+LAYOUT_FLOW := $(abspath flow)
+LAYOUT_BUILD ?= build
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LAYOUT_CELL_LEFS := $(foreach vt,L R SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LAYOUT_SRAM := fakeram_256x128
+OPENROAD ?= openroad
+
+CHANNEL_NETLIST ?= build/dlc_channel/synth/dlc_channel.v
+CHANNEL_SDC ?= constraints/dlc_channel.sdc
+TOP_NETLIST ?= build/dlc_top/synth/dlc_top.v
+TOP_SDC ?= constraints/dlc_top.sdc
+
+CB := $(abspath $(LAYOUT_BUILD))/dlc_channel
+TB := $(abspath $(LAYOUT_BUILD))/dlc_top
+CR := $(CB)/results/asap7/dlc_channel/base
+TR := $(TB)/results/asap7/dlc_top/base
+ABSTRACT := $(CB)/views
+
+# $(call layout_orfs,LEVEL,SDC) runs stages of the stock flow for one level
+layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_FLOW)/$(1)/config.mk WORK_HOME=$(abspath $(LAYOUT_BUILD))/$(1) \
+	FLOW_DIR=$(LAYOUT_FLOW) LAYOUT_DIR=$(abspath $(LAYOUT_BUILD))/$(1)/floorplan \
+	LAYOUT_SDC=$(abspath $(2)) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	LAYOUT_ABSTRACT=$(ABSTRACT) LAYOUT_SRAM=$(LAYOUT_SRAM) \
+	OPENROAD_EXE=$(PNR) PYTHON_EXE=$(PYTHON)
+
+layout_def = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_FLOW)/write_def.tcl
+
+FLOORPLAN_STEPS := do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: layout layout-channel layout-top layout-abstract layout-pictures layout-check \
+	layout-report layout-clean layout-force layout-channel-floorplan layout-top-floorplan
+
+layout: layout-channel layout-top layout-pictures layout-report
+layout-channel-floorplan: $(CB)/floorplan.done
+layout-channel: $(CB)/place.done
+layout-abstract: $(ABSTRACT)/abstract.done
+layout-top-floorplan: $(TB)/floorplan.done
+layout-top: $(TB)/place.done
+
+# A stage's stamp holds a hash of its inputs and is rewritten only when that
+# hash changes, so a stage is redone for new content and never for a new date.
+layout-force:
+
+# CHANNEL FLOORPLAN
+# The constraints are sourced where they lie, since they source their
+# neighbours.
+$(CB)/floorplan.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ $(CHANNEL_NETLIST) $(wildcard $(basename $(CHANNEL_SDC))*.sdc) \
+		flow/dlc_channel/config.mk:COMMON flow/dlc_channel/config.mk:FLOORPLAN flow/floorplan.py \
+		flow/floorplan_util.tcl flow/channel_floorplan.tcl flow/scan_swap.tcl flow/pdn_channel.tcl \
+		flow/pdn_check.tcl
+
+$(CB)/floorplan.done: $(CB)/floorplan.stamp
+	$(PYTHON) flow/floorplan.py channel --config flow/dlc_channel/config.mk \
+		--netlist $(CHANNEL_NETLIST) --top dlc_channel --lef $(LAYOUT_CELL_LEFS) --out $(CB)/floorplan
+	mkdir -p $(CR)
+	cp $(CHANNEL_NETLIST) $(CR)/1_2_yosys.v
+	echo "source $(abspath $(CHANNEL_SDC))" > $(CR)/1_2_yosys.sdc
+	$(call layout_orfs,dlc_channel,$(CHANNEL_SDC)) $(FLOORPLAN_STEPS)
+	ODB_FILE=$(CR)/2_floorplan.odb DEF_FILE=$(CR)/2_floorplan.def $(layout_def)
+	touch $@
+
+# CHANNEL PLACE
+$(CB)/place.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:PLACE flow/scan_stitch.tcl flow/place_repair.tcl
+
+$(CB)/place.done: $(CB)/place.stamp $(CB)/floorplan.done
+	$(call layout_orfs,dlc_channel,$(CHANNEL_SDC)) $(PLACE_STEPS)
+	ODB_FILE=$(CR)/3_place.odb DEF_FILE=$(CR)/3_place.def $(layout_def)
+	touch $@
+
+# CHANNEL ABSTRACT
+# The timing view is written from the SDC without its set_driving_cell lines,
+# which would count the clock port's driver into every arc.
+$(ABSTRACT)/abstract.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/abstract.tcl
+
+ABSTRACT_STAGE := 3_place
+
+$(ABSTRACT)/abstract.done: $(ABSTRACT)/abstract.stamp $(CB)/place.done
+	mkdir -p $(ABSTRACT)
+	grep -v '^ *set_driving_cell' $(CR)/$(ABSTRACT_STAGE).sdc > $(CR)/$(ABSTRACT_STAGE)_abstract.sdc
+	$(call layout_orfs,dlc_channel,$(CHANNEL_SDC)) run RUN_SCRIPT=$(LAYOUT_FLOW)/abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract ABSTRACT_DIR=$(ABSTRACT) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+	touch $@
+
+# TOP FLOORPLAN
+$(TB)/floorplan.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ $(TOP_NETLIST) $(wildcard $(basename $(TOP_SDC))*.sdc) \
+		flow/dlc_top/config.mk:COMMON flow/dlc_top/config.mk:FLOORPLAN flow/floorplan.py \
+		flow/floorplan_util.tcl flow/top_floorplan.tcl flow/scan_swap.tcl flow/pdn_top.tcl \
+		flow/pdn_check.tcl
+
+$(TB)/floorplan.done: $(TB)/floorplan.stamp $(ABSTRACT)/abstract.done
+	$(PYTHON) flow/floorplan.py top --config flow/dlc_top/config.mk \
+		--netlist $(TOP_NETLIST) --top dlc_top --out $(TB)/floorplan \
+		--lef $(LAYOUT_CELL_LEFS) $(ABSTRACT)/dlc_channel.lef $(LAYOUT_PLATFORM)/lef/$(LAYOUT_SRAM).lef
+	mkdir -p $(TR)
+	cp $(TOP_NETLIST) $(TR)/1_2_yosys.v
+	echo "source $(abspath $(TOP_SDC))" > $(TR)/1_2_yosys.sdc
+	$(call layout_orfs,dlc_top,$(TOP_SDC)) $(FLOORPLAN_STEPS)
+	ODB_FILE=$(TR)/2_floorplan.odb DEF_FILE=$(TR)/2_floorplan.def $(layout_def)
+	touch $@
+
+# TOP PLACE
+$(TB)/place.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:PLACE flow/scan_stitch.tcl flow/place_repair.tcl
+
+$(TB)/place.done: $(TB)/place.stamp $(TB)/floorplan.done
+	$(call layout_orfs,dlc_top,$(TOP_SDC)) $(PLACE_STEPS)
+	ODB_FILE=$(TR)/3_place.odb DEF_FILE=$(TR)/3_place.def $(layout_def)
+	touch $@
+
+# REPORTS
+$(CB)/report.stamp $(TB)/report.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/report_place.tcl
+
+$(CB)/place_report.txt: $(CB)/place.done $(CB)/report.stamp
+	$(call layout_orfs,dlc_channel,$(CHANNEL_SDC)) run RUN_SCRIPT=$(LAYOUT_FLOW)/report_place.tcl \
+		RUN_LOG_NAME_STEM=place_report REPORT_FILE=$@
+
+$(TB)/place_report.txt: $(TB)/place.done $(TB)/report.stamp
+	$(call layout_orfs,dlc_top,$(TOP_SDC)) run RUN_SCRIPT=$(LAYOUT_FLOW)/report_place.tcl \
+		RUN_LOG_NAME_STEM=place_report REPORT_FILE=$@
+
+layout-report: $(CB)/place_report.txt $(TB)/place_report.txt
+
+# PICTURES
+$(CB)/picture.stamp $(TB)/picture.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/picture.tcl
+
+$(CB)/dlc_channel_place.png: $(CB)/place.done $(CB)/picture.stamp
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(CR)/3_place.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 \
+		LEF_FILES="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS)" \
+		$(OPENROAD) -no_init -exit $(LAYOUT_FLOW)/picture.tcl
+
+$(TB)/dlc_top_place.png: $(TB)/place.done $(TB)/picture.stamp
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TR)/3_place.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 \
+		LEF_FILES="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS) \
+		$(ABSTRACT)/dlc_channel.lef $(LAYOUT_PLATFORM)/lef/$(LAYOUT_SRAM).lef" \
+		$(OPENROAD) -no_init -exit $(LAYOUT_FLOW)/picture.tcl
+
+layout-pictures: $(CB)/dlc_channel_place.png $(TB)/dlc_top_place.png
+
+# CHECKS
+# The check must also fail on the placed channel with one PHY pin moved
+# north, so that a check which has stopped looking is seen. Its output stays
+# in a log, since its closing line would read as a failed test.
+layout-check: $(CB)/place.done $(TB)/place.done
+	$(PYTHON) flow/check_layout.py --level dlc_channel --config flow/dlc_channel/config.mk \
+		--def $(CR)/3_place.def --floorplan $(CB)/floorplan/floorplan.json \
+		--limits signoff/dlc_channel.limits.toml --lef $(LAYOUT_CELL_LEFS)
+	$(PYTHON) flow/check_layout.py --level dlc_top --config flow/dlc_top/config.mk \
+		--def $(TR)/3_place.def --floorplan $(TB)/floorplan/floorplan.json \
+		--limits signoff/dlc_top.limits.toml --lef $(LAYOUT_CELL_LEFS) \
+		$(ABSTRACT)/dlc_channel.lef $(LAYOUT_PLATFORM)/lef/$(LAYOUT_SRAM).lef
+	! $(PYTHON) flow/check_layout.py --level dlc_channel --config flow/dlc_channel/config.mk \
+		--def $(CR)/3_place.def --floorplan $(CB)/floorplan/floorplan.json \
+		--limits signoff/dlc_channel.limits.toml --lef $(LAYOUT_CELL_LEFS) --move-pin 'phy_tx_data[0]' \
+		> $(CB)/check_moved_pin.log
+	grep -q 'phy_tx_data\[0\] on the north edge' $(CB)/check_moved_pin.log
+
+layout-clean:
+	rm -rf $(CB)/results $(CB)/logs $(CB)/reports $(CB)/objects $(CB)/floorplan $(ABSTRACT) \
+		$(TB)/results $(TB)/logs $(TB)/reports $(TB)/objects $(TB)/floorplan \
+		$(CB)/*.done $(CB)/*.stamp $(TB)/*.done $(TB)/*.stamp

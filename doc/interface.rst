@@ -428,8 +428,8 @@ towards the top. All outputs leave flip-flops, except ``tclk_out``.
    * - ``replay_wr_addr``
      - out
      - 8
-     - replay slot of the next write taken; the top writes the burst there
-       in the cycle of the transfer
+     - replay slot of the next write transferred; the top writes the burst
+       there in the cycle of the transfer
    * - ``replay_rd_en``, ``replay_rd_addr``
      - out
      - 1, 8

@@ -266,8 +266,9 @@ Retry rules
 
 1. Every accepted read and write takes the next window entry in order. A
    write takes the next replay slot, freed when it is verified. The replay
-   pair must hold ``RETRY_DEPTH`` + 1 writes, since the write waiting in the
-   request stage already has its data there, and its 256 slots cover that.
+   pair must hold ``RETRY_DEPTH`` + 2 writes, since the two writes waiting in
+   the request stage already have their data there, and its 256 slots cover
+   that.
 2. Hazards wait in the request stage as listed above.
 3. A write is verified by its status and a read by its checked data. The PHY
    answers in command order and drops answers only when it retrains or when

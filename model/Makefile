@@ -87,6 +87,10 @@ short_bypass.model  := dlc_window
 short_bypass.sed    := s/^  return exists k: 0..1 do/  return exists k: 0..0 do/
 short_bypass.expect := request passes an unverified entry to its address
 
+older_bypass.model  := dlc_window
+older_bypass.sed    := s/^  return exists k: 0..1 do/  return exists k: 1..1 do/
+older_bypass.expect := request passes an unverified entry to its address
+
 sticky_bypass.model  := dlc_window
 sticky_bypass.sed    := s/^    bypass\[1\] := bypass\[0\];/    if take then bypass[1] := bypass[0]; end;/;s/^    bypass\[0\] := taken;/    if take then bypass[0] := taken; end;/
 sticky_bypass.expect := liveness property "window drains" violated
@@ -100,11 +104,20 @@ head_reissue.sed    := s/^  line\[line_count\] := Slot(done + sent);/  line[line
 head_reissue.expect := invariant "line holds the entries sent, oldest first" failed
 
 ready_in_reissue.model  := dlc_window
-ready_in_reissue.sed    := s/^    ready := !next_stage.valid & control = RUN;/    ready := !next_stage.valid;/
+ready_in_reissue.sed    := s/^    ready := !next_stage\[1\].valid & control = RUN;/    ready := !next_stage[1].valid;/
 ready_in_reissue.expect := invariant "no replay read while req_ready is high" failed
 
+ready_from_stage.model  := dlc_window
+ready_from_stage.sed    := s/^    ready := !next_stage\[1\].valid & /    ready := !stage[1].valid \& /
+ready_from_stage.expect := request stage overflows
+
+single_entry.model  := dlc_window
+single_entry.sed    := s/^    ready := !next_stage\[1\].valid & /    ready := !next_stage[0].valid \& /
+single_entry.expect := cover "takes in two cycles running, a request waiting and req_ready high" not hit
+
 MUTANTS := early_resume no_discard unbounded_wait no_war_stall stale_done few_slots \
-           read_bypass_only short_bypass sticky_bypass late_retire head_reissue ready_in_reissue
+           read_bypass_only short_bypass older_bypass sticky_bypass late_retire head_reissue \
+           ready_in_reissue ready_from_stage single_entry
 
 define mutant
 	@echo "$(1): seeded into $($(1).model)"

@@ -372,6 +372,7 @@ class Entry:
 
 COUNTERS = ('crc_errors', 'ack_errors', 'retrains', 'lost_writes')
 REPLAY_SLOTS = 256
+DOMAINS = ('pclk', 'rclk')
 
 
 class Channel:
@@ -383,28 +384,36 @@ class Channel:
         self.irq = False
         self.responses = []
         self.replay = [0] * REPLAY_SLOTS
+        self.resets = set()
         self.reset()
 
+    # rst_n. A pclk or rclk reset that is still held keeps ready low after it.
     def reset(self):
         self.window = deque()
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.streak = 0
         self.failed = False
         self.training = True  # not counted in retrains
+        self.reset_retrain = False
         self.reissue = 0
         self.timer = 0
         self.replay_next = 0
+        self.replay_oldest = 0
         self.failure_causes = []
 
     # state
 
     @property
     def ready(self):
-        return not self.training and self.reissue == 0
+        return not self.training and self.reissue == 0 and not self.resets
 
     @property
     def listening(self):
-        return not self.training and not self.failed
+        return not self.training and not self.failed and not self.resets
+
+    @property
+    def replay_used(self):
+        return (self.replay_next - self.replay_oldest) % REPLAY_SLOTS
 
     @property
     def status(self):
@@ -440,6 +449,7 @@ class Channel:
             return False
         slot = None
         if write:
+            assert self.replay_used < REPLAY_SLOTS - 1, 'replay pair full'
             slot = self.replay_next
             self.replay[slot] = data
             self.replay_next = (slot + 1) % REPLAY_SLOTS
@@ -467,7 +477,10 @@ class Channel:
         return None
 
     def verify(self):
-        self.window.popleft()
+        entry = self.window.popleft()
+        if entry.write:
+            assert entry.slot == self.replay_oldest, 'replay slot freed out of order'
+            self.replay_oldest = (entry.slot + 1) % REPLAY_SLOTS
         self.timer = 0
         self.streak = 0
 
@@ -516,15 +529,35 @@ class Channel:
             return
         self.streak += 1
         self.count('retrains')
+        self.stop()
+
+    def stop(self):
         self.training = True
+        self.reissue = 0
         self.timer = 0
         for entry in self.window:
             entry.issued = False
 
-    def domain_reset(self):
-        if self.listening:
-            self.failure('reset')
+    # A pclk or rclk reset abandons any retraining in progress, and one retraining follows
+    # once every reset has ended. It is counted in retrains when it starts, but neither
+    # adds to the streak nor clears it. In the link-failed state a reset only holds ready
+    # low while it lasts.
+    def domain_reset(self, domain='pclk'):
+        assert domain in DOMAINS
+        self.resets.add(domain)
+        if self.failed:
+            return
+        self.failure_causes.append('reset')
+        self.reset_retrain = True
+        self.stop()
 
+    def domain_release(self, domain='pclk'):
+        self.resets.discard(domain)
+        if not self.resets and self.reset_retrain:
+            self.reset_retrain = False
+            self.count('retrains')
+
+    # The lost writes give their replay slots back here.
     def enter_failed(self):
         for entry in self.window:
             if entry.write:
@@ -532,6 +565,7 @@ class Channel:
             else:
                 self.responses.append(Response(entry.tag, 0, True))
         self.window.clear()
+        self.replay_oldest = self.replay_next
         self.failed = True
         self.training = False
         self.reissue = 0
@@ -539,7 +573,7 @@ class Channel:
         self.irq = True
 
     def train(self, rise, fall):
-        assert self.training
+        assert self.training and not self.resets
         for wait in (rise, fall):
             if self.train_timeout and (wait is None or wait >= self.train_timeout):
                 self.enter_failed()
@@ -643,7 +677,7 @@ class Link:
 
     def cycle(self, request=None, rsp_hold=False):
         channel = self.channel
-        if channel.training:
+        if channel.training and not channel.resets:
             self.retrain()
 
         accepted = request is not None and channel.offer(*request, rsp_hold=rsp_hold)

@@ -2,13 +2,12 @@
 const
   ADDRESSES: 2;
   DEPTH: 3;                 -- window entries
-  SEQS: 4;                  -- checking only, more than DEPTH
 
 -- TYPES
 type
   Address: scalarset(ADDRESSES);
   Index: 0..DEPTH-1;
-  Seq: 0..SEQS-1;
+  Seq: 0..DEPTH;
   Kind: enum { READ, WRITE };
   State: enum { ISSUED, VERIFIED };
   Event: enum { NONE, GOOD, BAD };
@@ -24,7 +23,7 @@ type
     kind: Kind;
     address: Address;
     state: State;
-    seq: Seq;               -- checking only
+    seq: Seq;               -- checking only, takes since the oldest live entry
   end;
 
 -- STATE
@@ -35,11 +34,11 @@ var
 
   -- request stage
   ready: boolean;           -- req_ready
-  stage: Request;
-  stage_match: boolean;     -- registered compare against the table
+  stage: array [0..1] of Request;   -- oldest first, only stage[0] is taken
+  stage_match: boolean;     -- registered compare of stage[0] against the table
 
   -- The command taken in the previous cycle is written into the table in
-  -- this one.
+  -- this one. It has been issued already.
   written: Request;
   written_seq: Seq;
 
@@ -62,7 +61,6 @@ var
   line_count: 0..DEPTH;
 
   next_seq: Seq;
-  retire_seq: Seq;
 
 -- HELPERS
 function Slot(offset: 0..DEPTH): Index;
@@ -103,6 +101,21 @@ begin
   end;
 end;
 
+-- The entry taken in the previous cycle is still being written, and no
+-- answer comes back within a cycle of its command.
+function Answerable(n: 0..DEPTH-1; k: Kind): boolean;
+begin
+  if n >= line_count then
+    return false;
+  end;
+  if written.valid then
+    if line[n] = Slot(count - 1) then
+      return false;
+    end;
+  end;
+  return table[line[n]].kind = k;
+end;
+
 procedure Send();
 begin
   line[line_count] := Slot(done + sent);
@@ -139,7 +152,8 @@ begin
   rsp_hold := false;
   ready := false;
   undefine stage;
-  stage.valid := false;
+  stage[0].valid := false;
+  stage[1].valid := false;
   undefine stage_match;
   undefine written;
   written.valid := false;
@@ -156,7 +170,6 @@ begin
   undefine line;
   line_count := 0;
   next_seq := 0;
-  retire_seq := 0;
 end;
 
 -- SCHEDULER
@@ -186,10 +199,10 @@ end;
 ruleset burst: Event; status: Event; timeout: boolean; trained: boolean do
   rule "clock"
     -- answers come in command order from what is on the line
-    (burst != NONE -> (line_count > 0 & table[line[0]].kind = READ))
+    (burst != NONE -> Answerable(0, READ))
     & (status != NONE ->
-         (burst = NONE & line_count > 0 & table[line[0]].kind = WRITE)
-         | (burst != NONE & line_count > 1 & table[line[1]].kind = WRITE))
+         (burst = NONE & Answerable(0, WRITE))
+         | (burst != NONE & Answerable(1, WRITE)))
     & (timeout -> (control != TRAIN & line_count > 0))
     & (trained -> control = TRAIN)
   ==>
@@ -199,7 +212,7 @@ ruleset burst: Event; status: Event; timeout: boolean; trained: boolean do
     failed: boolean;
     verified: 0..2;
     retire: boolean;
-    next_stage: Request;
+    next_stage: array [0..1] of Request;
     next_match: boolean;
     taken: Request;
     answer: Event;
@@ -207,24 +220,33 @@ ruleset burst: Event; status: Event; timeout: boolean; trained: boolean do
   begin
     -- REQUEST STAGE
     transfer := offer.valid & ready;
-    take := stage.valid & control = RUN
-            & !stage_match & !BypassMatch(stage)
+    take := stage[0].valid & control = RUN
+            & !stage_match & !BypassMatch(stage[0])
             & count < DEPTH
-            & !(stage.kind = READ & rsp_hold);
+            & !(stage[0].kind = READ & rsp_hold);
     if take then
-      assert !LiveConflict(stage) "request passes an unverified entry to its address";
+      assert !LiveConflict(stage[0]) "request passes an unverified entry to its address";
     end;
 
-    if transfer then
-      next_stage := offer;
-    elsif stage.valid & !take then
-      next_stage := stage;
-    else
-      undefine next_stage;
-      next_stage.valid := false;
+    next_stage := stage;
+    if take then
+      next_stage[0] := stage[1];
+      undefine next_stage[1];
+      next_stage[1].valid := false;
     end;
-    if next_stage.valid then
-      next_match := TableMatch(next_stage);
+    if transfer then
+      assert !next_stage[1].valid "request stage overflows";
+      if next_stage[0].valid then
+        next_stage[1] := offer;
+      else
+        next_stage[0] := offer;
+      end;
+    end;
+
+    -- Only the request that will be at the head is compared, whether it
+    -- stays there, moves up or arrives now.
+    if next_stage[0].valid then
+      next_match := TableMatch(next_stage[0]);
     end;
 
     -- VERIFICATION
@@ -253,7 +275,7 @@ ruleset burst: Event; status: Event; timeout: boolean; trained: boolean do
     -- RETIREMENT
     retire := count > 0 & done > 0 & table[head].state = VERIFIED;
     if retire then
-      assert table[head].seq = retire_seq "entry retired out of order";
+      assert table[head].seq = 0 "entry retired out of order";
     end;
 
     -- END OF CYCLE
@@ -270,19 +292,42 @@ ruleset burst: Event; status: Event; timeout: boolean; trained: boolean do
       head := (head + 1) % DEPTH;
       count := count - 1;
       done := done - 1;
-      retire_seq := (retire_seq + 1) % SEQS;
+
+      -- Renumber from the new oldest entry. Counting takes modulo a constant
+      -- instead would multiply the states by that constant.
+      for i: Index do
+        if !isundefined(table[i].seq) then
+          table[i].seq := table[i].seq - 1;
+        end;
+      end;
+      if written.valid then
+        written_seq := written_seq - 1;
+      end;
+      next_seq := next_seq - 1;
     end;
 
-    -- table write and first issue of the command taken last cycle
+    -- table write of the command taken last cycle
     if written.valid then
       assert isundefined(table[Slot(count - 1)].kind) "live entry overwritten";
       table[Slot(count - 1)].kind := written.kind;
       table[Slot(count - 1)].address := written.address;
       table[Slot(count - 1)].state := ISSUED;
       table[Slot(count - 1)].seq := written_seq;
-      if control = RUN & !failed then
+    end;
+
+    -- take, allocation and first issue
+    if take then
+      if !failed then
         Send();
       end;
+      taken := stage[0];
+      written_seq := next_seq;
+      next_seq := next_seq + 1;
+      count := count + 1;
+    else
+      undefine taken;
+      taken.valid := false;
+      undefine written_seq;
     end;
 
     if failed then
@@ -302,16 +347,6 @@ ruleset burst: Event; status: Event; timeout: boolean; trained: boolean do
       end;
     end;
 
-    if take then
-      taken := stage;
-      written_seq := next_seq;
-      next_seq := (next_seq + 1) % SEQS;
-      count := count + 1;
-    else
-      undefine taken;
-      taken.valid := false;
-      undefine written_seq;
-    end;
     written := taken;
     bypass[1] := bypass[0];
     bypass[0] := taken;
@@ -320,12 +355,13 @@ ruleset burst: Event; status: Event; timeout: boolean; trained: boolean do
       undefine offer;
       offer.valid := false;
     end;
-    -- The replay pair has one port, written in the cycle of a write transfer
-    -- and read during a reissue, so req_ready stays low while the channel
-    -- retrains or reissues.
-    ready := !next_stage.valid & control = RUN;
+    -- Ready leaves a register, so it must leave room for a transfer in the
+    -- next cycle even if nothing is taken then. The replay pair has one port,
+    -- written in the cycle of a write transfer and read during a reissue, so
+    -- req_ready also stays low while the channel retrains or reissues.
+    ready := !next_stage[1].valid & control = RUN;
     stage := next_stage;
-    if next_stage.valid then
+    if next_stage[0].valid then
       stage_match := next_match;
     else
       undefine stage_match;
@@ -354,22 +390,38 @@ invariant "line holds the entries sent, oldest first"
   line_count = sent
   & forall n: 0..DEPTH-1 do n < line_count -> line[n] = Slot(done + n) end;
 
+invariant "request stage fills from the head"
+  stage[1].valid -> stage[0].valid;
+
 invariant "no replay read while req_ready is high"
   !(ready & control = REISSUE);
 
 -- CASES REACHED
 cover "read held by the bypass only"
-  stage.valid & stage.kind = READ & !stage_match & BypassMatch(stage) & control = RUN;
+  stage[0].valid & stage[0].kind = READ & !stage_match & BypassMatch(stage[0]) & control = RUN;
 
 cover "write held by the bypass only"
-  stage.valid & stage.kind = WRITE & !stage_match & BypassMatch(stage) & control = RUN;
+  stage[0].valid & stage[0].kind = WRITE & !stage_match & BypassMatch(stage[0]) & control = RUN;
+
+cover "request held by the take of the cycle before only"
+  stage[0].valid & !stage_match & control = RUN
+  & bypass[0].valid & Conflicts(stage[0].kind, stage[0].address, bypass[0].kind, bypass[0].address)
+  & !(bypass[1].valid & Conflicts(stage[0].kind, stage[0].address, bypass[1].kind, bypass[1].address));
+
+cover "request held by the take two cycles before only"
+  stage[0].valid & !stage_match & control = RUN
+  & bypass[1].valid & Conflicts(stage[0].kind, stage[0].address, bypass[1].kind, bypass[1].address)
+  & !(bypass[0].valid & Conflicts(stage[0].kind, stage[0].address, bypass[0].kind, bypass[0].address));
+
+cover "takes in two cycles running, a request waiting and req_ready high"
+  bypass[0].valid & bypass[1].valid & stage[0].valid & ready;
 
 cover "reissue with a verified entry not yet retired"
   control = REISSUE & done > 0 & sent = 0;
 
-cover "full window with a request waiting"
-  count = DEPTH & stage.valid;
+cover "full window with two requests waiting"
+  count = DEPTH & stage[1].valid;
 
 -- PROGRESS
 liveness "window drains"
-  !stage.valid & count = 0 & control = RUN;
+  !stage[0].valid & count = 0 & control = RUN;

@@ -748,8 +748,103 @@ def test_domain_reset_is_failure():
     issue_all(channel)
     channel.domain_reset()
     assert channel.training and channel.failure_causes == ['reset']
+    channel.domain_release()
     trained(channel)
     assert issue_all(channel)[0][1] == 3
+
+
+def test_domain_reset_not_counted_in_streak():
+    channel = trained(ref.Channel(retry_limit=0))
+    channel.offer(write(1), 3)
+    issue_all(channel)
+    channel.domain_reset('rclk')
+    assert not channel.failed and not channel.ready and channel.issue() is None
+    assert channel.answer_status(False) == 'ignored'
+    try:
+        channel.train(10, 10)
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError('retraining ran while a domain was in reset')
+    assert channel.counters['retrains'] == 0
+    channel.domain_release('rclk')
+    assert channel.counters['retrains'] == 1 and channel.streak == 0
+    trained(channel)
+    assert issue_all(channel)[0][1] == 3
+    assert channel.answer_status(False) == 'verified'
+
+
+def test_domain_reset_abandons_retraining():
+    channel = trained(ref.Channel(retry_limit=1))
+    channel.offer(read(1, 1))
+    issue_all(channel)
+    assert channel.answer_burst(0, False) == 'failure'
+    assert channel.training and channel.streak == 1
+
+    # both domains in reset at once give one retraining
+    channel.domain_reset('pclk')
+    channel.domain_reset('rclk')
+    channel.domain_release('pclk')
+    assert not channel.ready and channel.counters['retrains'] == 1
+    channel.domain_release('rclk')
+    assert channel.counters['retrains'] == 2 and channel.streak == 1
+    assert not channel.failed
+
+    trained(channel)
+    issue_all(channel)
+    assert channel.answer_burst(0, False) == 'failure'
+    assert channel.failed and channel.counters['retrains'] == 2
+    assert channel.failure_causes == ['check', 'reset', 'reset', 'check']
+
+
+def test_domain_reset_in_link_failed():
+    channel = trained(ref.Channel(retry_limit=0))
+    channel.offer(read(1, 1))
+    issue_all(channel)
+    channel.answer_burst(0, False)
+    assert channel.failed and channel.status == 0b101
+    causes = list(channel.failure_causes)
+
+    channel.domain_reset('pclk')
+    assert channel.failed and not channel.training and channel.status == 0b001
+    assert not channel.offer(read(2, 2)) and not channel.offer(write(2, 3), 5)
+    channel.domain_release('pclk')
+    assert channel.failed and channel.ready and not channel.training
+    assert channel.counters['retrains'] == 0 and channel.failure_causes == causes
+    assert channel.offer(read(2, 4))
+    assert channel.responses[-1] == ref.Response(4, 0, True)
+
+    # rst_n clears the failed state, but a reset still held keeps ready low
+    channel.domain_reset('rclk')
+    channel.reset()
+    assert not channel.failed and channel.training and not channel.ready
+    channel.domain_release('rclk')
+    assert channel.counters['retrains'] == 0
+    trained(channel)
+    assert channel.ready and channel.offer(read(2, 5))
+
+
+def test_link_failed_frees_replay_slots():
+    channel = trained(ref.Channel(depth=8, retry_limit=0))
+    for address in range(6):
+        assert channel.offer(write(address, address), 0x10 + address)
+    assert channel.replay_used == 6
+    issue_all(channel)
+    assert channel.answer_status(False) == 'verified'
+    assert channel.replay_used == 5
+    channel.answer_status(True)
+    assert channel.failed and channel.replay_used == 0
+    assert channel.counters['lost_writes'] == 5
+
+    assert channel.offer(write(9, 9), 0x99)
+    assert channel.replay_used == 0
+    channel.restart()
+    trained(channel)
+    assert channel.offer(write(9, 10), 0x9A)
+    assert channel.replay_used == 1
+    assert issue_all(channel) == [(write(9, 10), 0x9A)]
+    assert channel.answer_status(False) == 'verified'
+    assert channel.replay_used == 0
 
 
 def test_counters_saturate_and_clear():
@@ -762,12 +857,17 @@ def test_counters_saturate_and_clear():
     assert channel.counters['lost_writes'] == 0
 
 
-def traffic(link, cycles, rng, addresses=16, load=0.7, write_share=0.5, hold=0.0):
+def traffic(link, cycles, rng, addresses=16, load=0.7, write_share=0.5, hold=0.0, resets=()):
     expect = {}
     reads = []
     pending = None
     tag = 0
-    for _ in range(cycles):
+    for now in range(cycles):
+        for start, domain, length in resets:
+            if now == start:
+                link.channel.domain_reset(domain)
+            if now == start + length:
+                link.channel.domain_release(domain)
         if pending is None and rng.random() < load:
             address = rng.randrange(addresses)
             if rng.random() < write_share:
@@ -824,6 +924,20 @@ def test_link_without_hazard_check_goes_wrong():
     link = ref.Link(channel, phy)
     expect, reads = traffic(link, 12000, rng, hold=0.1)
     assert channel.responses != reads
+
+
+def test_link_domain_resets():
+    rng = random.Random(24)
+    phy = ref.Phy(seed=5)
+    link = ref.Link(ref.Channel(retry_limit=0), phy)
+    resets = [(500, 'pclk', 6), (1200, 'rclk', 4), (1900, 'pclk', 8), (1903, 'rclk', 9)]
+    expect, reads = traffic(link, 3000, rng, resets=resets)
+    channel = link.channel
+    assert not channel.failed
+    assert channel.responses == reads and len(reads) > 200
+    assert phy.memory == expect
+    assert channel.counters['retrains'] == 3
+    assert channel.failure_causes == ['reset'] * 4
 
 
 def test_link_failed_end_to_end():

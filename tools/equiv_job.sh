@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+set -euo pipefail
+top=$1
+clocks=$2
+liberty=$3
+threads=$4
+wall=$5
+
+quoted() {
+  local list=() word
+  for word in $1; do list+=("'$word'"); done
+  local IFS=,
+  echo "[${list[*]}]"
+}
+
+# An x that the reference leaves open may take any value in the netlist, as the
+# reference's findings call for.
+test -f in/ref.v.findings
+golden_x=free
+open_values=$(grep -E '^(x|undriven|full_case|parallel_case)[[:space:]]' in/ref.v.findings || true)
+if [ -n "$open_values" ]; then
+  golden_x=dont_care
+fi
+
+cat > job.yaml <<JOB
+$(printf '%s\n' "$open_values" | sed '/^$/d; s/^/# open in the reference: /')
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/$top.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: $(quoted "$liberty")
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: $(quoted "$clocks")
+constants: {scan_en: 0}
+control_rule: off
+hints: ['in/stages']
+threads: $threads
+budget_wall_s: $wall
+report_json: report.json
+log_file: eqcheck.log
+JOB

@@ -1,0 +1,196 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+# DESIGN
+# $(call json,FILE,EXPRESSION) gives a value of the design file d, lists as words
+json = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(1)")); v = $(2); print(" ".join(v) if isinstance(v, list) else v)')
+
+TOP_FILES := $(call json,design.json,d["files"])
+TOP_CLOCKS := $(call json,design.json,[clock["port"] for clock in d["clocks"]])
+CHANNEL_FILES := $(call json,designs/dlc_channel.json,d["files"])
+CHANNEL_CLOCKS := $(call json,designs/dlc_channel.json,[clock["port"] for clock in d["clocks"]])
+BENCH_TOP := $(call json,design.json,d["bench"]["top"])
+BENCH_FILES := $(call json,design.json,d["bench"]["files"])
+BENCH_INCLUDES := $(call json,design.json,d["inc"] + d["bench"]["inc"])
+BENCH_PERIOD := $(call json,design.json,d["clocks"][0]["period_ns"])
+
+# PDK
+# Flops map to DFFHQN, which the layout swaps for its scan twin SDFH, so flops
+# without a twin are barred. Flops and clock gates come from LVT alone.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR := $(PLATFORM)/lib/NLDM
+SLOW_LIBERTY := $(foreach vt,LVT RVT SLVT, \
+	$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SRAM_LIBERTY := $(LIBERTY_DIR)/fakeram_256x128.lib
+DONT_USE := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* SDF* \
+	*DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL \
+	*x1p*_ASAP7* *xp*_ASAP7*
+
+# CONTENT STAMPS
+# A stage's stamp holds a hash of its input files and settings. It is rewritten
+# only when that hash changes, so a stage is redone for new content, never for
+# a new date alone.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(strip $(2))'; cat $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all ci tables lint bench model synth synth-channel synth-top equiv equiv-channel equiv-top \
+	early early-channel early-top clean-synth FORCE
+FORCE:
+
+all: tables lint synth
+
+ci: tables lint synth equiv
+
+# CODE TABLES
+TABLES := build/tables
+
+tables:
+	@mkdir -p $(TABLES)
+	$(PYTHON) model/gen_code_tables.py $(TABLES)/dlc_code_pkg.sv
+	diff -u rtl/dlc_code_pkg.sv $(TABLES)/dlc_code_pkg.sv
+
+# LINT
+LINT := build/lint
+
+lint: $(LINT)/passed
+
+$(LINT)/inputs.sha: FORCE
+	$(call stamp,$(TOP_FILES) tools/tools.mk tools/lint_cells.sv,$(SYNTH_VERSION))
+
+$(LINT)/passed: $(LINT)/inputs.sha
+	$(call lint_command,dlc_top,$(TOP_FILES)) 2>&1 | tee $(LINT)/lint.log
+	touch $@
+
+# TESTBENCH
+BENCH := build/bench
+BENCH_MODELS ?=
+
+bench: $(BENCH)/passed
+
+$(BENCH)/inputs.sha: FORCE
+	$(call stamp,$(BENCH_MODELS) $(TOP_FILES) $(BENCH_FILES) tools/tools.mk,$(SIM_VERSION) $(BENCH_PERIOD))
+
+$(BENCH)/$(BENCH_TOP): $(BENCH)/inputs.sha
+	rm -rf $(BENCH)/build
+	$(call bench_build,$(BENCH_TOP),$(BENCH)/build,$(BENCH_MODELS) $(TOP_FILES) $(BENCH_FILES),$(BENCH_INCLUDES)) > $(BENCH)/build.log 2>&1
+	cp $(BENCH)/build/$(BENCH_TOP) $@
+
+# Each entry of the bench's plusargs is one run. A run passes when its last
+# line is BENCH PASS and no line reports a failure.
+$(BENCH)/passed: $(BENCH)/$(BENCH_TOP)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+		echo "run $$name"; \
+		$(BENCH)/$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD) > "$(BENCH)/$$name.log" 2>&1 || true; \
+		if ! tail -n 1 "$(BENCH)/$$name.log" | grep -qx 'BENCH PASS'; then exit 1; fi; \
+		if grep -q 'BENCH FAIL\|%Error' "$(BENCH)/$$name.log"; then exit 1; fi; \
+	done
+	touch $@
+
+# SYNTHESIS
+CHANNEL_SYNTH := build/dlc_channel/synth
+TOP_SYNTH := build/dlc_top/synth
+CHANNEL_PARAMETERS ?=
+CHANNEL_VIEW := build/dlc_channel/views/dlc_channel_slow.lib
+TOP_MACROS := $(SRAM_LIBERTY) $(wildcard $(CHANNEL_VIEW))
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(SLOW_LIBERTY) $(DONT_USE)
+
+synth: synth-channel synth-top
+synth-channel: $(CHANNEL_SYNTH)/dlc_channel.v
+synth-top: $(TOP_SYNTH)/dlc_top.v
+
+$(CHANNEL_SYNTH)/inputs.sha: FORCE
+	$(call stamp,$(CHANNEL_FILES) $(wildcard constraints/dlc_channel*.sdc) tools/tools.mk tools/synth.tcl,$(SYNTH_SETTINGS) $(CHANNEL_PARAMETERS))
+
+$(CHANNEL_SYNTH)/dlc_channel.v: $(CHANNEL_SYNTH)/inputs.sha
+	$(call synth_command,dlc_channel,$(@D),constraints/dlc_channel.sdc,$(CHANNEL_FILES),,,$(CHANNEL_PARAMETERS)) 2>&1 | tee $(@D)/synth.log
+
+# The top takes the partition as a black box, and its timing view once the
+# partition's layout has written one.
+# The top's skid registers, response FIFO and side ring are wide enabled
+# registers, so the top takes inferred clock gates and the partition does not.
+TOP_CLOCK_GATE := ICGx1_ASAP7_75t_L
+
+$(TOP_SYNTH)/inputs.sha: FORCE
+	$(call stamp,$(TOP_FILES) $(wildcard constraints/dlc_top*.sdc) tools/tools.mk tools/synth.tcl $(TOP_MACROS),$(SYNTH_SETTINGS) $(TOP_CLOCK_GATE))
+
+$(TOP_SYNTH)/dlc_top.v: $(TOP_SYNTH)/inputs.sha
+	$(call synth_command,dlc_top,$(@D),constraints/dlc_top.sdc,$(TOP_FILES),dlc_channel,$(TOP_MACROS),,$(TOP_CLOCK_GATE)) 2>&1 | tee $(@D)/synth.log
+
+clean-synth:
+	rm -rf $(CHANNEL_SYNTH) $(TOP_SYNTH)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs in in/.
+CHANNEL_EQUIV := $(CHANNEL_SYNTH)/equiv
+TOP_EQUIV := $(TOP_SYNTH)/equiv
+
+equiv: equiv-channel equiv-top
+equiv-channel: $(CHANNEL_EQUIV)/passed
+equiv-top: $(TOP_EQUIV)/passed
+
+$(CHANNEL_EQUIV)/inputs.sha: $(CHANNEL_SYNTH)/dlc_channel.v FORCE
+	$(call stamp,$< $(CHANNEL_FILES) tools/tools.mk tools/equiv_job.sh,$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_WALL_SECONDS))
+
+$(CHANNEL_EQUIV)/passed: $(CHANNEL_EQUIV)/inputs.sha
+	rm -rf $(@D)/in && mkdir -p $(@D)/in
+	$(call equiv_reference,dlc_channel,$(@D)/in/ref.v,$(CHANNEL_FILES),,) > $(@D)/reference.log 2>&1
+	cp -r $(CHANNEL_SYNTH)/dlc_channel.v $(CHANNEL_SYNTH)/stages $(@D)/in/
+	cd $$(realpath $(@D)) && $(call equiv_job,dlc_channel,$(CHANNEL_CLOCKS),) && \
+		/usr/bin/time -f 'wall %e s' -o time.txt $(equiv_command)
+	cat $(@D)/time.txt
+	touch $@
+
+$(TOP_EQUIV)/inputs.sha: $(TOP_SYNTH)/dlc_top.v FORCE
+	$(call stamp,$< $(TOP_FILES) tools/tools.mk tools/equiv_job.sh,$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_WALL_SECONDS))
+
+$(TOP_EQUIV)/passed: $(TOP_EQUIV)/inputs.sha
+	rm -rf $(@D)/in && mkdir -p $(@D)/in
+	$(call equiv_reference,dlc_top,$(@D)/in/ref.v,$(TOP_FILES),dlc_channel,$(SRAM_LIBERTY)) > $(@D)/reference.log 2>&1
+	cp -r $(TOP_SYNTH)/dlc_top.v $(TOP_SYNTH)/stages $(@D)/in/
+	cd $$(realpath $(@D)) && $(call equiv_job,dlc_top,$(TOP_CLOCKS),$(SRAM_LIBERTY)) && \
+		/usr/bin/time -f 'wall %e s' -o time.txt $(equiv_command)
+	cat $(@D)/time.txt
+	touch $@
+
+# EARLY SIGN-OFF
+# Constraints against each level's synthesized netlist, before layout.
+EARLY := build/signoff
+
+early: early-channel early-top
+
+early-channel: $(CHANNEL_SYNTH)/dlc_channel.v
+	signoff run signoff/dlc_channel.toml -j $(THREADS) --early $< --out $(EARLY)/dlc_channel.early
+
+early-top: $(TOP_SYNTH)/dlc_top.v
+	signoff run signoff/dlc_top.toml -j $(THREADS) --early $< --out $(EARLY)/dlc_top.early
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model THREADS=$(THREADS)
+
+# LAYOUT
+-include flow/layout.mk
+
+# The layout reads the netlists, so synthesis comes first.
+ifdef CB
+$(CB)/floorplan.stamp: $(CHANNEL_SYNTH)/dlc_channel.v
+$(TB)/floorplan.stamp: $(TOP_SYNTH)/dlc_top.v
+endif

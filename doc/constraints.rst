@@ -1,0 +1,243 @@
+Gurnard-DLC timing constraints
+==============================
+
+The block is timed at two levels, the top ``dlc_top`` and the channel
+partition ``dlc_channel``, each in a functional mode (``func``) and a scan
+shift mode (``shift``). The functional file of each level holds all of its
+constraints and reads on its own, as the layout flow needs. The shift file
+sets a flag and reads the functional file, which then takes the shift periods,
+uncertainties and ``scan_en`` value, so both modes carry the same ports,
+exceptions and bounds. Times are in ps and loads in fF, as in the ASAP7
+Liberty.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (top)
+     - clock (partition)
+     - source
+     - period, func
+     - setup uncertainty
+   * - ``clk_mc``
+     - ``clk_mc``
+     - port ``clk_mc``
+     - 666.65
+     - 20
+   * - ``clk_cfg``
+     - none
+     - port ``clk_cfg``
+     - 1333.3
+     - 40
+   * - ``pclk_0`` to ``pclk_3``
+     - ``pclk``
+     - port ``pclk[N]``
+     - 1000
+     - 30
+   * - ``rclk_0`` to ``rclk_3``
+     - ``rclk``
+     - port ``rclk[N]``
+     - 1000
+     - 30
+   * - ``tclk_out_0`` to ``tclk_out_3``
+     - ``tclk_out``
+     - generated from ``pclk[N]`` on port ``tclk_out[N]``
+     - 1000
+     - 30
+
+Hold uncertainty is 8 ps on every clock. We write ``clk_mc`` as 666.65 ps,
+exactly half of ``clk_cfg``, because a period of 666.7 ps would put a
+``clk_cfg`` edge 0.1 ps before a ``clk_mc`` edge and turn every path between
+the two into a 0.1 ps check. Both periods stay within the specification's
+limits. Paths between ``clk_mc`` and ``clk_cfg`` are timed as ordinary
+synchronous paths.
+
+In shift mode every clock port has a 4000 ps period with 120 ps of setup
+uncertainty and ``scan_en`` is held at 1 by case analysis. The functional mode
+holds it at 0. Port delays and exceptions are the same in both modes.
+
+Cells and nets get a 5% early and late derate at every corner. The
+``fakeram_256x128`` macros have only a typical view, so they get 10%.
+
+Top ports
+---------
+
+These budgets are the specification's and are not derived here. Scheduler
+and register ports count from the mean clock arrival at the registers
+(``at_mean_arrival``), and the PHY ports from the clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input min, max
+     - output min, max
+   * - ``sch*``
+     - ``clk_mc``, mean arrival
+     - 0, 300
+     - 0, 300
+   * - ``cfg_*``
+     - ``clk_cfg``, mean arrival
+     - 0, 535
+     - 0, 535
+   * - ``phyN_rx_*``
+     - ``rclk_N`` at the pin
+     - 100, 650
+     -
+   * - ``phyN_tx_*``
+     - ``tclk_out_N`` at the pin
+     -
+     - -100, 650
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock, mean arrival
+     - 0, 25% of period
+     - 0, 25% of period
+
+The scan ports are not in the specification. Chains 8N to 8N+5 run on
+``clk_mc``, 8N+6 on ``rclk_N``, 8N+7 on ``pclk_N``, and the top's own chains
+32, 33 and 35 on ``clk_mc`` and 34 on ``clk_cfg``. A quarter of the period
+(167 ps on ``clk_mc`` in functional mode, 1000 ps in shift) leaves the tester
+interface loose while every scan path is still timed.
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R``. Outputs carry 5 fF at the top and
+4 fF at the partition.
+
+Partition budgets
+-----------------
+
+The partition's north ports talk to the top's skid registers and SRAM
+wrappers (``req_*``, ``replay_*``, ``rsp_*``) and to the register block
+(``ctl_*``, ``sts_*``). We derive their budgets from the ``clk_mc`` plan:
+
+* insertion at most 640 ps from the top port, of which at most 330 ps is the
+  top's trunk and at most 280 ps lies inside a partition;
+* skew at most 120 ps across the block and 60 ps within a partition;
+* the top's own sinks are delayed to the partitions' leaf arrival.
+
+Since the top's sinks are balanced to the partitions' mean leaf arrival, the
+120 ps across the block puts every sink within 60 ps of that mean, and the
+partition's own sinks within 30 ps of it. Budgets count from the mean, so the
+partition's insertion delay cancels and only these offsets enter.
+``clk_cfg`` registers at the top sit on the same balanced tree with rising
+edges aligned to ``clk_mc``. A ``ctl_*`` or ``sts_*`` path therefore has one
+``clk_mc`` period like any other north path, and we time it against
+``clk_mc``, with the 20 ps of extra ``clk_cfg`` uncertainty added to the
+``sts_*`` outputs.
+
+The figures below are for the ``DFFHQNx1`` flop and a ``BUFx4`` stage with the
+5% derate. At SS the flop's clock-to-output is 51 ps, its setup 18 ps and a
+buffer stage about 40 ps. At FF they are 23 ps, 9 ps (hold) and 19 ps. The
+wire from the top's wrapper channel to the partition's north edge is taken as
+three buffer stages at SS (about 130 ps).
+
+* Input, setup: a top flop clocked up to 60 ps late, 51 ps to its output and
+  130 ps of wire reach the pin at 241 ps. We give 300 ps, which leaves the top
+  59 ps for the replay pair's read select. The partition keeps
+  666.65 - 20 - 300 = 346 ps for its input buffer, wire and setup.
+* Output, setup: the top's capture flop can be clocked 60 ps early and needs
+  18 ps of setup, 130 ps of wire and about 40 ps for one level of response or
+  SRAM address select, 248 ps in all. We give 300 ps, and 320 ps for
+  ``sts_*``.
+* Input, hold: the earliest top flop (60 ps early) with 23 ps to its output and
+  one 19 ps buffer reaches the pin 18 ps before the mean edge. We give
+  -20 ps.
+* Output, hold: the top's capture flop can be clocked 60 ps late and needs
+  9 ps of hold, less at least one 19 ps buffer on the way. The data must hold
+  for 50 ps after the edge, which is an output delay of -50 ps.
+
+The hold budgets call for delay cells on the north ports inside the
+partition, so the top needs none on these buses.
+
+The PHY ports pass one buffer at the top, and the PHY clock passes one buffer
+on its way to the partition pin. We allow 20 ps between the two, so the
+partition sees the top's receive window as 80 to 670 ps and its transmit
+window as -120 to 670 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input min, max
+     - output min, max
+   * - ``req_valid``, ``req_cmd``, ``req_wdata``, ``replay_rdata``,
+       ``rsp_hold``, ``ctl_*``
+     - ``clk_mc``, mean arrival
+     - -20, 300
+     -
+   * - ``req_ready``, ``replay_wr_addr``, ``replay_rd_en``,
+       ``replay_rd_addr``, ``rsp_valid``, ``rsp_rdata``, ``rsp_err``,
+       ``rsp_tag``
+     - ``clk_mc``, mean arrival
+     -
+     - -50, 300
+   * - ``sts_*``
+     - ``clk_mc``, mean arrival
+     -
+     - -50, 320
+   * - ``phy_rx_*``
+     - ``rclk`` at the pin
+     - 80, 670
+     -
+   * - ``phy_tx_*``
+     - ``tclk_out`` at the pin
+     -
+     - -120, 670
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock, mean arrival
+     - 0, 25% of period
+     - 0, 25% of period
+
+Asynchronous paths
+------------------
+
+``clk_mc``, ``pclk`` and ``rclk`` are asynchronous to each other. We use no
+clock groups and no false paths between them. Every path from one to another
+has a ``set_max_delay -ignore_clock_latency`` bound and only its hold check is
+removed. Such a path either ends in the first stage of a two-flop
+synchronizer (the ``meta`` register of ``dlc_sync``) or reads FIFO storage that
+a synchronized Gray pointer has published, and the two kinds get different
+bounds.
+
+* Into a first stage: the Gray pointer buses must meet 400 ps bit to bit. A
+  pointer bit can launch up to 60 ps apart from its neighbours and be captured
+  up to 60 ps apart, so the data bound is 400 - 60 - 60 = 280 ps. Resets and
+  levels that cross through ``dlc_sync`` get the same bound.
+* FIFO storage: an entry is written no later than the pointer that publishes
+  it, and the reader uses it at least two destination edges after the pointer
+  reaches a first stage. A bound of 600 ps, below the shortest period of
+  666.65 ps, leaves more than a cycle to spare. The transmit FIFO's read
+  through the gearbox takes about 360 ps at SS, well over 280.
+
+The resets (``rst_n``, ``rst_cfg_n``, ``prst_n``, ``rrst_n``) and
+``phy_train_done`` enter two-flop synchronizers, and ``phy_train_req`` is a
+four-phase handshake that the PHY synchronizes. Their paths are bounded from
+or to the port, again with hold removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound
+   * - between ``clk_mc``, ``pclk`` and ``rclk``, into a synchronizer
+     - 280
+   * - between ``clk_mc``, ``pclk`` and ``rclk``, FIFO storage
+     - 600
+   * - partition reset and ``phy_train_done`` pins to the first stage
+     - 300
+   * - partition ``phy_train_req`` flop to the pin
+     - 300
+   * - top reset ports to the first stage, across the whole top
+     - 800
+   * - top ``phyN_train_done`` and ``phyN_train_req`` ports
+     - 300
+
+The top's own logic has no crossings of asynchronous clocks, since
+``pclk_N`` and ``rclk_N`` reach only the partitions. The crossings inside a
+partition are bounded by the partition's constraints. A flat timing run
+across the hierarchy must carry those bounds for each ``u_channelN``.
+
+Multicycle paths and false paths inside one clock are not used.

@@ -66,3 +66,31 @@ utl::info FLW 911 "Scan swap: $swapped flops replaced, $inverted with an inverte
 if {[llength $kept] > 0} {
   utl::warn FLW 912 "[llength $kept] sequential cells have no scan twin: [lrange $kept 0 9]"
 }
+
+# CLOCK GATE TEST ENABLES
+# Clock gates that synthesis inferred come with their test enable tied low.
+# In shift every gate must pass the clock, so each one goes to scan_en, and
+# a tie cell left with nothing to drive is removed.
+set gates 0
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $enable_net} continue
+  $test_enable disconnect
+  $test_enable connect $enable_net
+  if {$net ne "NULL"} {
+    dict set old_nets [$net getName] $net
+  }
+  incr gates
+}
+dict for {name net} $old_nets {
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} continue
+  set tie [[lindex [$net getITerms] 0] getInst]
+  if {[string match TIE* [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 913 "Scan swap: $gates clock gate test enables moved to $::env(SCAN_ENABLE)."

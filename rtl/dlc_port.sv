@@ -29,7 +29,32 @@ module dlc_port (
   input  logic         rsp_err,
   input  logic [6:0]   rsp_tag,
   output logic         rsp_hold,
-  input  logic         sts_ready
+  input  logic         sts_ready,
+
+  // settings and state, between the register file and the partition
+  input  logic [3:0]   regs_retry_limit,
+  input  logic [15:0]  regs_timeout,
+  input  logic [19:0]  regs_train_timeout,
+  input  logic         regs_restart,
+  input  logic [3:0]   regs_clear,
+  output logic [3:0]   ctl_retry_limit,
+  output logic [15:0]  ctl_timeout,
+  output logic [19:0]  ctl_train_timeout,
+  output logic         ctl_restart,
+  output logic [3:0]   ctl_clear,
+  input  logic [15:0]  sts_crc_errors,
+  input  logic [15:0]  sts_ack_errors,
+  input  logic [15:0]  sts_retrains,
+  input  logic [15:0]  sts_lost_writes,
+  input  logic         sts_failed,
+  input  logic         sts_training,
+  output logic [15:0]  regs_crc_errors,
+  output logic [15:0]  regs_ack_errors,
+  output logic [15:0]  regs_retrains,
+  output logic [15:0]  regs_lost_writes,
+  output logic         regs_failed,
+  output logic         regs_training,
+  output logic         regs_ready
 );
 
   localparam int RSP_BITS   = 264;   // {err, tag, rdata}
@@ -48,6 +73,27 @@ module dlc_port (
   );
 
   assign reset = ~reset_n_sync;
+
+  // SETTINGS AND STATE STAGE
+
+  // The register file sits at the middle of the block, a few hundred um from
+  // the outer partitions. One register stage here, beside the partition,
+  // splits that distance in both directions. The interface allows four
+  // cycles for a setting to take effect.
+  always_ff @(posedge clk_mc) begin
+    ctl_retry_limit   <= regs_retry_limit;
+    ctl_timeout       <= regs_timeout;
+    ctl_train_timeout <= regs_train_timeout;
+    ctl_restart       <= regs_restart;
+    ctl_clear         <= regs_clear;
+    regs_crc_errors   <= sts_crc_errors;
+    regs_ack_errors   <= sts_ack_errors;
+    regs_retrains     <= sts_retrains;
+    regs_lost_writes  <= sts_lost_writes;
+    regs_failed       <= sts_failed;
+    regs_training     <= sts_training;
+    regs_ready        <= sts_ready;
+  end
 
   // REQUEST SKID REGISTER
 

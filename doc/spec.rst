@@ -206,9 +206,14 @@ order of writes.
 * the window is full, or it is a read and ``rsp_hold`` is high;
 * the channel is not ready (reset, retraining, reissue).
 
-The compare runs one cycle before the take against the table as it stands,
-and an entry is written into the table one cycle after its take, so the
-bypass holds what was taken in each of the two cycles before. A bypass that
+The head of the stage is compared in its take cycle, from a registered copy
+of its address and kind, against the table as it stands. An entry is written
+into the table one cycle after its take, so the bypass holds what was taken
+in each of the two cycles before. The older of the two is already in the
+table by then and is kept in the bypass only as a margin: the window model
+compares one cycle earlier, where both are needed, and so covers this
+pipeline too. A request may therefore be taken in the cycle after the
+verification that released it. A bypass that
 held the last two commands instead would keep a read waiting behind a write
 that was verified long ago, and the window would deadlock. The request stage
 holds two requests, so ``req_ready`` can leave a register and the stage can
@@ -321,13 +326,26 @@ entry is verified, by a restart and by ``rst_n``. Entering the link-failed
 state flushes the transmit side, lowers ``train_req`` and frees the lost
 writes' replay slots.
 ``RETRAINS`` counts the retrainings for failures, domain resets and restarts,
-but not the one after ``rst_n``. ``CRC_ERRORS`` and ``ACK_ERRORS`` count only
-answers that are not ignored.
+but not the one after ``rst_n``. ``ACK_ERRORS`` counts only statuses that are
+not ignored.
 
-In the link-failed state, reads still wait while ``rsp_hold`` is high, and
-lost writes take no replay slot. During the retraining after a restart the
-channel reports retraining, not failed, and takes no requests. No request is
-taken during a reissue.
+The link-failed state starts at once. ``sts_failed`` and ``sts_ready`` rise,
+``LOST_WRITES`` adds every unverified write of the window in the first failed
+cycle, and requests are taken and dropped while the transmit flush runs. The
+requests in the stage when the link fails are dropped too. Reads still wait
+while ``rsp_hold`` is high and until the window's reads have been answered,
+one a cycle. Lost writes take no replay slot, and every slot counts as free.
+A restart waits until the window has drained. During the retraining after a
+restart the channel reports retraining, not failed, and takes no requests.
+No request is taken during a reissue.
+
+``STATUS.retraining`` is high from the start of the flush until capture
+writes run again, and low during the reissue and the link-failed state.
+``RETRAINS`` counts a retraining when it starts, also one that later times
+out. ``CRC_ERRORS`` counts a failing burst even when it was not the expected
+answer, and a status after a failed burst in the same cycle is ignored. The
+wait for ``stopped`` to fall after a retraining is not bounded, since it
+depends only on the block's own clocks.
 
 Crossing FIFOs and resets
 -------------------------

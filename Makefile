@@ -78,27 +78,40 @@ $(LINT)/passed: $(LINT)/inputs.sha
 
 # TESTBENCH
 BENCH := build/bench
-BENCH_MODELS ?=
+
+# The kit's SRAM model ORs each write into the old word. The bench uses a
+# copy made at build time with a plain write, and the kit's own model of the
+# clock gate cell.
+KIT_MODELS := build/kit
+SRAM_MODEL := $(PLATFORM)/verilog/fakeram_256x128.v
+ICG_MODEL := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_MODELS ?= $(KIT_MODELS)/fakeram_256x128.v $(ICG_MODEL)
+
+$(KIT_MODELS)/fakeram_256x128.v: $(SRAM_MODEL)
+	@mkdir -p $(@D)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
 bench: $(BENCH)/passed
 
-$(BENCH)/inputs.sha: FORCE
+$(BENCH)/inputs.sha: $(KIT_MODELS)/fakeram_256x128.v FORCE
 	$(call stamp,$(BENCH_MODELS) $(TOP_FILES) $(BENCH_FILES) tools/tools.mk,$(SIM_VERSION) $(BENCH_PERIOD))
 
-$(BENCH)/$(BENCH_TOP): $(BENCH)/inputs.sha
+$(BENCH)/$(BENCH_TOP): $(BENCH)/inputs.sha $(KIT_MODELS)/fakeram_256x128.v
 	rm -rf $(BENCH)/build
 	$(call bench_build,$(BENCH_TOP),$(BENCH)/build,$(BENCH_MODELS) $(TOP_FILES) $(BENCH_FILES),$(BENCH_INCLUDES)) > $(BENCH)/build.log 2>&1
 	cp $(BENCH)/build/$(BENCH_TOP) $@
 
 # Each entry of the bench's plusargs is one run. A run passes when its last
-# line is BENCH PASS and no line reports a failure.
+# line, before the simulator's closing report, is BENCH PASS and no line
+# reports a failure.
 $(BENCH)/passed: $(BENCH)/$(BENCH_TOP)
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
 	while read -r plusargs; do \
 		name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
 		echo "run $$name"; \
 		$(BENCH)/$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD) > "$(BENCH)/$$name.log" 2>&1 || true; \
-		if ! tail -n 1 "$(BENCH)/$$name.log" | grep -qx 'BENCH PASS'; then exit 1; fi; \
+		if ! grep -v '^- ' "$(BENCH)/$$name.log" | tail -n 1 | grep -qx 'BENCH PASS'; then exit 1; fi; \
 		if grep -q 'BENCH FAIL\|%Error' "$(BENCH)/$$name.log"; then exit 1; fi; \
 	done
 	touch $@

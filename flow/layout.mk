@@ -79,15 +79,18 @@ $(CB)/place.done: $(CB)/place.stamp $(CB)/floorplan.done
 # The timing view is written from the SDC without its set_driving_cell lines,
 # which would count the clock port's driver into every arc.
 $(ABSTRACT)/abstract.stamp: layout-force
-	@$(PYTHON) flow/stamp.py $@ flow/abstract.tcl
+	@$(PYTHON) flow/stamp.py $@ flow/abstract.tcl flow/layout.mk
 
 ABSTRACT_STAGE := 3_place
 
 $(ABSTRACT)/abstract.done: $(ABSTRACT)/abstract.stamp $(CB)/place.done
 	mkdir -p $(ABSTRACT)
 	grep -v '^ *set_driving_cell' $(CR)/$(ABSTRACT_STAGE).sdc > $(CR)/$(ABSTRACT_STAGE)_abstract.sdc
-	$(call layout_orfs,dlc_channel,$(CHANNEL_SDC)) run RUN_SCRIPT=$(LAYOUT_FLOW)/abstract.tcl \
-		RUN_LOG_NAME_STEM=abstract ABSTRACT_DIR=$(ABSTRACT) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+	for view in slow:WC typical:TC fast:BC; do \
+		$(call layout_orfs,dlc_channel,$(CHANNEL_SDC)) run RUN_SCRIPT=$(LAYOUT_FLOW)/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$${view%:*} ABSTRACT_DIR=$(ABSTRACT) ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+			ABSTRACT_VIEW=$${view%:*} CORNER=$${view#*:} || exit 1; \
+	done
 	touch $@
 
 # TOP FLOORPLAN

@@ -1,0 +1,65 @@
+include = "signoff/dlc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dlc_top/synth/dlc_top.v"
+def = "build/dlc_top/final.def"
+gds = "build/dlc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dlc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dlc_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "dlc_channel"
+lef = "build/dlc_channel/views/dlc_channel.lef"
+gds = "build/dlc_channel/final.gds"
+lib = { slow = "build/dlc_channel/views/dlc_channel_slow.lib", typical = "build/dlc_channel/views/dlc_channel_typical.lib", fast = "build/dlc_channel/views/dlc_channel_fast.lib" }
+
+# PORT BUDGETS
+# The locked budgets hold in func. In shift the same ports keep them, and the
+# scan ports take a quarter of the test clock's period.
+[[timing.port]]
+name = ["phy*_rx_*"]
+modes = ["shift"]
+input_ns = [0.1, 0.65]
+
+[[timing.port]]
+name = ["phy*_tx_*"]
+modes = ["shift"]
+output_ns = [-0.1, 0.65]
+
+[[timing.port]]
+name = ["sch*"]
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.535]
+output_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL declares the ports and ties the outputs low"

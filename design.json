@@ -141,7 +141,8 @@
   "spec": "doc/spec.rst",
   "model": "model/dlc_ref.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dlc_channel"
   ],
   "platform": "asap7",
   "flow": {

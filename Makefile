@@ -54,7 +54,50 @@ FORCE:
 
 all: tables lint synth
 
-ci: tables lint synth equiv
+# The test command. Each group writes into build/ and fails on any miss.
+ci: tables refmodel codec lint signoff-function synth equiv layout layout-check
+	$(MAKE) -j 2 early-placed
+
+# REFERENCE MODEL
+refmodel:
+	$(PYTHON) model/test_dlc_ref.py
+	$(PYTHON) model/gen_vectors.py --check
+
+# CODER AND DECODER UNIT BENCH
+CODEC := build/codec
+CODEC_FILES := rtl/dlc_code_pkg.sv rtl/dlc_tx_coder.sv rtl/dlc_rx_decoder.sv tests/dlc_codec_tb.sv
+
+codec: $(CODEC)/passed
+
+$(CODEC)/inputs.sha: FORCE
+	$(call stamp,$(CODEC_FILES) tests/cases/coder.hex tests/cases/decoder.hex tools/tools.mk,$(SIM_VERSION))
+
+$(CODEC)/passed: $(CODEC)/inputs.sha
+	rm -rf $(CODEC)/build
+	$(call bench_build,dlc_codec_tb,$(CODEC)/build,$(CODEC_FILES),) > $(CODEC)/build.log 2>&1
+	$(CODEC)/build/dlc_codec_tb +seed=1 > $(CODEC)/run.log 2>&1 || true
+	grep -v '^- ' $(CODEC)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
+	! grep -q 'BENCH FAIL\|%Error' $(CODEC)/run.log
+	touch $@
+
+# FUNCTION SIGN-OFF
+# The sign-off command's own checks of the design file, the testbench on the
+# RTL and the locked limits, at both levels. Each run has its own folder.
+SIGNOFF_OUT := build/signoff
+
+signoff-function:
+	signoff run signoff/dlc_top.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/dlc_top.function
+	signoff run signoff/dlc_channel.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/dlc_channel.function
+
+# EARLY SIGN-OFF ON THE PLACED LAYOUTS
+.PHONY: refmodel codec signoff-function early-placed early-placed-channel early-placed-top
+early-placed: early-placed-channel early-placed-top
+
+early-placed-channel:
+	signoff run signoff/dlc_channel.toml -j $(THREADS) --early $(CR)/3_place.def --out $(SIGNOFF_OUT)/dlc_channel.early
+
+early-placed-top:
+	signoff run signoff/dlc_top.toml -j $(THREADS) --early $(TR)/3_place.def --out $(SIGNOFF_OUT)/dlc_top.early
 
 # CODE TABLES
 TABLES := build/tables

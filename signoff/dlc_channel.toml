@@ -14,6 +14,10 @@ sdc = ["constraints/dlc_channel.sdc"]
 name = "shift"
 sdc = ["constraints/dlc_channel_shift.sdc"]
 
+# The partition's bench is the top's, whose SRAM wrappers hold this macro.
+[[macro]]
+name = "fakeram_256x128"
+
 # PORT BUDGETS
 # The north ports face the top's registers and SRAM wrappers, with every
 # clk_mc sink held within 60 ps of the partitions' mean arrival.

@@ -386,3 +386,42 @@ cycles.
      - 10.6
    * - through the reorder pair
      - 13.6
+
+Size
+----
+
+``RETRY_DEPTH`` is the parameter that moves the partition's size most. At
+first synthesis (slow corner, scan flops not yet swapped in) we counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``RETRY_DEPTH``
+     - logic cells
+     - registers
+   * - ``dlc_channel``
+     - 128
+     - 61,555
+     - 15,752
+   * - ``dlc_channel``
+     - 144
+     - 63,972
+     - 16,425
+   * - ``dlc_top`` (own cells)
+     - n/a
+     - 49,282
+     - 22,732
+
+The plan asks for the depth that comes nearest 66,000 cells a partition.
+Even the largest accepted depth, 144, falls short, so we set 144 and correct
+the planned partition size to 64,000 cells. Nothing is padded or cut.
+
+The top holds about twice its planned 26,000 cells. Most of its registers
+are in ``dlc_port``: the request and response skid registers, the 8-burst
+response FIFO that keeps short stalls out of the reorder pair (DR19), the
+ring of error flags and tags beside the reorder pair, and the settings stage.
+Synthesis turns enables of eight bits or more into clock gates at the top,
+which replaces one multiplexer per register bit. Without them the top was
+77,300 cells. The clock gates that the RTL instantiates are the kit's RVT
+cell, the one whose simulation model the kit ships.

@@ -82,11 +82,13 @@ $(CODEC)/passed: $(CODEC)/inputs.sha
 
 # FUNCTION SIGN-OFF
 # The sign-off command's own checks of the design file, the testbench on the
-# RTL and the locked limits, at both levels. Each run has its own folder.
+# RTL and the locked limits, at both levels, and its mutants at the top,
+# whose draw covers every module of the partition too. Each run has its own
+# folder.
 SIGNOFF_OUT := build/signoff
 
 signoff-function:
-	signoff run signoff/dlc_top.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/dlc_top.function
+	signoff run signoff/dlc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/dlc_top.function
 	signoff run signoff/dlc_channel.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/dlc_channel.function
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUTS

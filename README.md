@@ -13,7 +13,34 @@ with 16 SRAMs of 256x128 at the top.
 
 ## Targets and results
 
-STATUS_TABLE
+Nothing is signed off yet: the flow stops at placement, and no level has had
+a whole `signoff run`. Figures below name the run that made them, and the
+commit it ran on. P1 is the placement run recorded in `runs/`, and B1 the
+sign-off command's lock, design, bench and mutant checks at commit 304b4f3
+(bench) and b933d3b (mutants).
+
+| target | specification | measured | run, commit | state |
+| --- | --- | --- | --- | --- |
+| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | B1, 304b4f3 | met in RTL simulation |
+| read latency without retry | at most 18 cycles | 9 | B1, 304b4f3 | met in RTL simulation |
+| mutants caught, all modules / control | 85% / 70% | 90% / 80% (7 survivors) | B1, b933d3b | bars met, survivors open |
+| `clk_mc` WNS at placement, partition / top | at least -33 ps | +22.0 / +25.3 ps | P1, 8f0c96d | met with ideal clocks |
+| PHY clocks WNS at placement, partition / top | at least -50 ps | +95.2 / +113.8 ps | P1, 8f0c96d | met with ideal clocks |
+| SLVT share, partition / top | at most 32% | 9.5% / 13.5% | P1, 8f0c96d | met at placement |
+| partition outline | 2:1 at 68% | 194.4 x 98.28 um, 60.3% at placement | P1, 8f0c96d | open until routing |
+| channels between partitions | at most 12 um | 10 um | P1, 8f0c96d | met |
+| partition cells | 66,000 planned | 63,932 at `RETRY_DEPTH` 144 | P1, 8f0c96d | planned size corrected to 64,000 |
+| top's own cells | 26,000 planned | 48,651 | P1, 8f0c96d | over the plan (see `doc/spec.rst`, Size) |
+| synthesized netlist equal to RTL | proved | proved at both levels | P1, 8f0c96d | met |
+| setup and hold with parasitics, both modes, SS and FF | no negative slack | not run | | open |
+| PHY input and output budgets, scheduler and AXI budgets | 650/100 ps, 300 ps, 535 ps | in the SDC, not timed with a tree | | open |
+| byte-group clock spread / Gray bus skew | 60 ps / 400 ps | not measured | | open |
+| `clk_mc` insertion / skew block / skew partition | 640 / 120 / 60 ps | not measured | | open |
+| `rclk` insertion | 380 ps | not measured | | open |
+| static IR drop, partition / top | 1.0% / 2.0% | not run | | open |
+| DRC, LVS | clean | not run | | open |
+
+Open items stand in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -37,7 +64,8 @@ The test command, which CI runs, is
     make ci
 
 It regenerates and compares the code tables, runs the reference model's
-tests, runs `signoff run --only lock,design,bench` at both levels,
+tests, runs `signoff run --only lock,design,bench` at both levels (with
+the mutants at the top),
 synthesizes and places both levels at full size, runs `signoff run --early`
 on each placed DEF, checks the placed design against the floorplan and scan
 targets, and proves the synthesized netlists equal to the RTL. `make model`

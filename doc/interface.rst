@@ -4,7 +4,8 @@ Gurnard-DLC interface
 This note gives every port and register of ``dlc_top`` and of the channel
 partition ``dlc_channel``, and the outcome wherever two requests can meet on
 one address or resource. The line format, the pipeline and the retry rules
-that these ports expose are in the specification (``doc/spec.rst``).
+that these ports expose are in the specification (*Gurnard-DLC
+specification*).
 
 Clocks and resets
 -----------------

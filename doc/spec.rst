@@ -8,7 +8,7 @@ so that a burst that fails its check is sent again after the PHY retrains.
 The block is built in ASAP7 for 1.5 GHz at the slow corner (SS, 0.63 V,
 100 C). It has two levels: the top ``dlc_top`` and the channel partition
 ``dlc_channel``, hardened once and placed four times as ``u_channel0`` to
-``u_channel3``. Ports and registers are given in ``doc/interface.rst``.
+``u_channel3``. Ports and registers are given in *Gurnard-DLC interface*.
 
 Block diagram
 -------------
@@ -386,6 +386,81 @@ cycles.
      - 10.6
    * - through the reorder pair
      - 13.6
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - relation
+   * - ``clk_mc``
+     - 666.65 ps
+     - top port
+     - main clock, one tree through the top to the four partitions, the 16
+       SRAMs and the top's registers
+   * - ``clk_cfg``
+     - 1333.3 ps
+     - top port
+     - synchronous 2:1 with ``clk_mc``, rising edges aligned, paths timed
+   * - ``pclk[N]``
+     - 1000 ps
+     - PHY
+     - asynchronous to ``clk_mc`` and to every other PHY clock
+   * - ``rclk[N]``
+     - 1000 ps
+     - PHY
+     - asynchronous, phase unknown against ``pclk[N]``
+   * - ``tclk_out[N]``
+     - 1000 ps
+     - ``pclk[N]``, forwarded on the output port
+     - generated clock of the write data
+
+We time ``clk_mc`` at 666.65 ps, exactly half of ``clk_cfg``. At the plan's
+666.7 ps a ``clk_cfg`` edge would land 0.1 ps before a ``clk_mc`` edge and
+turn every path between the two into a 0.1 ps check. Both lie within the
+locked periods. Setup uncertainty is 3% of each period and hold uncertainty
+8 ps. In ``shift`` every clock port carries 4.0 ns and ``scan_en`` is 1.
+
+The ``clk_mc`` budget is 640 ps of insertion from the top port: at most
+330 ps of top trunk and 280 ps inside a partition, with 120 ps of skew across
+the block and 60 ps inside a partition. The top's own sinks (SRAM clock pins
+and registers) are delayed to the partitions' leaf arrival, so the buses
+between the top and the partitions need no hold delay (DR8). ``rclk`` is kept
+short (about 150 ps at the slow corner, limit 380 ps), because 100 ps of
+minimum input delay leaves little room for hold at the fast corner.
+``tclk_out`` leaves early from the ``pclk`` tree and the launch flops sit
+deeper, for an offset of about 265 ps at the slow corner and a launch spread
+of at most 40 ps in a byte group, so the data reach the pins 108 to 320 ps
+after ``tclk_out`` at both corners (DR12). Each crossing is bounded by
+``set_max_delay``: 280 ps into a synchronizer's first stage, which keeps
+every Gray pointer bus within its 400 ps of bit-to-bit skew after 60 ps of
+clock spread at each end, and 600 ps for reads of FIFO storage. The budgets
+of the partition's ports, derived from the top's, are in *Gurnard-DLC timing
+constraints*.
+
+Floorplan
+---------
+
+The partition's outline is sized from the synthesized cell area after the
+scan swap, plus 15% for the clock tree and repair buffers, at 68% and 2:1.
+For the netlist of run P1 that gives 194.4 x 98.28 um. The PHY pins of byte
+group 0 lie on the west half of the south edge and those of group 1 on the
+east half, each pin's read and write bits together, with the clock pins at
+the middle. The scheduler, replay, response and settings pins lie on the
+north edge. Above each PHY pin lies its coder and decoder slice, the capture
+entries and launch flops form a band along the south edge, and the window
+and controller lie to the north. The partition routes on M1 to M6.
+
+The top places the four partitions in a row along its south edge, 10 um
+apart. North of each stand its four SRAMs in two mirrored pairs whose pin
+edges face a wrapper channel, and the scheduler port above them on the north
+edge. The register file and the ``clk_mc`` and ``clk_cfg`` ports lie at the
+middle of the north edge. The top is 827.7 x 243.5 um and routes up to M7.
+The derivation is in *Gurnard-DLC floorplan*.
 
 Size
 ----

@@ -24,7 +24,7 @@ as the testbench's plusargs (``test=...``).
      - serious
      - A run starts with two entries queued or a head that waited four
        ``pclk`` cycles. The tx FIFO and gearbox are flushed at retraining.
-     - ``test=dr_cases`` (lone write then idle, W(A) then R(A))
+     - ``test=hazard`` (lone write then idle, W(A) then R(A))
    * - DR2
      - W1(A,d1) fails its status, W2(A,d2) is already verified, only W1 is
        reissued and memory ends at d1.
@@ -39,15 +39,14 @@ as the testbench's plusargs (``test=...``).
      - serious
      - The response port takes a burst every cycle and no new read is taken
        while the reorder pair holds data, so it drains at one burst a cycle.
-     - ``test=dr_cases`` (stall in a full-rate read stream)
+     - ``test=stall`` (stall in a full-rate read stream)
    * - DR4
      - A full window of reads returns at 0.533 bursts a cycle against a decoder
        of 0.5, so latency passes 18 cycles and the capture file overruns.
      - serious
      - The capture reader takes a word and the deframer and decoder a burst in
        every cycle.
-     - ``test=dr_cases`` (full window of back-to-back reads); capture overrun
-       assertion
+     - ``test=window`` (full window of back-to-back reads)
    * - DR5
      - A status captured just before ``train_done`` reaches the core after the
        discard and verifies the first reissued write.
@@ -61,7 +60,7 @@ as the testbench's plusargs (``test=...``).
      - serious
      - A reset of either side resets both, and each side leaves reset only
        after both synchronized resets end.
-     - ``test=reset_phy``, ``test=reset_mc``
+     - ``test=reset`` (each reset alone, then every write read back)
    * - DR7
      - ``prst_n`` drops queued bursts, and a later status verifies an old
        entry. After ``rst_n`` answers to old commands meet new ones.
@@ -69,7 +68,7 @@ as the testbench's plusargs (``test=...``).
      - Every domain reset is a failure at once. After all resets end the
        channel retrains and discards the capture FIFO before ready or reissue,
        and it retrains after ``rst_n`` before its first accept.
-     - message model; ``test=reset_phy``, ``test=reset_mc``
+     - message model; ``test=reset``
    * - DR8
      - Top clock sinks at about 330 ps and partition flops at about 630 ps
        give 300 ps of skew and about 2,400 boundary bits short of hold.
@@ -82,7 +81,8 @@ as the testbench's plusargs (``test=...``).
        to 94% after the tree and repair.
      - serious
      - The outline is sized from the scan-swapped area plus 15% at 68%.
-     - floorplan check of utilization at placement and at routing
+     - floorplan check of utilization at placement (run P1: 60.3%) and at
+       routing (not run yet)
    * - DR10
      - ``req_ready`` from a 129-way compare crosses the partition boundary
        twice in one cycle, about 760 ps against 557 ps.
@@ -90,13 +90,14 @@ as the testbench's plusargs (``test=...``).
      - The request is registered at the partition's input, ready leaves a
        register, and the compare's bypass covers the two commands accepted
        before.
-     - placed timing at the slow corner; window pipeline model
+     - placed timing at the slow corner (run P1: ``clk_mc`` +22.0 ps in the
+       partition); window pipeline model
    * - DR11
      - A verified read held by ``rsp_ready`` past the time-out starts a
        retraining that verifies nothing, ending in link-failed.
      - minor
      - Only the oldest unverified entry is timed.
-     - ``test=dr_cases`` (``rsp_ready`` low beyond the time-out)
+     - ``test=stall`` (``rsp_ready`` low beyond the time-out)
    * - DR12
      - The ``tclk_out`` window of 108 to 320 ps leaves about 4 ps at the fast
        corner with the planned 250 ps offset.
@@ -116,7 +117,8 @@ as the testbench's plusargs (``test=...``).
        such pairs.
      - serious
      - The primitive polynomial x^8+x^4+x^3+x^2+1 (period 255).
-     - reference model tests; ``test=crc`` (the nine pairs)
+     - reference model tests; coder unit bench; ``test=crc`` (the nine
+       pairs)
    * - DR15
      - The plan never waits for ``train_done`` to fall. After a short
        ``rst_n`` in the last phase, a stale ``train_done`` answers the new
@@ -138,7 +140,8 @@ as the testbench's plusargs (``test=...``).
      - serious
      - Each flag is sent twice in different code words of the DBI pin, and a
        mismatch fails the group.
-     - reference model tests; ``test=crc`` (DBI symbol errors)
+     - reference model tests; coder unit bench; ``test=crc`` (DBI symbol
+       errors)
    * - DR18
      - The plan does not say what a failed channel does with new requests,
        so a scheduler can hang or lose writes.
@@ -153,4 +156,4 @@ as the testbench's plusargs (``test=...``).
      - minor
      - An 8-burst response FIFO ahead of the reorder pair absorbs short
        stalls.
-     - ``test=dr_cases`` (short stall at half rate)
+     - ``test=stall`` (8-cycle stall at half rate)

@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/equiv_placed.mk
 
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -55,7 +56,7 @@ FORCE:
 all: tables lint synth
 
 # The test command. Each group writes into build/ and fails on any miss.
-ci: tables refmodel codec lint signoff-function synth equiv layout layout-check
+ci: tables refmodel codec lint signoff-function synth layout equiv-placed layout-check
 	$(MAKE) -j 2 early-placed
 
 # REFERENCE MODEL
@@ -252,3 +253,59 @@ ifdef CB
 $(CB)/floorplan.stamp: $(CHANNEL_SYNTH)/dlc_channel.v
 $(TB)/floorplan.stamp: $(TOP_SYNTH)/dlc_top.v
 endif
+
+# EQUIVALENCE OF THE PLACED NETLISTS
+# This follows the layout's include, whose folders it names. The placed
+# netlist carries the scan chains that the RTL leaves to the layout, so the
+# proof holds scan_en low and takes scan_out, which the RTL ties low, off both
+# sides. The placed registers keep their names, so the synthesis stages still
+# guide the search.
+SCAN_OUTPUTS := scan_out
+CHANNEL_PLACED_EQUIV := build/dlc_channel/equiv_placed
+TOP_PLACED_EQUIV := build/dlc_top/equiv_placed
+
+# The placed databases are written as netlists without their physical cells.
+placed_netlist = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_FLOW)/write_netlist.tcl
+
+$(CR)/3_place.v: $(CB)/place.done flow/write_netlist.tcl
+	ODB_FILE=$(CR)/3_place.odb NETLIST_FILE=$@ $(placed_netlist) > $(CB)/write_netlist.log 2>&1
+
+$(TR)/3_place.v: $(TB)/place.done flow/write_netlist.tcl
+	ODB_FILE=$(TR)/3_place.odb NETLIST_FILE=$@ $(placed_netlist) > $(TB)/write_netlist.log 2>&1
+
+.PHONY: equiv-placed equiv-placed-channel equiv-placed-top
+equiv-placed: equiv-placed-channel equiv-placed-top
+equiv-placed-channel: $(CHANNEL_PLACED_EQUIV)/passed
+equiv-placed-top: $(TOP_PLACED_EQUIV)/passed
+
+$(CHANNEL_PLACED_EQUIV)/inputs.sha: $(CR)/3_place.v $(CHANNEL_SYNTH)/dlc_channel.v FORCE
+	$(call stamp,$(CR)/3_place.v $(CHANNEL_SYNTH)/dlc_channel.v $(CHANNEL_FILES) \
+		tools/tools.mk tools/equiv_placed.mk tools/equiv_job.sh tools/equiv_netlist.py, \
+		$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_WALL_SECONDS) $(SCAN_OUTPUTS))
+
+$(CHANNEL_PLACED_EQUIV)/passed: $(CHANNEL_PLACED_EQUIV)/inputs.sha
+	rm -rf $(@D)/in && mkdir -p $(@D)/in
+	$(call equiv_placed_reference,dlc_channel,$(@D)/in/ref.v,$(CHANNEL_FILES),,,$(SCAN_OUTPUTS)) \
+		> $(@D)/reference.log 2>&1
+	$(call equiv_placed_netlist,$(CR)/3_place.v,$(@D)/in/dlc_channel.v,$(SCAN_OUTPUTS))
+	cp -r $(CHANNEL_SYNTH)/stages $(@D)/in/
+	cd $$(realpath $(@D)) && $(call equiv_job,dlc_channel,$(CHANNEL_CLOCKS),) && \
+		/usr/bin/time -f 'wall %e s' -o time.txt $(equiv_command)
+	cat $(@D)/time.txt
+	touch $@
+
+$(TOP_PLACED_EQUIV)/inputs.sha: $(TR)/3_place.v $(TOP_SYNTH)/dlc_top.v FORCE
+	$(call stamp,$(TR)/3_place.v $(TOP_SYNTH)/dlc_top.v $(TOP_FILES) \
+		tools/tools.mk tools/equiv_placed.mk tools/equiv_job.sh tools/equiv_netlist.py, \
+		$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_WALL_SECONDS) $(SCAN_OUTPUTS))
+
+$(TOP_PLACED_EQUIV)/passed: $(TOP_PLACED_EQUIV)/inputs.sha
+	rm -rf $(@D)/in && mkdir -p $(@D)/in
+	$(call equiv_placed_reference,dlc_top,$(@D)/in/ref.v,$(TOP_FILES),dlc_channel,$(SRAM_LIBERTY),$(SCAN_OUTPUTS)) \
+		> $(@D)/reference.log 2>&1
+	$(call equiv_placed_netlist,$(TR)/3_place.v,$(@D)/in/dlc_top.v,$(SCAN_OUTPUTS))
+	cp -r $(TOP_SYNTH)/stages $(@D)/in/
+	cd $$(realpath $(@D)) && $(call equiv_job,dlc_top,$(TOP_CLOCKS),$(SRAM_LIBERTY)) && \
+		/usr/bin/time -f 'wall %e s' -o time.txt $(equiv_command)
+	cat $(@D)/time.txt
+	touch $@

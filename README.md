@@ -32,6 +32,7 @@ sign-off command's lock, design, bench and mutant checks at commit 304b4f3
 | partition cells | 66,000 planned | 63,932 at `RETRY_DEPTH` 144 | P1, 8f0c96d | planned size corrected to 64,000 |
 | top's own cells | 26,000 planned | 48,651 | P1, 8f0c96d | over the plan (see `doc/spec.rst`, Size) |
 | synthesized netlist equal to RTL | proved | proved at both levels | P1, 8f0c96d | met |
+| placed netlist equal to RTL, scan held off | proved | proved at both levels | after 8f99df2 | met |
 | setup and hold with parasitics, both modes, SS and FF | no negative slack | not run | | open |
 | PHY input and output budgets, scheduler and AXI budgets | 650/100 ps, 300 ps, 535 ps | in the SDC, not timed with a tree | | open |
 | byte-group clock spread / Gray bus skew | 60 ps / 400 ps | not measured | | open |
@@ -68,8 +69,9 @@ tests, runs `signoff run --only lock,design,bench` at both levels (with
 the mutants at the top),
 synthesizes and places both levels at full size, runs `signoff run --early`
 on each placed DEF, checks the placed design against the floorplan and scan
-targets, and proves the synthesized netlists equal to the RTL. `make model`
-runs the Murphi models (outside CI). The tools and their versions are listed
+targets, and proves the placed netlists equal to the RTL with scan held off
+(`make equiv` proves the synthesized ones). `make model` runs the Murphi
+models (outside CI). The tools and their versions are listed
 in `tools/README.rst`. The sign-off command `signoff` is a tool that the
 project needs and does not contain, and only its SIGNOFF PASS signs a level
 off.

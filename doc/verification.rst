@@ -54,6 +54,12 @@ protected group.
 Known misses
 ------------
 
+* A mutant that never marks one window entry live (so the hazard compare
+  skips that entry) survives. It only shows when a read sits at that entry,
+  a write to its address follows, and the read then fails, which the hazard
+  run covers at a few ring positions only. Covering all 144 takes a failing
+  read at each position, about 8 us of simulation, which is not yet written.
+
 * The early ``flush_done`` of the transmit FIFO (its pointer compare held
   true) is a mutant that no run catches. The read side keeps dropping
   entries while its flush lasts, so a late entry is dropped anyway, and we

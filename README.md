@@ -15,15 +15,15 @@ with 16 SRAMs of 256x128 at the top.
 
 Nothing is signed off yet: the flow stops at placement, and no level has had
 a whole `signoff run`. Figures below name the run that made them, and the
-commit it ran on. P1 is the placement run recorded in `runs/`, and B1 the
-sign-off command's lock, design, bench and mutant checks at commit 304b4f3
-(bench) and b933d3b (mutants).
+commit it ran on. P1 is the placement run recorded in `runs/`, and C2 the
+clean-clone CI run at commit 71f059a, whose sign-off lock, design, bench and
+mutant checks passed at both levels.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | B1, 304b4f3 | met in RTL simulation |
-| read latency without retry | at most 18 cycles | 9 | B1, 304b4f3 | met in RTL simulation |
-| mutants caught, all modules / control | 85% / 70% | 90% / 80% (7 survivors) | B1, b933d3b | bars met, survivors open |
+| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | C2, 71f059a | met in RTL simulation |
+| read latency without retry | at most 18 cycles | 9 | C2, 71f059a | met in RTL simulation |
+| mutants caught, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 | C2, 71f059a | bars met, two survivors open (`doc/verification.rst`) |
 | `clk_mc` WNS at placement, partition / top | at least -33 ps | +22.0 / +25.3 ps | P1, 8f0c96d | met with ideal clocks |
 | PHY clocks WNS at placement, partition / top | at least -50 ps | +95.2 / +113.8 ps | P1, 8f0c96d | met with ideal clocks |
 | SLVT share, partition / top | at most 32% | 9.5% / 13.5% | P1, 8f0c96d | met at placement |

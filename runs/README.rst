@@ -45,6 +45,10 @@ placement. No run has reached detailed routing yet, so there is no DRC count.
      - 73,731
      - 13.8%
 
+The clean-clone CI run C2 at commit 71f059a placed both levels again from
+the same RTL and gave exactly the figures of P1, as the flow runs at a fixed
+thread count.
+
 Records:
 
 * ``p1_placement.rst``: the first placement of both levels at full size.

@@ -32,7 +32,7 @@ mutant checks passed at both levels.
 | partition cells | 66,000 planned | 63,932 at `RETRY_DEPTH` 144 | P1, 8f0c96d | planned size corrected to 64,000 |
 | top's own cells | 26,000 planned | 48,651 | P1, 8f0c96d | over the plan (see `doc/spec.rst`, Size) |
 | synthesized netlist equal to RTL | proved | proved at both levels | P1, 8f0c96d | met |
-| placed netlist equal to RTL, scan held off | proved | proved at both levels | after 8f99df2 | met |
+| placed netlist equal to RTL, scan held off | proved | proved at both levels (50 s, 24 s) | C2, 71f059a | met |
 | setup and hold with parasitics, both modes, SS and FF | no negative slack | not run | | open |
 | PHY input and output budgets, scheduler and AXI budgets | 650/100 ps, 300 ps, 535 ps | in the SDC, not timed with a tree | | open |
 | byte-group clock spread / Gray bus skew | 60 ps / 400 ps | not measured | | open |

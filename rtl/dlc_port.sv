@@ -408,20 +408,23 @@ module dlc_port (
   assign sch_rsp_rdata = out_data[255:0];
 
   // CHECKS
+  // From a random start the bookkeeping holds only after the first reset, so
+  // the checks stay off while rst_n is low and until the synchronized reset
+  // has been released.
 
-  a_replay_single_port: assert property (@(posedge clk_mc) disable iff (reset !== 1'b0)
+  a_replay_single_port: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || reset !== 1'b0)
     !(replay_rd_en && req_ready));
 
-  a_fifo_room: assert property (@(posedge clk_mc) disable iff (reset !== 1'b0)
+  a_fifo_room: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || reset !== 1'b0)
     !fifo_push || !fifo_full || fifo_pop);
 
-  a_pair_room: assert property (@(posedge clk_mc) disable iff (reset !== 1'b0)
+  a_pair_room: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || reset !== 1'b0)
     !in_to_pair || pair_count < 8'(SIDE_DEPTH));
 
-  a_fifo_claimed: assert property (@(posedge clk_mc) disable iff (reset !== 1'b0)
+  a_fifo_claimed: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || reset !== 1'b0)
     fifo_claimed == fifo_count + {3'd0, pair_read_done} + {3'd0, pair_data_valid});
 
-  a_error_without_data: assert property (@(posedge clk_mc) disable iff (reset !== 1'b0)
+  a_error_without_data: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || reset !== 1'b0)
     !(rsp_valid && rsp_err) || rsp_rdata == '0);
 
 endmodule

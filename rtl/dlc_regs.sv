@@ -276,11 +276,14 @@ module dlc_regs (
   assign cfg_rresp = 2'b00;
 
   // CHECKS
+  // From a random start the bookkeeping holds only after the first reset, so
+  // the checks stay off while rst_cfg_n is low and until the synchronized reset
+  // has been released.
 
-  a_write_after_response: assert property (@(posedge clk_cfg) disable iff (reset !== 1'b0)
+  a_write_after_response: assert property (@(posedge clk_cfg) disable iff (rst_cfg_n !== 1'b1 || reset !== 1'b0)
     !(write_take && cfg_bvalid));
 
-  a_irq_set_wins: assert property (@(posedge clk_cfg) disable iff (reset !== 1'b0)
+  a_irq_set_wins: assert property (@(posedge clk_cfg) disable iff (rst_cfg_n !== 1'b1 || reset !== 1'b0)
     (failed & ~failed_seen & ~irq_status_next) == 4'd0);
 
 endmodule

@@ -56,8 +56,8 @@ FORCE:
 all: tables lint synth
 
 # The test command. Each group writes into build/ and fails on any miss.
-ci: tables refmodel codec lint signoff-function synth layout equiv-placed layout-check
-	$(MAKE) -j 2 early-placed
+ci: tables refmodel codec lint signoff-function synth layout layout-check route-check equiv-layout \
+	scan-sim reset-check measure
 
 # REFERENCE MODEL
 refmodel:
@@ -167,7 +167,8 @@ CHANNEL_SYNTH := build/dlc_channel/synth
 TOP_SYNTH := build/dlc_top/synth
 CHANNEL_PARAMETERS ?=
 CHANNEL_VIEW := build/dlc_channel/views/dlc_channel_slow.lib
-TOP_MACROS := $(SRAM_LIBERTY) $(wildcard $(CHANNEL_VIEW))
+CHANNEL_VIEWS_DONE := $(abspath build/dlc_channel/views/abstract.done)
+TOP_MACROS := $(SRAM_LIBERTY) $(CHANNEL_VIEW)
 SYNTH_SETTINGS = $(SYNTH_VERSION) $(SLOW_LIBERTY) $(DONT_USE)
 
 synth: synth-channel synth-top
@@ -180,13 +181,13 @@ $(CHANNEL_SYNTH)/inputs.sha: FORCE
 $(CHANNEL_SYNTH)/dlc_channel.v: $(CHANNEL_SYNTH)/inputs.sha
 	$(call synth_command,dlc_channel,$(@D),constraints/dlc_channel.sdc,$(CHANNEL_FILES),,,$(CHANNEL_PARAMETERS)) 2>&1 | tee $(@D)/synth.log
 
-# The top takes the partition as a black box, and its timing view once the
-# partition's layout has written one.
+# The top takes the partition as a black box with the timing view of its
+# final layout, so the partition is laid out first.
 # The top's skid registers, response FIFO and side ring are wide enabled
 # registers, so the top takes inferred clock gates and the partition does not.
 TOP_CLOCK_GATE := ICGx1_ASAP7_75t_L
 
-$(TOP_SYNTH)/inputs.sha: FORCE
+$(TOP_SYNTH)/inputs.sha: $(CHANNEL_VIEWS_DONE) FORCE
 	$(call stamp,$(TOP_FILES) $(wildcard constraints/dlc_top*.sdc) tools/tools.mk tools/synth.tcl $(TOP_MACROS),$(SYNTH_SETTINGS) $(TOP_CLOCK_GATE))
 
 $(TOP_SYNTH)/dlc_top.v: $(TOP_SYNTH)/inputs.sha
@@ -254,15 +255,16 @@ $(CB)/floorplan.stamp: $(CHANNEL_SYNTH)/dlc_channel.v
 $(TB)/floorplan.stamp: $(TOP_SYNTH)/dlc_top.v
 endif
 
-# EQUIVALENCE OF THE PLACED NETLISTS
-# This follows the layout's include, whose folders it names. The placed
+# EQUIVALENCE OF THE LAYOUT NETLISTS
+# This follows the layout's include, whose folders it names. The layout
 # netlist carries the scan chains that the RTL leaves to the layout, so the
 # proof holds scan_en low and takes scan_out, which the RTL ties low, off both
-# sides. The placed registers keep their names, so the synthesis stages still
-# guide the search.
+# sides. The registers keep their names, so the synthesis stages still guide
+# the search. EQUIV_STAGE=3_place proves the placed netlists.
 SCAN_OUTPUTS := scan_out
-CHANNEL_PLACED_EQUIV := build/dlc_channel/equiv_placed
-TOP_PLACED_EQUIV := build/dlc_top/equiv_placed
+EQUIV_STAGE ?= 6_final
+CHANNEL_PLACED_EQUIV := build/dlc_channel/equiv_$(EQUIV_STAGE)
+TOP_PLACED_EQUIV := build/dlc_top/equiv_$(EQUIV_STAGE)
 
 # The placed databases are written as netlists without their physical cells.
 placed_netlist = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_FLOW)/write_netlist.tcl
@@ -273,13 +275,17 @@ $(CR)/3_place.v: $(CB)/place.done flow/write_netlist.tcl
 $(TR)/3_place.v: $(TB)/place.done flow/write_netlist.tcl
 	ODB_FILE=$(TR)/3_place.odb NETLIST_FILE=$@ $(placed_netlist) > $(TB)/write_netlist.log 2>&1
 
-.PHONY: equiv-placed equiv-placed-channel equiv-placed-top
-equiv-placed: equiv-placed-channel equiv-placed-top
-equiv-placed-channel: $(CHANNEL_PLACED_EQUIV)/passed
-equiv-placed-top: $(TOP_PLACED_EQUIV)/passed
+# The finish stage writes the final netlists.
+$(CR)/6_final.v: $(CB)/final.done ;
+$(TR)/6_final.v: $(TB)/final.done ;
 
-$(CHANNEL_PLACED_EQUIV)/inputs.sha: $(CR)/3_place.v $(CHANNEL_SYNTH)/dlc_channel.v FORCE
-	$(call stamp,$(CR)/3_place.v $(CHANNEL_SYNTH)/dlc_channel.v $(CHANNEL_FILES) \
+.PHONY: equiv-layout equiv-layout-channel equiv-layout-top
+equiv-layout: equiv-layout-channel equiv-layout-top
+equiv-layout-channel: $(CHANNEL_PLACED_EQUIV)/passed
+equiv-layout-top: $(TOP_PLACED_EQUIV)/passed
+
+$(CHANNEL_PLACED_EQUIV)/inputs.sha: $(CR)/$(EQUIV_STAGE).v $(CHANNEL_SYNTH)/dlc_channel.v FORCE
+	$(call stamp,$(CR)/$(EQUIV_STAGE).v $(CHANNEL_SYNTH)/dlc_channel.v $(CHANNEL_FILES) \
 		tools/tools.mk tools/equiv_placed.mk tools/equiv_job.sh tools/equiv_netlist.py, \
 		$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_WALL_SECONDS) $(SCAN_OUTPUTS))
 
@@ -287,15 +293,15 @@ $(CHANNEL_PLACED_EQUIV)/passed: $(CHANNEL_PLACED_EQUIV)/inputs.sha
 	rm -rf $(@D)/in && mkdir -p $(@D)/in
 	$(call equiv_placed_reference,dlc_channel,$(@D)/in/ref.v,$(CHANNEL_FILES),,,$(SCAN_OUTPUTS)) \
 		> $(@D)/reference.log 2>&1
-	$(call equiv_placed_netlist,$(CR)/3_place.v,$(@D)/in/dlc_channel.v,$(SCAN_OUTPUTS))
+	$(call equiv_placed_netlist,$(CR)/$(EQUIV_STAGE).v,$(@D)/in/dlc_channel.v,$(SCAN_OUTPUTS))
 	cp -r $(CHANNEL_SYNTH)/stages $(@D)/in/
 	cd $$(realpath $(@D)) && $(call equiv_job,dlc_channel,$(CHANNEL_CLOCKS),) && \
 		/usr/bin/time -f 'wall %e s' -o time.txt $(equiv_command)
 	cat $(@D)/time.txt
 	touch $@
 
-$(TOP_PLACED_EQUIV)/inputs.sha: $(TR)/3_place.v $(TOP_SYNTH)/dlc_top.v FORCE
-	$(call stamp,$(TR)/3_place.v $(TOP_SYNTH)/dlc_top.v $(TOP_FILES) \
+$(TOP_PLACED_EQUIV)/inputs.sha: $(TR)/$(EQUIV_STAGE).v $(TOP_SYNTH)/dlc_top.v FORCE
+	$(call stamp,$(TR)/$(EQUIV_STAGE).v $(TOP_SYNTH)/dlc_top.v $(TOP_FILES) \
 		tools/tools.mk tools/equiv_placed.mk tools/equiv_job.sh tools/equiv_netlist.py, \
 		$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_WALL_SECONDS) $(SCAN_OUTPUTS))
 
@@ -303,9 +309,16 @@ $(TOP_PLACED_EQUIV)/passed: $(TOP_PLACED_EQUIV)/inputs.sha
 	rm -rf $(@D)/in && mkdir -p $(@D)/in
 	$(call equiv_placed_reference,dlc_top,$(@D)/in/ref.v,$(TOP_FILES),dlc_channel,$(SRAM_LIBERTY),$(SCAN_OUTPUTS)) \
 		> $(@D)/reference.log 2>&1
-	$(call equiv_placed_netlist,$(TR)/3_place.v,$(@D)/in/dlc_top.v,$(SCAN_OUTPUTS))
+	$(call equiv_placed_netlist,$(TR)/$(EQUIV_STAGE).v,$(@D)/in/dlc_top.v,$(SCAN_OUTPUTS))
 	cp -r $(TOP_SYNTH)/stages $(@D)/in/
 	cd $$(realpath $(@D)) && $(call equiv_job,dlc_top,$(TOP_CLOCKS),$(SRAM_LIBERTY)) && \
 		/usr/bin/time -f 'wall %e s' -o time.txt $(equiv_command)
 	cat $(@D)/time.txt
 	touch $@
+
+# SCAN AND RESET CHECKS
+include tools/sim_netlist.mk
+include tests/tests.mk
+
+# MEASUREMENTS
+include flow/measure.mk

@@ -69,8 +69,8 @@ set_input_delay -clock rclk -max 670.0 [get_ports phy_rx_*]
 set_input_delay -clock rclk -min 80.0 [get_ports phy_rx_*]
 
 # PHY TRANSMIT PORTS (tclk_out)
-set_output_delay -clock tclk_out -max 670.0 [get_ports phy_tx_*]
-set_output_delay -clock tclk_out -min -120.0 [get_ports phy_tx_*]
+set_output_delay -clock tclk_out -max 655.0 [get_ports phy_tx_*]
+set_output_delay -clock tclk_out -min -105.0 [get_ports phy_tx_*]
 
 # SCAN PORTS
 # Chains 0 to 5 run on clk_mc, 6 on rclk and 7 on pclk.

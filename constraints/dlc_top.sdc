@@ -126,5 +126,10 @@ set_false_path -hold -from [get_ports {rst_n rst_cfg_n prst_n* rrst_n*}]
 # its pins are bounded rather than timed to a clock.
 set_max_delay 300.0 -ignore_clock_latency -from [get_ports phy*_train_done]
 set_false_path -hold -from [get_ports phy*_train_done]
-set_max_delay 300.0 -ignore_clock_latency -to [get_ports phy*_train_req]
+
+# The request leaves a partition register. The partition's timing view counts
+# the partition's own clock tree (at most 280 ps) into its arc from clk_mc,
+# where -ignore_clock_latency cannot take it out, so the top allows that on
+# top of the 300 ps that the partition's constraints hold inside.
+set_max_delay 580.0 -ignore_clock_latency -to [get_ports phy*_train_req]
 set_false_path -hold -to [get_ports phy*_train_req]

@@ -152,9 +152,14 @@ The hold budgets call for delay cells on the north ports inside the
 partition, so the top needs none on these buses.
 
 The PHY ports pass one buffer at the top, and the PHY clock passes one buffer
-on its way to the partition pin. We allow 20 ps between the two, so the
-partition sees the top's receive window as 80 to 670 ps and its transmit
-window as -120 to 670 ps.
+on its way to the partition pin. On the receive side we allow 20 ps between
+the two, so the partition sees the top's receive window as 80 to 670 ps. On
+the transmit side the forwarded clock and the data each pass one output
+buffer of the same kind, so we allow 5 ps and the partition's transmit window
+is -105 to 655 ps. The 20 ps first allowed there left the partition a window
+of 128 to 300 ps after ``tclk_out``, which the slow and fast corners could not
+both meet (run R1: 13.7 ps short of hold at FF with 11 ps of setup left at
+SS).
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +190,7 @@ window as -120 to 670 ps.
    * - ``phy_tx_*``
      - ``tclk_out`` at the pin
      -
-     - -120, 670
+     - -105, 655
    * - ``scan_in``, ``scan_out``
      - the chain's clock, mean arrival
      - 0, 25% of period

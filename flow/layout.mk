@@ -36,7 +36,7 @@ PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_p
 .PHONY: layout layout-channel layout-top layout-abstract layout-pictures layout-check \
 	layout-report layout-clean layout-force layout-channel-floorplan layout-top-floorplan
 
-layout: layout-channel layout-top layout-pictures layout-report
+layout: layout-channel-final layout-top-final layout-pictures layout-report
 layout-channel-floorplan: $(CB)/floorplan.done
 layout-channel: $(CB)/place.done
 layout-abstract: $(ABSTRACT)/abstract.done
@@ -56,7 +56,7 @@ $(CB)/floorplan.stamp: layout-force
 		flow/floorplan_util.tcl flow/channel_floorplan.tcl flow/scan_swap.tcl flow/pdn_channel.tcl \
 		flow/pdn_check.tcl
 
-$(CB)/floorplan.done: $(CB)/floorplan.stamp
+$(CB)/floorplan.done: $(CB)/floorplan.stamp $(CHANNEL_NETLIST)
 	$(PYTHON) flow/floorplan.py channel --config flow/dlc_channel/config.mk \
 		--netlist $(CHANNEL_NETLIST) --top dlc_channel --lef $(LAYOUT_CELL_LEFS) --out $(CB)/floorplan
 	mkdir -p $(CR)
@@ -75,15 +75,77 @@ $(CB)/place.done: $(CB)/place.stamp $(CB)/floorplan.done
 	ODB_FILE=$(CR)/3_place.odb DEF_FILE=$(CR)/3_place.def $(layout_def)
 	touch $@
 
+# CHANNEL CLOCK TREE, ROUTING AND FINISH
+# From the tree on, both corners are loaded (LAYOUT_CORNERS).
+layout_orfs_corners = $(call layout_orfs,$(1),$(2)) LAYOUT_CORNERS="WC BC"
+
+CTS_STEPS := do-4_1_cts do-4_cts
+GRT_STEPS := do-5_1_grt
+ROUTE_STEPS := do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The corners come from the level's settings, so that a change reroutes.
+eco_corners = $(shell sed -n 's/^export ECO_CORNERS = //p' $(LAYOUT_FLOW)/$(1)/config.mk)
+
+# $(call route_eco,LEVEL,SDC) mends hold on the routed database, one corner
+# in each session, and reroutes the nets it touched. The written constraints
+# name the slow library in set_driving_cell, so the sessions read a copy
+# without it.
+route_eco = sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/5_1_grt.sdc \
+		> $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/5_2_route_eco.sdc && \
+	for corner in $(call eco_corners,$(1)); do \
+		$(call layout_orfs,$(1),$(2)) run RUN_SCRIPT=$(LAYOUT_FLOW)/eco_hold.tcl \
+			RUN_LOG_NAME_STEM=5_2_eco_hold_$$corner CORNER=$$corner || exit 1; \
+	done
+FINISH_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(CB)/cts.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:CTS flow/post_cts.tcl flow/layer_rc.tcl
+
+$(CB)/cts.done: $(CB)/cts.stamp $(CB)/place.done
+	$(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) $(CTS_STEPS)
+	ODB_FILE=$(CR)/4_cts.odb DEF_FILE=$(CR)/4_cts.def $(layout_def)
+	touch $@
+
+$(CB)/grt.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:GLOBAL_ROUTE
+
+$(CB)/grt.done: $(CB)/grt.stamp $(CB)/cts.done
+	$(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) $(GRT_STEPS)
+	touch $@
+
+$(CB)/route.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:DETAILED_ROUTE flow/eco_hold.tcl
+
+$(CB)/route.done: $(CB)/route.stamp $(CB)/grt.done
+	$(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) do-5_2_route
+	$(call route_eco,dlc_channel,$(CHANNEL_SDC))
+	$(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) $(ROUTE_STEPS)
+	touch $@
+
+$(CB)/final.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:FINISH
+
+$(CB)/final.done: $(CB)/final.stamp $(CB)/route.done
+	$(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) $(FINISH_STEPS)
+	cp $(CR)/6_final.def $(CB)/final.def
+	cp $(CR)/6_final.gds $(CB)/final.gds
+	touch $@
+
+.PHONY: layout-channel-cts layout-channel-grt layout-channel-route layout-channel-final
+layout-channel-cts: $(CB)/cts.done
+layout-channel-grt: $(CB)/grt.done
+layout-channel-route: $(CB)/route.done
+layout-channel-final: $(CB)/final.done
+
 # CHANNEL ABSTRACT
 # The timing view is written from the SDC without its set_driving_cell lines,
 # which would count the clock port's driver into every arc.
 $(ABSTRACT)/abstract.stamp: layout-force
 	@$(PYTHON) flow/stamp.py $@ flow/abstract.tcl flow/layout.mk
 
-ABSTRACT_STAGE := 3_place
+ABSTRACT_STAGE := 6_final
 
-$(ABSTRACT)/abstract.done: $(ABSTRACT)/abstract.stamp $(CB)/place.done
+$(ABSTRACT)/abstract.done: $(ABSTRACT)/abstract.stamp $(CB)/final.done
 	mkdir -p $(ABSTRACT)
 	grep -v '^ *set_driving_cell' $(CR)/$(ABSTRACT_STAGE).sdc > $(CR)/$(ABSTRACT_STAGE)_abstract.sdc
 	for view in slow:WC typical:TC fast:BC; do \
@@ -100,7 +162,7 @@ $(TB)/floorplan.stamp: layout-force
 		flow/floorplan_util.tcl flow/top_floorplan.tcl flow/scan_swap.tcl flow/pdn_top.tcl \
 		flow/pdn_check.tcl
 
-$(TB)/floorplan.done: $(TB)/floorplan.stamp $(ABSTRACT)/abstract.done
+$(TB)/floorplan.done: $(TB)/floorplan.stamp $(ABSTRACT)/abstract.done $(TOP_NETLIST)
 	$(PYTHON) flow/floorplan.py top --config flow/dlc_top/config.mk \
 		--netlist $(TOP_NETLIST) --top dlc_top --out $(TB)/floorplan \
 		--lef $(LAYOUT_CELL_LEFS) $(ABSTRACT)/dlc_channel.lef $(LAYOUT_PLATFORM)/lef/$(LAYOUT_SRAM).lef
@@ -119,6 +181,46 @@ $(TB)/place.done: $(TB)/place.stamp $(TB)/floorplan.done
 	$(call layout_orfs,dlc_top,$(TOP_SDC)) $(PLACE_STEPS)
 	ODB_FILE=$(TR)/3_place.odb DEF_FILE=$(TR)/3_place.def $(layout_def)
 	touch $@
+
+# TOP CLOCK TREE, ROUTING AND FINISH
+$(TB)/cts.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:CTS flow/post_cts.tcl flow/layer_rc.tcl
+
+$(TB)/cts.done: $(TB)/cts.stamp $(TB)/place.done
+	$(call layout_orfs_corners,dlc_top,$(TOP_SDC)) $(CTS_STEPS)
+	ODB_FILE=$(TR)/4_cts.odb DEF_FILE=$(TR)/4_cts.def $(layout_def)
+	touch $@
+
+$(TB)/grt.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:GLOBAL_ROUTE
+
+$(TB)/grt.done: $(TB)/grt.stamp $(TB)/cts.done
+	$(call layout_orfs_corners,dlc_top,$(TOP_SDC)) $(GRT_STEPS)
+	touch $@
+
+$(TB)/route.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:DETAILED_ROUTE flow/eco_hold.tcl
+
+$(TB)/route.done: $(TB)/route.stamp $(TB)/grt.done
+	$(call layout_orfs_corners,dlc_top,$(TOP_SDC)) do-5_2_route
+	$(call route_eco,dlc_top,$(TOP_SDC))
+	$(call layout_orfs_corners,dlc_top,$(TOP_SDC)) $(ROUTE_STEPS)
+	touch $@
+
+$(TB)/final.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:FINISH
+
+$(TB)/final.done: $(TB)/final.stamp $(TB)/route.done
+	$(call layout_orfs_corners,dlc_top,$(TOP_SDC)) LAYOUT_PARTITION_GDS=$(CB)/final.gds $(FINISH_STEPS)
+	cp $(TR)/6_final.def $(TB)/final.def
+	cp $(TR)/6_final.gds $(TB)/final.gds
+	touch $@
+
+.PHONY: layout-top-cts layout-top-grt layout-top-route layout-top-final
+layout-top-cts: $(TB)/cts.done
+layout-top-grt: $(TB)/grt.done
+layout-top-route: $(TB)/route.done
+layout-top-final: $(TB)/final.done
 
 # REPORTS
 $(CB)/report.stamp $(TB)/report.stamp: layout-force
@@ -149,7 +251,23 @@ $(TB)/dlc_top_place.png: $(TB)/place.done $(TB)/picture.stamp
 		$(ABSTRACT)/dlc_channel.lef $(LAYOUT_PLATFORM)/lef/$(LAYOUT_SRAM).lef" \
 		$(OPENROAD) -no_init -exit $(LAYOUT_FLOW)/picture.tcl
 
+$(CB)/dlc_channel_final.png: $(CB)/final.done $(CB)/picture.stamp
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(CR)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 \
+		LEF_FILES="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS)" \
+		$(OPENROAD) -no_init -exit $(LAYOUT_FLOW)/picture.tcl
+
+$(TB)/dlc_top_final.png: $(TB)/final.done $(TB)/picture.stamp
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TR)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 \
+		LEF_FILES="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS) \
+		$(ABSTRACT)/dlc_channel.lef $(LAYOUT_PLATFORM)/lef/$(LAYOUT_SRAM).lef" \
+		$(OPENROAD) -no_init -exit $(LAYOUT_FLOW)/picture.tcl
+
+# Drawing every wire of the routed top takes about 18 minutes, so the final
+# pictures stay out of CI.
 layout-pictures: $(CB)/dlc_channel_place.png $(TB)/dlc_top_place.png
+
+.PHONY: layout-pictures-final
+layout-pictures-final: $(CB)/dlc_channel_final.png $(TB)/dlc_top_final.png
 
 # CHECKS
 # The check must also fail on the placed channel with one PHY pin moved
@@ -173,3 +291,53 @@ layout-clean:
 	rm -rf $(CB)/results $(CB)/logs $(CB)/reports $(CB)/objects $(CB)/floorplan $(ABSTRACT) \
 		$(TB)/results $(TB)/logs $(TB)/reports $(TB)/objects $(TB)/floorplan \
 		$(CB)/*.done $(CB)/*.stamp $(TB)/*.done $(TB)/*.stamp
+
+# STAGE TIMING
+# Slack by clock and the worst paths of one stage at one corner, each corner
+# in a session of its own. The written constraints name the slow library in
+# set_driving_cell, so the report reads a copy without that library's name.
+# make layout-timing LEVEL=dlc_top STAGE=4_cts CORNER=BC for any stage.
+LEVEL ?= dlc_channel
+STAGE ?= 6_final
+CORNER ?= WC
+
+# $(call stage_timing,LEVEL,STAGE,CORNER,REPORT)
+stage_timing = sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/$(2).sdc \
+		> $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/$(2)_report.sdc && \
+	$(call layout_orfs,$(1),constraints/$(1).sdc) run RUN_SCRIPT=$(LAYOUT_FLOW)/report_stage.tcl \
+		RUN_LOG_NAME_STEM=timing_$(2)_$(3) REPORT_STAGE=$(2) CORNER=$(3) REPORT_FILE=$(4) > /dev/null
+
+.PHONY: layout-timing
+layout-timing:
+	$(call stage_timing,$(LEVEL),$(STAGE),$(CORNER),$(abspath $(LAYOUT_BUILD))/$(LEVEL)/timing_$(STAGE)_$(CORNER).txt)
+	cat $(abspath $(LAYOUT_BUILD))/$(LEVEL)/timing_$(STAGE)_$(CORNER).txt | sed -n '1,/^$$/p'
+
+# ROUTING CHECK
+# Each routed level must have a clean router DRC report and every net
+# routed, and slack at both corners must not be negative unless
+# signoff/pending lists the level's slack. The check must also fail on the
+# partition's DEF with one net's wires taken out.
+ROUTE_CHECK_CORNERS := WC BC
+$(CB)/timing.stamp $(TB)/timing.stamp: layout-force
+	@$(PYTHON) flow/stamp.py $@ flow/report_stage.tcl flow/layout.mk
+
+$(CB)/timing_6_final_%.txt: $(CB)/final.done $(CB)/timing.stamp
+	$(call stage_timing,dlc_channel,6_final,$*,$@)
+
+$(TB)/timing_6_final_%.txt: $(TB)/final.done $(TB)/timing.stamp
+	$(call stage_timing,dlc_top,6_final,$*,$@)
+
+.PHONY: route-check
+route-check: $(foreach corner,$(ROUTE_CHECK_CORNERS),$(CB)/timing_6_final_$(corner).txt $(TB)/timing_6_final_$(corner).txt)
+	$(PYTHON) flow/check_route.py --level dlc_channel --drc $(CB)/reports/asap7/dlc_channel/base/5_route_drc.rpt \
+		--def $(CR)/6_final.def --pending signoff/pending \
+		--timing $(foreach corner,$(ROUTE_CHECK_CORNERS),$(CB)/timing_6_final_$(corner).txt)
+	$(PYTHON) flow/check_route.py --level dlc_top --drc $(TB)/reports/asap7/dlc_top/base/5_route_drc.rpt \
+		--def $(TR)/6_final.def --pending signoff/pending \
+		--timing $(foreach corner,$(ROUTE_CHECK_CORNERS),$(TB)/timing_6_final_$(corner).txt)
+	awk '/^NETS /{nets=1} nets && /\+ ROUTED/ && !done {sub(/\+ ROUTED.*/, ""); done=1} {print}' \
+		$(CR)/6_final.def > $(CB)/route_check_bad.def
+	! $(PYTHON) flow/check_route.py --level dlc_channel --drc $(CB)/reports/asap7/dlc_channel/base/5_route_drc.rpt \
+		--def $(CB)/route_check_bad.def --pending signoff/pending \
+		--timing $(foreach corner,$(ROUTE_CHECK_CORNERS),$(CB)/timing_6_final_$(corner).txt) > $(CB)/route_check_bad.log
+	grep -q 'unrouted nets' $(CB)/route_check_bad.log

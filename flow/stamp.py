@@ -14,7 +14,7 @@ def section_lines(config, section):
         if heading:
             current = heading.group(1).strip()
             continue
-        if current == section and line.strip():
+        if current == section.replace("_", " ") and line.strip():
             lines.append(line)
     if not lines:
         sys.exit(f"stamp.py: no section {section} in {config}")

@@ -40,7 +40,7 @@ against = "pin"
 
 [[timing.port]]
 name = ["phy_tx_*"]
-output_ns = [-0.12, 0.67]
+output_ns = [-0.105, 0.655]
 against = "pin"
 
 [[timing.port]]
@@ -58,3 +58,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the ports and ties the outputs low"
+
+# CROSSINGS
+# clk_mc, pclk and rclk are asynchronous. Every signal that crosses enters a
+# two-flop dlc_sync, and FIFO storage is read only behind a synchronized Gray
+# write pointer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_train_done"]
+to = ["u_train_done.meta"]
+reason = "the PHY's retraining answer, a level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.u_stop_sync.q", "u_capture.write_gray", "u_retry_ctrl.train_req", "u_retry_ctrl.tx_flush", "u_tx_fifo.done_p", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
+reason = "Gray FIFO pointers and levels of the capture-stop, flush and retraining handshakes, each held until its answer returns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_mc.meta"]
+reason = "clk_mc reset, asserted asynchronously and released through dlc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["prst_n"]
+to = ["u_reset_p.meta"]
+reason = "pclk reset, asserted asynchronously and released through dlc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rrst_n"]
+to = ["u_reset_r.meta"]
+reason = "rclk reset, asserted asynchronously and released through dlc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_far", "u_capture.u_mc_reset_r.q", "u_capture.u_r_reset_mc.q", "u_reset_p.q", "u_reset_r.q", "u_tx_fifo.u_mc_reset_p.q", "u_tx_fifo.u_p_reset_mc.q"]
+reason = "each domain's synchronized reset, carried into the FIFOs' other domain through dlc_sync, so that both sides of a FIFO leave reset together"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.entry"]
+to = ["u_capture.out_ack_err", "u_capture.out_ack_valid", "u_capture.out_first", "u_capture.out_word", "u_capture.out_word_valid"]
+reason = "capture FIFO entries, written in rclk and read in clk_mc only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.g_entry[*].data"]
+reason = "transmit FIFO entries, written in clk_mc and read in pclk only behind the synchronized Gray write pointer"

@@ -1,6 +1,10 @@
 include = "signoff/dlc_top.limits.toml"
 design = "design.json"
 
+# clk_cfg is clk_mc divided by two outside the block, rising edges aligned,
+# and the constraints time paths between the two.
+related_clocks = [["clk_mc", "clk_cfg"]]
+
 [files]
 synth = "build/dlc_top/synth/dlc_top.v"
 def = "build/dlc_top/final.def"
@@ -69,3 +73,30 @@ reason = "scan chains are stitched after global placement; the RTL declares the 
 module = "dlc_tx_gearbox"
 text = ["end else if (waited != 3'd4) begin"]
 reason = "a head write outside a run that has waited four cycles makes need true and starts in that cycle, which clears waited, so waited never holds at 4 and the else arm cannot be reached"
+
+# CROSSINGS
+# The partitions synchronize their own inputs, which their own sign-off
+# checks. The top's own registers take resets through dlc_sync.
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_regs.u_reset_sync.meta"]
+reason = "clk_cfg reset, asserted asynchronously and released through dlc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_port*.u_reset_sync.meta"]
+reason = "clk_mc reset of each scheduler port, asserted asynchronously and released through dlc_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "prst_n", "rrst_n"]
+to = ["u_channel*.rst_n", "u_channel*.prst_n", "u_channel*.rrst_n"]
+reason = "each reset enters a dlc_sync of its own domain inside the partition, whose crossings entries cover it"
+
+[[crossing]]
+scheme = "other"
+from = ["phy*_train_done"]
+to = ["u_channel*.phy_train_done"]
+reason = "the PHY's retraining answer enters a two-flop dlc_sync inside the partition, whose crossings entries cover it"

@@ -58,3 +58,36 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_TNS = 100
 export PLACE_REPAIR_MARGIN = 0
+
+# CTS
+# From the tree on, the flow repairs the slow and the fast corner together.
+export CORNERS = $(LAYOUT_CORNERS)
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# SLVT buffers keep the tree inside its 280 ps, and the skew bound leaves
+# room in the partition's 60 ps for routing.
+export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+	-root_buf BUFx24_ASAP7_75t_SL -max_skew 30 -max_sink_slew 70
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FORWARDED_CLOCKS = pclk:tclk_out
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The last hold misses are mended on the routed database, each corner in a
+# session of its own, since with both corners loaded the forwarded clocks'
+# latency mixes them.
+export ECO_CORNERS = BC WC
+export ECO_HOLD_MARGIN = 0
+
+# FINISH
+export GDS_ALLOW_EMPTY = fakeram.*

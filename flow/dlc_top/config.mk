@@ -12,10 +12,14 @@ export SKIP_REPORT_METRICS = 1
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* \
 	*DF*_ASAP7_75t_R *DF*_ASAP7_75t_SL
 
-# The partition enters by its abstract: LEF of the placed block and its
-# Liberty view at the slow corner. The SRAM has a typical view only.
+# The partition enters by its abstract: LEF of the routed block and the
+# Liberty view of the session's corner. The SRAM has a typical view only.
+PARTITION_VIEW_WC = slow
+PARTITION_VIEW_TC = typical
+PARTITION_VIEW_BC = fast
 export ADDITIONAL_LEFS = $(LAYOUT_ABSTRACT)/dlc_channel.lef $(PLATFORM_DIR)/lef/$(LAYOUT_SRAM).lef
-export ADDITIONAL_LIBS = $(LAYOUT_ABSTRACT)/dlc_channel_slow.lib $(PLATFORM_DIR)/lib/NLDM/$(LAYOUT_SRAM).lib
+export ADDITIONAL_LIBS = $(LAYOUT_ABSTRACT)/dlc_channel_$(PARTITION_VIEW_$(CORNER)).lib \
+	$(PLATFORM_DIR)/lib/NLDM/$(LAYOUT_SRAM).lib
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -66,3 +70,44 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_TNS = 100
 export PLACE_REPAIR_MARGIN = 0
+
+# CTS
+# From the tree on, the flow repairs the slow and the fast corner together,
+# with the partition's and the SRAM's views in both.
+export CORNERS = $(LAYOUT_CORNERS)
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LAYOUT_ABSTRACT)/dlc_channel_slow.lib \
+	$(PLATFORM_DIR)/lib/NLDM/$(LAYOUT_SRAM).lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LAYOUT_ABSTRACT)/dlc_channel_fast.lib \
+	$(PLATFORM_DIR)/lib/NLDM/$(LAYOUT_SRAM).lib
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# The tree takes the partitions' own insertion from their views, so the top's
+# registers and SRAMs are clocked at the partitions' leaf arrival.
+export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+	-root_buf BUFx24_ASAP7_75t_SL -max_skew 40 -max_sink_slew 70
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export ALIGNED_CLOCKS = clk_cfg:clk_mc
+export ALIGN_BUFFER = BUFx4f_ASAP7_75t_SL
+export ALIGN_TOLERANCE = 10
+# The top's hold repair lands on the D pins that the partitions' boundary
+# paths share, so its margin is kept small.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The last hold misses are mended on the routed database, each corner in a
+# session of its own, since with both corners loaded the forwarded clocks'
+# latency mixes them.
+export ECO_CORNERS = BC WC
+export ECO_HOLD_MARGIN = 0
+
+# FINISH
+export ADDITIONAL_GDS = $(LAYOUT_PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

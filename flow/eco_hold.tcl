@@ -1,0 +1,79 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_2_route_eco.sdc
+set_propagated_clock [all_clocks]
+
+# The timer sees the extracted wires only once they are read back as SPEF.
+proc extract {} {
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+extract
+report_worst_slack -min -digits 1
+
+# A database that meets hold here is left as it is, since the repair also
+# pads ends that meet hold narrowly.
+if {[sta::worst_slack_cmd min] >= 0} {
+  puts "ECO: hold is met at this corner, nothing to change."
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+# HOLD REPAIR
+# Only new cells may move, so the standing wires stay valid.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# The repair leaves a few ends that it cannot mend. Each gets a buffer of
+# its own ahead of the failing pin.
+for {set round 0} {$round < 3} {incr round} {
+  set failing [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+  if {![llength $failing]} break
+  foreach path $failing {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [list $pin] \
+      -buffer_name hold_eco -net_name hold_eco
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# Every net at a new cell lost or gained a pin, so its old wire goes.
+set touched 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, $touched wires taken out."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+extract
+report_worst_slack -min -digits 1
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

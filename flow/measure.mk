@@ -1,0 +1,230 @@
+# MEASUREMENTS
+MEASURE := build/measure
+MEASURE_FLOW := flow/measure
+
+# Every session takes THREADS threads, so the sessions run one at a time.
+.PHONY: measure measure-flat measure-skew measure-clocks measure-util
+.NOTPARALLEL: measure measure-flat measure-skew measure-clocks measure-util
+
+measure: measure-flat measure-skew measure-clocks measure-util
+
+# LIMITS (ps, %)
+FLAT_MIN_SLACK := 0
+BYTE_GROUP_SPREAD := 60
+GRAY_BUS_SKEW := 400
+CLK_MC_INSERTION := 640
+CLK_MC_BLOCK_SKEW := 120
+CLK_MC_PARTITION_SKEW := 60
+CLK_MC_PARTITION_INSERTION := 280
+CLK_MC_TRUNK := 330
+RCLK_INSERTION := 380
+UTILIZATION_LIMIT := 68
+SLVT_LIMIT := 32
+
+# STAGES AND FILES
+# MEASURE_PARASITICS=extracted reads the stage's netlist and SPEF as the flow
+# wrote them. With estimated, both are written here from the stage's
+# database, with wires estimated from the placement (or from the global
+# routes, MEASURE_ESTIMATE=global_routing). Before the clock tree stage the
+# slack is taken with ideal clocks.
+MEASURE_STAGE ?= 6_final
+MEASURE_PARASITICS ?= extracted
+MEASURE_ESTIMATE ?= placement
+CHANNEL_MEASURE_STAGE ?= $(MEASURE_STAGE)
+TOP_MEASURE_STAGE ?= $(MEASURE_STAGE)
+CHANNEL_MEASURE_PARASITICS ?= $(MEASURE_PARASITICS)
+TOP_MEASURE_PARASITICS ?= $(MEASURE_PARASITICS)
+MEASURE_TREES ?= $(if $(filter 1_% 2_% 3_%,$(CHANNEL_MEASURE_STAGE) $(TOP_MEASURE_STAGE)),0,1)
+
+ifeq ($(CHANNEL_MEASURE_PARASITICS),extracted)
+CHANNEL_MEASURE_NETLIST ?= $(CR)/$(CHANNEL_MEASURE_STAGE).v
+CHANNEL_MEASURE_SPEF ?= $(CR)/$(CHANNEL_MEASURE_STAGE).spef
+else
+CHANNEL_MEASURE_NETLIST ?= $(MEASURE)/views/dlc_channel_$(CHANNEL_MEASURE_STAGE).v
+CHANNEL_MEASURE_SPEF ?= $(MEASURE)/views/dlc_channel_$(CHANNEL_MEASURE_STAGE).spef
+endif
+
+ifeq ($(TOP_MEASURE_PARASITICS),extracted)
+TOP_MEASURE_NETLIST ?= $(TR)/$(TOP_MEASURE_STAGE).v
+TOP_MEASURE_SPEF ?= $(TR)/$(TOP_MEASURE_STAGE).spef
+else
+TOP_MEASURE_NETLIST ?= $(MEASURE)/views/dlc_top_$(TOP_MEASURE_STAGE).v
+TOP_MEASURE_SPEF ?= $(MEASURE)/views/dlc_top_$(TOP_MEASURE_STAGE).spef
+endif
+
+CHANNEL_MEASURE_VIEWS := $(CHANNEL_MEASURE_NETLIST) $(CHANNEL_MEASURE_SPEF)
+TOP_MEASURE_VIEWS := $(TOP_MEASURE_NETLIST) $(TOP_MEASURE_SPEF)
+
+# The layout's results are read where they lie and never named as
+# prerequisites, since the layout's own rules would then rebuild them. Only
+# the estimates written here are made, and a missing result fails the target.
+CHANNEL_MEASURE_ESTIMATES := $(filter $(MEASURE)/%,$(CHANNEL_MEASURE_VIEWS))
+TOP_MEASURE_ESTIMATES := $(filter $(MEASURE)/%,$(TOP_MEASURE_VIEWS))
+measure_inputs = for file in $(1); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+
+UTILIZATION_PLACED ?= 3_place
+UTILIZATION_ROUTED ?= 6_final
+
+# SESSIONS
+# Slow and fast corners differ only in the cell libraries. The SRAM has a
+# typical view alone, which the constraints derate.
+measure_libraries = $(if $(filter fast,$(1)),$(subst _SS_,_FF_,$(SLOW_LIBERTY)),$(SLOW_LIBERTY)) $(SRAM_LIBERTY)
+measure_pnr = $(PNR) -exit -no_init -threads $(THREADS)
+
+# $(call measure_session,SCRIPT,CORNER,RESULT,SETTINGS) writes RESULT and its
+# log, and prints only the script, corner, settings and result
+measure_session = echo "$(1) $(2) $(4) > $(3)" && rm -f $(3) && LIB_FILES="$(call measure_libraries,$(2))" CORNER=$(2) RESULT_FILE=$(3) \
+	CHANNEL_NETLIST=$(CHANNEL_MEASURE_NETLIST) CHANNEL_SPEF=$(CHANNEL_MEASURE_SPEF) \
+	TOP_NETLIST=$(TOP_MEASURE_NETLIST) TOP_SPEF=$(TOP_MEASURE_SPEF) TREES=$(MEASURE_TREES) $(4) \
+	$(measure_pnr) $(MEASURE_FLOW)/$(1) > $(basename $(3)).log 2>&1
+
+# ESTIMATED VIEWS
+$(MEASURE)/views/dlc_channel_%.v $(MEASURE)/views/dlc_channel_%.spef: FORCE
+	@mkdir -p $(@D)
+	@$(call measure_inputs,$(CR)/$*.odb)
+	@echo "estimate.tcl $(CR)/$*.odb > $(@D)/dlc_channel_$*.v $(@D)/dlc_channel_$*.spef"
+	@ODB_FILE=$(CR)/$*.odb NETLIST_FILE=$(@D)/dlc_channel_$*.v SPEF_FILE=$(@D)/dlc_channel_$*.spef \
+		ESTIMATE=$(MEASURE_ESTIMATE) LIB_FILES="$(call measure_libraries,slow)" PLATFORM_DIR=$(PLATFORM) \
+		$(measure_pnr) $(MEASURE_FLOW)/estimate.tcl > $(@D)/dlc_channel_$*.log 2>&1
+
+$(MEASURE)/views/dlc_top_%.v $(MEASURE)/views/dlc_top_%.spef: FORCE
+	@mkdir -p $(@D)
+	@$(call measure_inputs,$(TR)/$*.odb)
+	@echo "estimate.tcl $(TR)/$*.odb > $(@D)/dlc_top_$*.v $(@D)/dlc_top_$*.spef"
+	@ODB_FILE=$(TR)/$*.odb NETLIST_FILE=$(@D)/dlc_top_$*.v SPEF_FILE=$(@D)/dlc_top_$*.spef \
+		ESTIMATE=$(MEASURE_ESTIMATE) LIB_FILES="$(call measure_libraries,slow)" PLATFORM_DIR=$(PLATFORM) \
+		$(measure_pnr) $(MEASURE_FLOW)/estimate.tcl > $(@D)/dlc_top_$*.log 2>&1
+
+# FLAT TIMING
+# Both modes at both corners, a session each, on the top's constraints and
+# the partition's crossing bounds for each instance. Like every target here,
+# it then runs its report on a doctored and on a truncated copy of the
+# results, which must both fail, so that a report that has stopped reading is
+# seen. Only then does the real report run.
+FLAT := $(MEASURE)/flat
+FLAT_SDC_func := $(TOP_SDC)
+FLAT_SDC_shift := $(basename $(TOP_SDC))_shift.sdc
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+TOP_CLOCK_NAMES := clk_mc clk_cfg $(foreach channel,0 1 2 3,pclk_$(channel) rclk_$(channel) tclk_out_$(channel))
+
+flat_mode = $(firstword $(subst _, ,$(1)))
+flat_corner = $(lastword $(subst _, ,$(1)))
+flat_report = $(PYTHON) $(MEASURE_FLOW)/flat_report.py --clocks $(TOP_CLOCK_NAMES) --min-slack $(FLAT_MIN_SLACK) \
+	--inputs $(CHANNEL_MEASURE_VIEWS) $(TOP_MEASURE_VIEWS) \
+	$(foreach session,$(FLAT_SESSIONS),--session $(call flat_mode,$(session)):$(call flat_corner,$(session)):$(1)/$(session).txt)
+
+$(FLAT)/%.txt: $(CHANNEL_MEASURE_ESTIMATES) $(TOP_MEASURE_ESTIMATES) FORCE
+	@mkdir -p $(@D)
+	@$(call measure_inputs,$(CHANNEL_MEASURE_VIEWS) $(TOP_MEASURE_VIEWS))
+	@$(call measure_session,flat_timing.tcl,$(call flat_corner,$*),$@,MODE=$(call flat_mode,$*) SDC_FILE=$(FLAT_SDC_$(call flat_mode,$*)))
+
+measure-flat: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).txt)
+	rm -rf $(FLAT)/doctored $(FLAT)/truncated && mkdir -p $(FLAT)/doctored $(FLAT)/truncated
+	cp $(FLAT)/*.txt $(FLAT)/doctored/ && cp $(FLAT)/*.txt $(FLAT)/truncated/
+	sed -i 's/^slack clk_mc setup [^ ]*/slack clk_mc setup -5.00/' $(FLAT)/doctored/func_slow.txt
+	sed -i '$$d' $(FLAT)/truncated/shift_fast.txt
+	! $(call flat_report,$(FLAT)/doctored) --report $(FLAT)/doctored/report.txt > $(FLAT)/doctored/report.log
+	grep -q '^func slow clk_mc setup WNS  *-5\.0 ps .* FAIL' $(FLAT)/doctored/report.log
+	! $(call flat_report,$(FLAT)/truncated) --report $(FLAT)/truncated/report.txt > $(FLAT)/truncated/report.log
+	grep -q 'cannot measure: .*shift_fast.txt has no end line' $(FLAT)/truncated/report.log
+	$(call flat_report,$(FLAT)) --report $(FLAT)/report.txt
+
+# BYTE GROUP SPREAD AND GRAY POINTER BUSES
+# The launch and capture flops and the crossing FIFOs lie inside the
+# partition, behind one clock pin each, so the partition is measured alone.
+SKEW := $(MEASURE)/skew
+
+skew_report = $(PYTHON) $(MEASURE_FLOW)/skew_report.py --spread-limit $(BYTE_GROUP_SPREAD) \
+	--gray-limit $(GRAY_BUS_SKEW) --inputs $(CHANNEL_MEASURE_VIEWS) \
+	--session slow:$(1)/slow.txt --session fast:$(1)/fast.txt
+
+$(SKEW)/%.txt: $(CHANNEL_MEASURE_ESTIMATES) FORCE
+	@mkdir -p $(@D)
+	@$(call measure_inputs,$(CHANNEL_MEASURE_VIEWS))
+	@$(call measure_session,skew.tcl,$*,$@,SDC_FILE=$(CHANNEL_SDC))
+
+measure-skew: $(SKEW)/slow.txt $(SKEW)/fast.txt
+	rm -rf $(SKEW)/doctored $(SKEW)/truncated && mkdir -p $(SKEW)/doctored $(SKEW)/truncated
+	cp $(SKEW)/*.txt $(SKEW)/truncated/ && cp $(SKEW)/fast.txt $(SKEW)/doctored/
+	awk '$$1 == "launch" && $$2 == 0 && !launch { $$6 += 100; launch = 1 } \
+		$$1 == "first_stage" && $$3 == 1 && !gray { $$4 += 500; gray = $$2 } { print }' \
+		$(SKEW)/slow.txt > $(SKEW)/doctored/slow.txt
+	sed -i '/^capture 1 /d' $(SKEW)/truncated/fast.txt
+	! $(call skew_report,$(SKEW)/doctored) --report $(SKEW)/doctored/report.txt > $(SKEW)/doctored/report.log
+	grep -q '^slow byte group 0 launch spread .* FAIL' $(SKEW)/doctored/report.log
+	grep -q '^slow Gray bus .* FAIL' $(SKEW)/doctored/report.log
+	! $(call skew_report,$(SKEW)/truncated) --report $(SKEW)/truncated/report.txt > $(SKEW)/truncated/report.log
+	grep -q 'cannot measure: fast byte group 1 capture: 144 of its pins have no register' $(SKEW)/truncated/report.log
+	$(call skew_report,$(SKEW)) --report $(SKEW)/report.txt
+
+# CLOCK INSERTION AND SKEW
+# clk_mc and rclk flat from the top's ports, and clk_mc in the partition
+# alone from its own pin.
+CLOCKS := $(MEASURE)/clocks
+
+clocks_report = $(PYTHON) $(MEASURE_FLOW)/clocks_report.py --insertion $(CLK_MC_INSERTION) \
+	--block-skew $(CLK_MC_BLOCK_SKEW) --partition-skew $(CLK_MC_PARTITION_SKEW) \
+	--partition-insertion $(CLK_MC_PARTITION_INSERTION) --trunk $(CLK_MC_TRUNK) --rclk-insertion $(RCLK_INSERTION) \
+	--inputs $(CHANNEL_MEASURE_VIEWS) $(TOP_MEASURE_VIEWS) \
+	--session slow:$(1)/top_slow.txt:$(1)/channel_slow.txt --session fast:$(1)/top_fast.txt:$(1)/channel_fast.txt
+
+$(CLOCKS)/top_%.txt: $(CHANNEL_MEASURE_ESTIMATES) $(TOP_MEASURE_ESTIMATES) FORCE
+	@mkdir -p $(@D)
+	@$(call measure_inputs,$(CHANNEL_MEASURE_VIEWS) $(TOP_MEASURE_VIEWS))
+	@$(call measure_session,clocks.tcl,$*,$@,LEVEL=dlc_top SDC_FILE=$(FLAT_SDC_func))
+
+$(CLOCKS)/channel_%.txt: $(CHANNEL_MEASURE_ESTIMATES) FORCE
+	@mkdir -p $(@D)
+	@$(call measure_inputs,$(CHANNEL_MEASURE_VIEWS))
+	@$(call measure_session,clocks.tcl,$*,$@,LEVEL=dlc_channel SDC_FILE=$(CHANNEL_SDC))
+
+measure-clocks: $(foreach corner,slow fast,$(CLOCKS)/top_$(corner).txt $(CLOCKS)/channel_$(corner).txt)
+	rm -rf $(CLOCKS)/doctored $(CLOCKS)/truncated && mkdir -p $(CLOCKS)/doctored $(CLOCKS)/truncated
+	cp $(CLOCKS)/*.txt $(CLOCKS)/doctored/ && cp $(CLOCKS)/*.txt $(CLOCKS)/truncated/
+	awk '$$1 == "sink" && $$2 == "clk_mc" && $$3 == "u_channel2" && !late { $$5 += 700; late = 1 } { print }' \
+		$(CLOCKS)/top_slow.txt > $(CLOCKS)/doctored/top_slow.txt
+	sed -i '/^partition_pin clk_mc u_channel3 /d' $(CLOCKS)/truncated/top_fast.txt
+	! $(call clocks_report,$(CLOCKS)/doctored) --report $(CLOCKS)/doctored/report.txt > $(CLOCKS)/doctored/report.log
+	grep -q '^slow clk_mc insertion, port to sinks .* FAIL' $(CLOCKS)/doctored/report.log
+	grep -q '^slow clk_mc skew within u_channel2 .* FAIL' $(CLOCKS)/doctored/report.log
+	! $(call clocks_report,$(CLOCKS)/truncated) --report $(CLOCKS)/truncated/report.txt > $(CLOCKS)/truncated/report.log
+	grep -q 'cannot measure: fast: no arrival at u_channel3/clk_mc' $(CLOCKS)/truncated/report.log
+	$(call clocks_report,$(CLOCKS)) --report $(CLOCKS)/report.txt
+
+# UTILIZATION AND SLVT SHARE
+# Both levels, at placement and after routing, from the databases.
+UTIL := $(MEASURE)/util
+UTIL_RESULTS := placed:dlc_channel:$(UTILIZATION_PLACED) routed:dlc_channel:$(UTILIZATION_ROUTED) \
+	placed:dlc_top:$(UTILIZATION_PLACED) routed:dlc_top:$(UTILIZATION_ROUTED)
+
+util_file = $(word 2,$(subst :, ,$(1)))_$(word 3,$(subst :, ,$(1))).txt
+util_report = $(PYTHON) $(MEASURE_FLOW)/util_report.py --utilization-limit $(UTILIZATION_LIMIT) \
+	--slvt-limit $(SLVT_LIMIT) --floorplan dlc_channel:$(CB)/floorplan/floorplan.json \
+	--floorplan dlc_top:$(TB)/floorplan/floorplan.json \
+	$(foreach result,$(UTIL_RESULTS),--result $(word 1,$(subst :, ,$(result))):$(word 2,$(subst :, ,$(result))):$(1)/$(call util_file,$(result)))
+
+$(UTIL)/dlc_channel_%.txt: FORCE
+	@mkdir -p $(@D)
+	@$(call measure_inputs,$(CR)/$*.odb)
+	rm -f $@
+	ODB_FILE=$(CR)/$*.odb STAGE=$* RESULT_FILE=$@ $(measure_pnr) $(MEASURE_FLOW)/cells.tcl > $(basename $@).log 2>&1
+
+$(UTIL)/dlc_top_%.txt: FORCE
+	@mkdir -p $(@D)
+	@$(call measure_inputs,$(TR)/$*.odb)
+	rm -f $@
+	ODB_FILE=$(TR)/$*.odb STAGE=$* RESULT_FILE=$@ $(measure_pnr) $(MEASURE_FLOW)/cells.tcl > $(basename $@).log 2>&1
+
+measure-util: $(foreach result,$(UTIL_RESULTS),$(UTIL)/$(call util_file,$(result)))
+	rm -rf $(UTIL)/doctored $(UTIL)/truncated && mkdir -p $(UTIL)/doctored $(UTIL)/truncated
+	cp $(UTIL)/*.txt $(UTIL)/doctored/ && cp $(UTIL)/*.txt $(UTIL)/truncated/
+	awk '$$1 == "cells" && $$2 == "logic" { $$4 *= 1.5 } $$1 == "cells" && $$2 == "slvt" { $$3 *= 10 } { print }' \
+		$(UTIL)/dlc_channel_$(UTILIZATION_PLACED).txt > $(UTIL)/doctored/dlc_channel_$(UTILIZATION_PLACED).txt
+	sed -i '/^cells filler /d' $(UTIL)/truncated/dlc_top_$(UTILIZATION_ROUTED).txt
+	! $(call util_report,$(UTIL)/doctored) --report $(UTIL)/doctored/report.txt > $(UTIL)/doctored/report.log
+	grep -q '^placed dlc_channel utilization .* FAIL' $(UTIL)/doctored/report.log
+	grep -q '^placed dlc_channel SLVT share of cells .* FAIL' $(UTIL)/doctored/report.log
+	! $(call util_report,$(UTIL)/truncated) --report $(UTIL)/truncated/report.txt > $(UTIL)/truncated/report.log
+	grep -q 'cannot measure: .*dlc_top_$(UTILIZATION_ROUTED).txt does not count every kind of cell' \
+		$(UTIL)/truncated/report.log
+	$(call util_report,$(UTIL)) --report $(UTIL)/report.txt

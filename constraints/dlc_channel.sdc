@@ -103,7 +103,9 @@ set_false_path -hold -to [get_ports phy_train_req]
 # clk_mc, pclk and rclk are asynchronous. A path between them either ends in a
 # synchronizer's first stage (meta in dlc_sync) or reads FIFO storage that a
 # synchronized Gray pointer has published. Hold has no meaning on either.
-set first_stages [get_cells *.meta*]
+# The bound is on each first stage's D pin, since a scan chain may start at
+# its SI and keeps the scan port's budget there.
+set first_stages [get_pins *.meta*/D]
 
 # Storage is written no later than its pointer and read at least two
 # destination edges after the pointer reaches a first stage, so 600 ps, under

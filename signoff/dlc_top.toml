@@ -100,3 +100,14 @@ scheme = "other"
 from = ["phy*_train_done"]
 to = ["u_channel*.phy_train_done"]
 reason = "the PHY's retraining answer enters a two-flop dlc_sync inside the partition, whose crossings entries cover it"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp", "cfg_rresp"]
+reason = "every access to the register block completes with OKAY, as the interface gives"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wstrb", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "accesses are whole 32-bit words without byte strobes, and no register is wider than 20 bits, as the interface gives"

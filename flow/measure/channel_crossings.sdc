@@ -7,7 +7,7 @@
 for {set channel 0} {$channel < 4} {incr channel} {
   set pclk pclk_$channel
   set rclk rclk_$channel
-  set first_stages [get_cells u_channel$channel/*.meta*]
+  set first_stages [get_pins u_channel$channel/*.meta*/D]
   if {![llength $first_stages]} {
     error "u_channel$channel has no synchronizer first stage"
   }

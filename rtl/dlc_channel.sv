@@ -195,6 +195,7 @@ module dlc_channel #(
   ) u_window (
     .clk_mc         (clk_mc),
     .rst            (rst_mc),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .req_valid      (req_valid),
     .req_cmd        (req_cmd),
@@ -400,6 +401,7 @@ module dlc_channel #(
   ) u_retry_ctrl (
     .clk_mc         (clk_mc),
     .rst            (rst_mc),
+    .rst_n          (rst_n),
     .tx_reset       (tx_reset),
     .rx_reset       (rx_reset),
     .retry_limit    (retry_limit),
@@ -464,8 +466,11 @@ module dlc_channel #(
   );
 
   // CHECKS
+  // From a random start the state holds only after the first reset, so the
+  // checks stay off while rst_n is low and until the synchronized reset has
+  // been released.
 
-  a_replay_read_alone: assert property (@(posedge clk_mc) disable iff (rst_mc !== 1'b0)
+  a_replay_read_alone: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst_mc !== 1'b0)
     !(replay_rd_en && req_ready));
 
 endmodule

@@ -6,6 +6,7 @@ module dlc_retry_ctrl #(
 ) (
   input  logic                  clk_mc,
   input  logic                  rst,
+  input  logic                  rst_n,          // raw channel reset, read by the checks alone
   input  logic                  tx_reset,       // transmit FIFO write side in reset
   input  logic                  rx_reset,       // capture read side in reset
 
@@ -484,21 +485,24 @@ module dlc_retry_ctrl #(
   assign lost_writes = counter[3];
 
   // CHECKS
+  // From a random start the state holds only after the first reset, so the
+  // checks stay off while rst_n is low and until the synchronized reset has
+  // been released.
 
-  a_no_replay_read_in_run: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_no_replay_read_in_run: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     !(replay_rd_en && (state == S_RUN || state == S_FAILED)));
 
-  a_request_with_done_low: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_request_with_done_low: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     !(state == S_DONE_LOW && state_next == S_REQUEST && train_done));
 
-  a_results_exclusive: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_results_exclusive: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     !(read_good && read_error) && !(drain && !oldest_write && lost_valid && !lost_write));
 
   // Holds only with a PHY that answers every command once and in order.
-  a_answer_for_issued: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_answer_for_issued: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     !(state == S_RUN && answers) || ((!burst_valid && !status_valid) || issued_one) && (!(burst_valid && status_valid) || issued_two));
 
-  a_inflight_pending: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_inflight_pending: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     COUNT_BITS'(inflight) <= pending);
 
 endmodule

@@ -6,6 +6,7 @@ module dlc_window #(
 ) (
   input  logic                  clk_mc,
   input  logic                  rst,
+  input  logic                  rst_n,          // raw channel reset, read by the checks alone
   input  logic                  scan_en,
 
   // requests from the top
@@ -440,30 +441,33 @@ module dlc_window #(
   assign lost_tag   = head_cmd[38:32];
 
   // CHECKS
+  // From a random start the state holds only after the first reset, so the
+  // checks stay off while rst_n is low and until the synchronized reset has
+  // been released.
 
-  a_no_overwrite: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_no_overwrite: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     !(table_write && live[table_index]));
 
-  a_stage_room: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_stage_room: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     !transfer || !slot_valid[write_sel]);
 
-  a_issued_in_window: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_issued_in_window: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     issued <= used);
 
-  a_retire_in_window: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_retire_in_window: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     COUNT_BITS'(retire) <= used);
 
-  a_compare_copy: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_compare_copy: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     !head_valid || {head_write, head_addr} == {head_cmd[39], head_cmd[31:0]});
 
   logic [7:0] replay_held;
 
   assign replay_held = replay_wr_addr - replay_oldest;
 
-  a_replay_room: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_replay_room: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     replay_held <= 8'(RETRY_DEPTH + 2));
 
-  a_retire_live: assert property (@(posedge clk_mc) disable iff (rst !== 1'b0)
+  a_retire_live: assert property (@(posedge clk_mc) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
     (retire == 2'd0 || live[oldest]) && (retire != 2'd2 || live[second]));
 
 endmodule

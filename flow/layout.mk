@@ -339,5 +339,5 @@ route-check: $(foreach corner,$(ROUTE_CHECK_CORNERS),$(CB)/timing_6_final_$(corn
 		$(CR)/6_final.def > $(CB)/route_check_bad.def
 	! $(PYTHON) flow/check_route.py --level dlc_channel --drc $(CB)/reports/asap7/dlc_channel/base/5_route_drc.rpt \
 		--def $(CB)/route_check_bad.def --pending signoff/pending \
-		--timing $(foreach corner,$(ROUTE_CHECK_CORNERS),$(CB)/timing_6_final_$(corner).txt) > $(CB)/route_check_bad.log
+		--timing $(foreach corner,$(ROUTE_CHECK_CORNERS),$(CB)/timing_6_final_$(corner).txt) > $(CB)/route_check_bad.log 2>&1
 	grep -q 'unrouted nets' $(CB)/route_check_bad.log

@@ -7,8 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # As in the partition up to M6, with M7 straps over the whole die. The V6
 # cuts that pdngen packs between M6 and M7 stand closer than the rules allow,
-# so that connection gets its own cut pitch.
-define_pdn_grid -name core -voltage_domains CORE
+# so that connection gets its own cut pitch. The M7 straps are the top's
+# supply pins, where the chip's grid feeds it from above.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

@@ -1,6 +1,9 @@
 include = "signoff/dlc_top.limits.toml"
 design = "design.json"
 
+# The timing audit of the whole top took over the default hour in run T1.
+patience = 3
+
 # clk_cfg is clk_mc divided by two outside the block, rising edges aligned,
 # and the constraints time paths between the two.
 related_clocks = [["clk_mc", "clk_cfg"]]

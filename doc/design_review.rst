@@ -75,14 +75,17 @@ as the testbench's plusargs (``test=...``).
      - serious
      - Top trunk at most 330 ps, partition tree at most 280 ps, and the top's
        own sinks delayed to the partition's leaf arrival.
-     - flat timing and the skew report at the first clock tree (not run yet)
+     - measurements M2 on layout L2: ``clk_mc`` insertion 416.8 ps from the
+       top port, trunk 165 to 181 ps, 246.7 ps inside the partition, skew
+       63.3 ps across the block and 47.2 ps in a partition (SS); flat timing
+       meets every clock in both modes at SS and FF (``doc/measurements.rst``)
    * - DR9
      - A 180 x 90 um partition is 76% full after the scan swap alone and 82
        to 94% after the tree and repair.
      - serious
      - The outline is sized from the scan-swapped area plus 15% at 68%.
-     - floorplan check of utilization at placement (run P1: 60.3%) and at
-       routing (not run yet)
+     - floorplan check of utilization at placement (run P1: 60.3%);
+       measurements M2 on layout L2: 60.1% placed, 64.3% routed
    * - DR10
      - ``req_ready`` from a 129-way compare crosses the partition boundary
        twice in one cycle, about 760 ps against 557 ps.
@@ -91,7 +94,8 @@ as the testbench's plusargs (``test=...``).
        register, and the compare's bypass covers the two commands accepted
        before.
      - placed timing at the slow corner (run P1: ``clk_mc`` +22.0 ps in the
-       partition); window pipeline model
+       partition); routed, sign-off runs R2 and R3: ``clk_mc`` setup met at SS;
+       window pipeline model
    * - DR11
      - A verified read held by ``rsp_ready`` past the time-out starts a
        retraining that verifies nothing, ending in link-failed.
@@ -104,13 +108,18 @@ as the testbench's plusargs (``test=...``).
      - minor
      - About 265 ps of offset at the slow corner and a launch spread of at
        most 40 ps in a byte group.
-     - output timing of ``phy*_tx_*`` at both corners and the byte-group
-       spread report (not run yet)
+     - sign-off runs R2, R3 and T1: ``phy*_tx_*`` output setup and hold met
+       at SS and FF; measurements M2: launch spread at most 6.9 ps in a byte
+       group (SS). The launch flops sit about 90 ps deeper than ``tclk_out``
+       at SS, and delay cells on the transmit outputs make up the rest of
+       the window.
    * - DR13
      - An ungated SRAM draws about 4.2 mW against the 3.5 mW budget.
      - minor
      - Each SRAM clock is gated on its chip enable.
-     - per-macro power in the power run (not run yet)
+     - per-macro power in sign-off run T1 (``test=workload``, TT): at most
+       1.22 mW for a replay SRAM and 0.13 mW (leakage) for a reorder SRAM,
+       against 3.5 mW
    * - DR14
      - The plan's CRC-8 x^8+x^2+x+1 has a period of 127, shorter than the
        136-bit group, so two wrong bits 127 apart pass. A group holds nine

@@ -30,7 +30,9 @@ utilization at an aspect ratio of 2:1:
 
 The scan-swapped cells alone then fill 59% of the core. The check holds the
 placed partition to the 68% limit, so repair and taps may take the margin and
-no more.
+no more. After the clock tree, about 7,400 hold buffers (most on the scan
+shift paths) and routing, the partition of layout L2 fills 64.3% of its core
+(measurement M2), within the 15% that the outline allows.
 
 .. list-table::
    :header-rows: 1

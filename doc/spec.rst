@@ -500,3 +500,35 @@ Synthesis turns enables of eight bits or more into clock gates at the top,
 which replaces one multiplexer per register bit. Without them the top was
 77,300 cells. The clock gates that the RTL instantiates are the kit's RVT
 cell, the one whose simulation model the kit ships.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7db325d. The first full pass (layouts L1 and
+L2, sign-off runs R1 to R3, T1, T2a and T2b) called for two changes, and both are
+in checks only: the assertions of ``dlc_port``, ``dlc_regs``,
+``dlc_channel``, ``dlc_window`` and ``dlc_retry_ctrl`` stay off until the
+first reset has acted, since sign-off's netlist simulation starts from
+random and all-ones states (runs R1 and T1). No logic changed after the
+trial netlist. Every later change to ``rtl/`` needs a reason from a report,
+a review or a failing test, and the sign-off runs that it invalidates are
+run again.
+
+At the floorplan's 68% the outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - utilization, placed and routed (run M2)
+   * - ``dlc_channel``
+     - 194.4 x 98.28
+     - 60.1%, 64.3%
+   * - ``dlc_top``
+     - 827.712 x 243.54
+     - 15.5%, 17.6% of the core less the macros and halos
+
+The partition's outline comes from its scan-swapped cell area (11,114 um2)
+plus 15% at 68%. The top's comes from the four partitions in a row with
+their SRAM pairs, and its own cells fill little of it.

@@ -83,7 +83,9 @@ Coverage
 
 The sign-off coverage check runs all twelve runs at the top, which holds
 every module, and counts the instances of a module as one. The figures
-below are from run ``build/cov/run3``.
+below are from run V1 (``signoff run --only coverage`` on commit 5108e81).
+The partition's whole run R2, which counts the partition's modules alone,
+measured 99.7% of lines and 98.7% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +106,7 @@ below are from run ``build/cov/run3``.
      - 99.7 %
      - 90 %
 
-Run ``build/cov/run1``, with the eleven runs from before the ring run and
+A first coverage run, with the eleven runs from before the ring run and
 the additions to the link-failed, stall and register runs, gave 99.3 % of
 lines and 97.9 % of branches. The line and branch still open are the
 saturation of the channel counters in ``dlc_retry_ctrl`` (see below).
@@ -117,12 +119,102 @@ arm of its compare cannot be reached.
 Mutants
 -------
 
-Run ``build/cov/mut1`` caught 30 of the 30 mutants drawn over all modules
+Run V1 (``--only mutants``) caught 30 of the 30 mutants drawn over all modules
 (one more was proved equivalent) and 19 of the 20 in control logic, against
 bars of 26 and 14. The window mutant that never marks entry 143 of channel 0
 live is now caught. The stall run happens to reach it first, and the ring
 run alone catches it through the PHY model's order check. The one survivor
 is the ``flush_done`` compare below.
+
+Scan shift
+----------
+
+The layout swaps every flop for an SDFH scan flop, which has QN only, and
+stitches the chains after global placement. ``make scan-sim`` reads the
+chains back from the layout netlist (``tests/scan/scan_chains.py``). Each
+chain is followed from its ``scan_in`` pin through buffers, inverters, scan
+flops and, at the top, the partition instances, to its ``scan_out`` pin,
+which gives its length and its inversion. The reading fails when a chain
+branches, loops, ends on another pin or mixes clocks, when a scan flop is on
+no chain, when a flop, clock gate or partition takes its scan enable from
+anything but ``scan_en`` without inversion, and when a chain differs from
+the stitch's chain report in flop count, first or last flop, or clock.
+
+The testbench shifts the netlist from X with the kit's cell models,
+``scan_en`` high and every clock port on one 4 ns clock. Each chain gets
+zeros for the length of the longest chain, then ones, then a pseudo-random
+sequence of its own, then zeros. From the chain's length on, every bit at
+``scan_out`` must equal the bit applied that many cycles earlier, inverted
+when the chain inverts, and an X counts as a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - lengths
+     - result
+   * - ``dlc_channel``, routed
+     - 8
+     - 2246 or 2245 (chains 0 to 5, ``clk_mc``), 2347 (``rclk``), 644 (``pclk``)
+     - pass
+   * - ``dlc_top``, routed, with the partition in its four instances
+     - 36
+     - the partition's in each ``u_channelN``, 7393, 7394 and 7393 (``clk_mc``),
+       532 (``clk_cfg``)
+     - pass
+
+No link holds an inverter, so every chain inverts exactly when its length is
+odd. A copy of the partition with the SI of two neighbouring flops of chain 3
+swapped fails the reading (one flop on no chain, 2245 flops against 2246)
+and the shift (chain 3 alone, 5,946 of 7,142 bits wrong). A like swap in
+chain 34 of the top fails the reading; the shift of that copy is not run.
+
+The kit models its RVT cells only, so the LVT and SLVT cells run as copies.
+Each flop output gets 20 ps so that no result depends on the order of events
+in a run without delays.
+
+Reset
+-----
+
+``make reset-check`` runs the top's RTL in four states with every register
+at X. The inputs are idle: valids, commands, write data,
+``phyN_train_done`` and the scan pins low, the response and AXI ready
+inputs high, and ``phyN_rx_data`` at level 1 on every pin. ``clk_mc`` runs
+at 666 ps with ``clk_cfg`` on its rising edges, and each ``pclk`` and
+``rclk`` at 1 ns with a phase of its own. Every reset is held for the
+shortest time that the interface allows and released between 4.03 and
+5.42 ns. From 16 ``clk_cfg`` cycles after the last release, the outputs are
+sampled at 2,000 falling edges of ``clk_mc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - rule
+   * - ``tclk_out``, ``scan_out``, ``schN_req_ready``, ``schN_rsp_valid``,
+       ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
+       ``cfg_bresp``, ``cfg_rvalid``, ``cfg_rresp``, ``cfg_irq``,
+       ``phyN_tx_valid``, ``phyN_tx_first``, ``phyN_tx_cmd_valid``,
+       ``phyN_tx_data``, ``phyN_train_req``
+     - never X or Z
+   * - ``schN_rsp_rdata``, ``schN_rsp_tag``, ``schN_rsp_err``
+     - X or Z only while ``schN_rsp_valid`` is low
+   * - ``cfg_rdata``
+     - X or Z only while ``cfg_rvalid`` is low
+   * - ``phyN_tx_cmd_addr``, ``phyN_tx_cmd_write``
+     - X or Z only while ``phyN_tx_cmd_valid`` is low
+
+``phyN_tx_data`` must be known although it is wide, because the interface
+gives it an idle level. ``schN_rsp_err`` is a bit of the response word in
+``dlc_port``, which has no reset, and it stays X until the first response;
+the interface qualifies it with ``schN_rsp_valid``.
+
+The check passes, and every output is known already by 3.3 ns, while the
+resets are still held. A copy of ``dlc_port`` without the reset of the
+response skid register's valid fails, with the four ``schN_rsp_valid`` at X
+in every sample. The RTL treats an X in an ``if`` or ``case`` optimistically,
+so this check can miss an X that a netlist would show.
 
 Known misses
 ------------

@@ -1,12 +1,15 @@
 Runs
 ====
 
-One line for each layout run that decided something. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates and the specification's
-uncertainty, taken by the router's timer after detailed placement with ideal
-clocks and estimated wires. Hold is not judged before the clock tree.
-Overflow is the global router's count of gcell edges over capacity at
-placement. No run has reached detailed routing yet, so there is no DRC count.
+One line for each run that decided something. Layout timing is at the slow
+corner (SS, 0.63 V, 100 C) or the fast corner (FF) with 5% derates and the
+specification's uncertainty. The sign-off runs are ``signoff run`` on the
+committed configuration; a whole run has no ``--only``. ``signoff.csv`` holds
+the figures of the last whole run of each level that was made with
+``--record`` (written by the command).
+
+Layout runs
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -15,21 +18,17 @@ placement. No run has reached detailed routing yet, so there is no DRC count.
      - commit
      - level
      - stage reached
-     - WNS (ps)
-     - TNS (ps)
-     - hold
-     - overflow
-     - DRC
+     - worst setup, SS (ps)
+     - worst hold, FF (ps)
+     - router DRC
      - cells
      - utilization
    * - P1
      - 8f0c96d
      - ``dlc_channel``
      - placement
-     - +22.0 (``clk_mc``)
-     - 0
+     - +22.0, ideal clocks
      - not judged
-     - 19 edges, worst by 2 tracks
      - n/a
      - 69,106
      - 60.3%
@@ -37,22 +36,120 @@ placement. No run has reached detailed routing yet, so there is no DRC count.
      - 8f0c96d
      - ``dlc_top``
      - placement
-     - +25.3 (``clk_mc``)
-     - 0
+     - +25.3, ideal clocks
      - not judged
-     - 0
      - n/a
      - 73,731
      - 13.8%
+   * - L1
+     - 9517fff
+     - ``dlc_channel``
+     - GDS
+     - +3.3
+     - +4.9
+     - 0
+     - 77,307
+     - 64.9%
+   * - L1
+     - 9517fff
+     - ``dlc_top``
+     - GDS
+     - +9.7
+     - +5.8
+     - 0
+     - 91,757
+     - 17.8%
+   * - L2
+     - 1e89403
+     - ``dlc_channel``
+     - GDS
+     - +13.5
+     - +5.4
+     - 0
+     - 76,364
+     - 64.3%
+   * - L2
+     - 1e89403
+     - ``dlc_top``
+     - GDS
+     - +17.6
+     - +2.5
+     - 0
+     - 89,339
+     - 17.6%
 
-The clean-clone CI run C2 at commit 71f059a placed both levels again from
-the same RTL and gave exactly the figures of P1, as the flow runs at a fixed
-thread count.
+L1 and L2 were made with ``make layout-top-final LAYOUT_THREADS=8`` (L2 with
+six threads) and timed by ``make route-check``; cells are without fill and
+taps. L2 differs from L1 by the constraints' bound on the first stages' D pins,
+the checks' reset guard in the RTL (read by no logic) and the top's grid,
+whose M7 straps are now its supply pins.
 
-Records:
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, layout
+     - checks
+     - verdict
+     - open after the run
+   * - R1
+     - ``dlc_channel``, first routed layout (not committed)
+     - whole
+     - SIGNOFF FAIL
+     - transmit hold at FF, gatesim from random starts, crossings not listed
+   * - R2
+     - ``dlc_channel``, L1
+     - whole, ``--record``
+     - SIGNOFF FAIL
+     - the scan port into a first stage, exceptions (an edit during the run)
+   * - R3
+     - ``dlc_channel``, L2
+     - whole, ``--record``
+     - SIGNOFF FAIL, only on four rows still in ``signoff/pending``
+     - nothing; every check passed
+   * - R4
+     - ``dlc_channel``, L2
+     - whole, ``--record``, with those rows gone
+     - see ``r3_t2_signoff.rst``
+     -
+   * - T1
+     - ``dlc_top``, L1
+     - whole, ``--record``
+     - SIGNOFF FAIL
+     - structure, gatesim, static drop, timing audit time-out
+   * - T2a, T2b
+     - ``dlc_top``, L2
+     - ``ir,structure,crossings`` and ``slack,electrical,parasitics,gatesim,power``
+     - SIGNOFF FAIL, only on rows still listed, but for the drop on VSS
+     - static drop on VSS 3.10%
+
+Measurements and function
+-------------------------
+
+* M1: ``make measure`` on L1 (flat timing failed only on the scan port into
+  a first stage, since fixed); M2: on L2, every figure within its limit.
+  The figures are in ``doc/measurements.rst`` and the README.
+* V1: ``signoff run --only coverage`` and ``--only mutants`` at the top on
+  commit 5108e81 (``doc/verification.rst``).
+* C2: the clean-clone CI run at 71f059a (placement only). C3: a clean clone
+  at 7db325d ran ``.ci/run`` through the whole flow of both levels in 38
+  minutes and stopped at the route check's bad-input case, whose failure
+  line went to standard error (fixed in 1e89403); the rest of ``make ci``
+  then ran in the same clone with the fix.
+
+Records
+-------
 
 * ``p1_placement.rst``: the first placement of both levels at full size.
+* ``l1_layout.rst``: the first pass to GDS, clock trees, repair and routing.
+* ``r1_r2_channel_signoff.rst``: the first two whole runs of the partition.
+* ``t1_top_signoff.rst``: the first whole run of the top.
+* ``r3_t2_signoff.rst``: the runs on layout L2.
 
-The pictures ``dlc_channel_place.png``, ``dlc_top_place.png`` and the small
-``dlc_top_place_small.png`` are made by ``make layout-pictures`` from run P1
-and scaled down for the repository.
+Pictures: ``dlc_channel_place.png``, ``dlc_top_place.png`` and the small
+``dlc_top_place_small.png`` are from run P1 (``make layout-pictures``);
+``dlc_channel_final.png`` and ``dlc_top_final_small.png`` are from L2
+(``make layout-pictures-final``), scaled down for the repository.

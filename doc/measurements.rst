@@ -1,0 +1,145 @@
+Gurnard-DLC layout measurements
+===============================
+
+The sign-off command times each level on its own and judges slack, clock
+slew and port skew. The figures below it does not give, so four make targets
+measure them, by default on the final layouts of both levels. Each corner is
+timed in a session of its own, on the slow (SS) or fast (FF) libraries and
+the SRAM's typical view, which the constraints derate by 10%. Results and
+reports are written to ``build/measure/``. ``MEASURE_STAGE`` (for example
+``4_cts``) takes another stage, and ``MEASURE_PARASITICS=estimated`` then
+writes the netlist and estimated wires from that stage's database. Before
+the clock tree stage slack is taken with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure
+     - limit
+   * - ``measure-flat``
+     - setup and hold WNS by capture clock, both modes, both corners
+     - no negative slack
+   * - ``measure-skew``
+     - clock spread of the launch flops and of the capture flops of each
+       byte group
+     - 60 ps
+   * - ``measure-skew``
+     - bit-to-bit skew of each Gray pointer bus at its first stage
+     - 400 ps
+   * - ``measure-clocks``
+     - ``clk_mc`` insertion from the top port, skew across the block, skew
+       within each partition
+     - 640, 120, 60 ps
+   * - ``measure-clocks``
+     - ``clk_mc`` insertion in the partition alone, top trunk to each
+       partition pin, ``rclk`` insertion
+     - 280, 330, 380 ps
+   * - ``measure-util``
+     - utilization at placement and after routing, SLVT share of cells,
+       both levels
+     - 68%, 32%
+
+Flat timing links the top's netlist with the partition's for the four
+instances. Each instance reads the partition's SPEF under its own path and
+the top reads its own. The top's constraints hold no crossing inside a
+partition, so the partition's bounds are added for each ``u_channelN``
+(``flow/measure/channel_crossings.sdc``): 600 ps for FIFO storage, 280 ps
+into a first stage, and no hold check between ``clk_mc``, ``pclk_N`` and
+``rclk_N``. A session refuses a cell that no Liberty defines and a driven
+net without parasitics.
+
+The byte groups and Gray buses are measured in the partition alone, since
+their flops sit behind one clock pin each and the four copies are the same.
+The launch flops of a group are the startpoints of the paths to its
+``phy_tx_data`` bits, and the capture flops the endpoints of the paths from
+its ``phy_rx_data`` bits. A spread is the larger of the late and the early
+range of rising clock arrival, each compared among themselves, so the derate
+between them does not count. A Gray bus is a ``dlc_sync`` of more than one
+bit. Its skew is the latest late arrival at one bit's first stage less the
+earliest early arrival at another, launch clock and data path included.
+
+Clock insertion is the late arrival at every register and SRAM clock pin,
+flat from the top's ports. Clock gates are no sinks, and ``clk_cfg``
+registers do not count in the ``clk_mc`` skew. The top trunk is the arrival
+at ``u_channelN/clk_mc``, and the partition's own insertion is measured from
+its pin in the partition alone. The report also gives the mean arrival at the
+top's own sinks and at each partition.
+
+Utilization is the area of logic and tap cells over the core less the macros
+and their 2 um halos. Fillers are left out.
+
+Each target also runs its report on a doctored copy of its results and on a
+copy with one line removed. Both must fail with the expected message before
+the real report runs.
+
+Results on layout L2
+--------------------
+
+Run M2 (``make measure`` on layout L2, commit 1e89403) met every limit.
+Run M1 on layout L1 differed mainly in flat timing, where the partition's
+crossing bound still took the scan port into one first stage's SI pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - flat worst setup, func (``clk_mc``)
+     - +16.2 ps
+     - +174.6 ps
+     - 0
+   * - flat worst hold, func and shift (``clk_mc``, at an SRAM input)
+     - +17.2 ps
+     - +2.5 ps
+     - 0
+   * - byte-group launch spread, groups 0 and 1
+     - 6.9, 4.8 ps
+     - 3.7, 2.0 ps
+     - 60 ps
+   * - byte-group capture spread, groups 0 and 1
+     - 8.1, 8.3 ps
+     - 9.1, 8.7 ps
+     - 60 ps
+   * - Gray bus skew (capture write, transmit read, transmit write)
+     - 104.8, 47.6, 60.9 ps
+     - 57.0, 22.8, 31.2 ps
+     - 400 ps
+   * - ``clk_mc`` insertion from the top port
+     - 416.8 ps
+     - 277.2 ps
+     - 640 ps
+   * - ``clk_mc`` top trunk to ``u_channelN/clk_mc``
+     - 165.2 to 180.8 ps
+     - 112.4 to 127.5 ps
+     - 330 ps
+   * - ``clk_mc`` insertion, partition alone
+     - 246.7 ps
+     - 146.9 ps
+     - 280 ps
+   * - ``clk_mc`` skew across the block, within a partition
+     - 63.3, 47.2 ps
+     - 46.9, 27.7 ps
+     - 120, 60 ps
+   * - ``rclk`` insertion
+     - 134.9 ps
+     - 92.8 ps
+     - 380 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - utilization, placed and routed
+     - SLVT share of cells, placed and routed
+   * - ``dlc_channel``
+     - 60.1%, 64.3%
+     - 7.5%, 10.0%
+   * - ``dlc_top``
+     - 15.5%, 17.6%
+     - 8.4%, 14.4%
+
+The skew within a partition is the same for all four, since they are one
+layout; the trunk to each differs.

@@ -9,39 +9,45 @@ retrains. The block is built in ASAP7 for 1.5 GHz at the slow corner, as a
 top (`dlc_top`) and a channel partition (`dlc_channel`) placed four times,
 with 16 SRAMs of 256x128 at the top.
 
-![Placed top level](runs/dlc_top_place_small.png)
+![Routed top level, layout L2](runs/dlc_top_final_small.png)
 
 ## Targets and results
 
-Nothing is signed off yet: the flow stops at placement, and no level has had
-a whole `signoff run`. Figures below name the run that made them, and the
-commit it ran on. P1 is the placement run recorded in `runs/`, and C2 the
-clean-clone CI run at commit 71f059a, whose sign-off lock, design, bench and
-mutant checks passed at both levels.
+Both levels are laid out to GDS (layout L2, commit 1e89403) and have had a
+whole `signoff run` (partition: R2 on L1, R3 on L2; top: T1 on L1), but no
+level is signed off yet. The RTL is frozen at commit 7db325d (see
+`doc/spec.rst`, RTL freeze): the partition is 194.4 x 98.28 um and the top
+827.712 x 243.54 um. Figures below name the run that made them; `runs/`
+holds the records, and `signoff/pending` every item still open.
 
-| target | specification | measured | run, commit | state |
+| target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | C2, 71f059a | met in RTL simulation |
-| read latency without retry | at most 18 cycles | 9 | C2, 71f059a | met in RTL simulation |
-| mutants caught, all modules / control | 85% / 70% | 29 of 30 / 19 of 20 | C2, 71f059a | bars met, two survivors open (`doc/verification.rst`) |
-| `clk_mc` WNS at placement, partition / top | at least -33 ps | +22.0 / +25.3 ps | P1, 8f0c96d | met with ideal clocks |
-| PHY clocks WNS at placement, partition / top | at least -50 ps | +95.2 / +113.8 ps | P1, 8f0c96d | met with ideal clocks |
-| SLVT share, partition / top | at most 32% | 9.5% / 13.5% | P1, 8f0c96d | met at placement |
-| partition outline | 2:1 at 68% | 194.4 x 98.28 um, 60.3% at placement | P1, 8f0c96d | open until routing |
-| channels between partitions | at most 12 um | 10 um | P1, 8f0c96d | met |
-| partition cells | 66,000 planned | 63,932 at `RETRY_DEPTH` 144 | P1, 8f0c96d | planned size corrected to 64,000 |
-| top's own cells | 26,000 planned | 48,651 | P1, 8f0c96d | over the plan (see `doc/spec.rst`, Size) |
-| synthesized netlist equal to RTL | proved | proved at both levels | P1, 8f0c96d | met |
-| placed netlist equal to RTL, scan held off | proved | proved at both levels (50 s, 24 s) | C2, 71f059a | met |
-| setup and hold with parasitics, both modes, SS and FF | no negative slack | not run | | open |
-| PHY input and output budgets, scheduler and AXI budgets | 650/100 ps, 300 ps, 535 ps | in the SDC, not timed with a tree | | open |
-| byte-group clock spread / Gray bus skew | 60 ps / 400 ps | not measured | | open |
-| `clk_mc` insertion / skew block / skew partition | 640 / 120 / 60 ps | not measured | | open |
-| `rclk` insertion | 380 ps | not measured | | open |
-| static IR drop, partition / top | 1.0% / 2.0% | not run | | open |
-| DRC, LVS | clean | not run | | open |
-
-Open items stand in `signoff/pending`.
+| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | R3 | met in RTL simulation |
+| read latency without retry | at most 18 cycles | 9 | R3 | met in RTL simulation |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% | V1 | met |
+| mutants caught, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 | V1 | met, one survivor listed (`doc/verification.rst`) |
+| setup, both modes, all corners, partition / top | no negative slack | met / +19.4 ps | R3 / T2b | met; flat +16.2 ps `clk_mc` at SS (M2) |
+| hold, both modes, all corners, partition / top | no negative slack | met / +0.7 ps | R3 / T2b | met; flat +2.5 ps at FF (M2) |
+| PHY transmit window after `tclk_out`, both corners | 108 to 320 ps at the top pins | met | T1 | met (DR12) |
+| `clk_mc` insertion from the top port | at most 640 ps | 416.8 ps SS, 277.2 ps FF | M2 | met |
+| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 181 / 247 ps SS | M2 | met |
+| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 63.3 / 47.2 ps SS | M2 | met |
+| `rclk` insertion | at most 380 ps | 134.9 ps SS | M2 | met |
+| byte-group launch / capture spread | at most 60 ps | 6.9 / 9.1 ps | M2 | met |
+| Gray pointer bus skew | at most 400 ps | 104.8 ps | M2 | met |
+| SLVT share, partition / top | at most 32% | 10.0% / 14.4% routed | M2 | met |
+| partition utilization | 68% outline | 60.1% placed, 64.3% routed | M2 | met |
+| channels between partitions | at most 12 um | 10 um | L2 | met |
+| partition cells | 66,000 planned | 63,846 synthesized | R3 | planned size corrected to 64,000 |
+| top's own cells | 26,000 planned | about 49,000 synthesized | T1 | over the plan (see `doc/spec.rst`, Size) |
+| final netlists equal to RTL, scan held off | proved | proved at both levels (53 s, 113 s) | L2 | met |
+| scan shift through every chain | all chains | 8 partition chains, 36 top chains | L2 | met |
+| no control output unknown after reset | four-state RTL | met | L2 | met |
+| router DRC, unrouted nets | none | 0 / 0 at both levels | L2 | met |
+| DRC and LVS (sign-off checks) | clean | partition clean (R3); top LVS clean, DRC not finished (T1) | R3 / T1 | partition met; top open |
+| static IR drop, partition / top | 1.0% / 2.0% | within / VDD within, VSS 3.10% | R3 / T2a | partition met; top open |
+| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most | T1 | met (DR13) |
+| sign-off timing audit of the top (sdc, exceptions, constrained, clocks) | run | did not finish in 60 minutes | T1 | open |
 
 ## Layout of the repository
 
@@ -50,13 +56,13 @@ Open items stand in `signoff/pending`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Murphi models of the retry rules, the Python reference model, the code table generator |
-| `tests/cases/` | coder and decoder vectors generated by the reference model |
+| `tests/` | coder and decoder vectors generated by the reference model, the scan shift and reset checks |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, power grid, scan and placement scripts |
+| `flow/` | floorplan, power grid, scan, clock tree, routing and hold repair scripts, layout checks and measurements |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, constraints and floorplan notes |
-| `runs/` | the runs table, run records and layout pictures |
+| `doc/` | specification, interface, design review, constraints, floorplan, verification and measurement notes |
+| `runs/` | the runs table, run records, sign-off figures and layout pictures |
 
 ## Building and testing
 
@@ -65,13 +71,18 @@ The test command, which CI runs, is
     make ci
 
 It regenerates and compares the code tables, runs the reference model's
-tests, runs `signoff run --only lock,design,bench` at both levels (with
-the mutants at the top),
-synthesizes and places both levels at full size, runs `signoff run --early`
-on each placed DEF, checks the placed design against the floorplan and scan
-targets, and proves the placed netlists equal to the RTL with scan held off
-(`make equiv` proves the synthesized ones). `make model` runs the Murphi
-models (outside CI). The tools and their versions are listed
-in `tools/README.rst`. The sign-off command `signoff` is a tool that the
-project needs and does not contain, and only its SIGNOFF PASS signs a level
-off.
+tests and the coder unit bench, lints the RTL, runs `signoff run --only
+lock,design,bench` at both levels (with the mutants at the top), and takes
+both levels at full size from synthesis through placement, clock trees,
+routing and the routed hold repair to GDS. It then checks the placed design
+against the floorplan and scan targets, fails on a router DRC violation, an
+unrouted net or negative slack at either corner that `signoff/pending` does
+not list (`route-check`), proves the final netlists equal to the RTL with
+scan held off (`equiv-layout`), shifts every scan chain of the final
+netlists, runs the four-state reset check, and makes the measurements of
+`doc/measurements.rst`. `make model` runs the Murphi models and
+`make layout-pictures-final` draws the routed layouts (both outside CI).
+The tools and their versions are listed in `tools/README.rst`. The sign-off
+command `signoff` is a tool that the project needs and does not contain,
+and only its SIGNOFF PASS signs a level off; the whole runs are
+`signoff run signoff/dlc_channel.toml` and `signoff run signoff/dlc_top.toml`.

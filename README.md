@@ -14,8 +14,9 @@ with 16 SRAMs of 256x128 at the top.
 ## Targets and results
 
 Both levels are laid out to GDS (layout L2, commit 1e89403) and have had a
-whole `signoff run` (partition: R2 on L1, R3 on L2; top: T1 on L1), but no
-level is signed off yet. The RTL is frozen at commit 7db325d (see
+whole `signoff run` (partition: R2 on L1, R3 and R4 on L2; top: T1 on L1,
+then T2a and T2b on L2 for the checks that L2 changed), but no level is
+signed off yet. The RTL is frozen at commit 7db325d (see
 `doc/spec.rst`, RTL freeze): the partition is 194.4 x 98.28 um and the top
 827.712 x 243.54 um. Figures below name the run that made them; `runs/`
 holds the records, and `signoff/pending` every item still open.
@@ -28,7 +29,7 @@ holds the records, and `signoff/pending` every item still open.
 | mutants caught, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 | V1 | met, one survivor listed (`doc/verification.rst`) |
 | setup, both modes, all corners, partition / top | no negative slack | met / +19.4 ps | R3 / T2b | met; flat +16.2 ps `clk_mc` at SS (M2) |
 | hold, both modes, all corners, partition / top | no negative slack | met / +0.7 ps | R3 / T2b | met; flat +2.5 ps at FF (M2) |
-| PHY transmit window after `tclk_out`, both corners | 108 to 320 ps at the top pins | met | T1 | met (DR12) |
+| PHY transmit window after `tclk_out`, both corners | 108 to 320 ps at the top pins | met | T2b | met (DR12) |
 | `clk_mc` insertion from the top port | at most 640 ps | 416.8 ps SS, 277.2 ps FF | M2 | met |
 | `clk_mc` top trunk / inside a partition | 330 / 280 ps | 181 / 247 ps SS | M2 | met |
 | `clk_mc` skew across the block / in a partition | 120 / 60 ps | 63.3 / 47.2 ps SS | M2 | met |
@@ -40,13 +41,13 @@ holds the records, and `signoff/pending` every item still open.
 | channels between partitions | at most 12 um | 10 um | L2 | met |
 | partition cells | 66,000 planned | 63,846 synthesized | R3 | planned size corrected to 64,000 |
 | top's own cells | 26,000 planned | about 49,000 synthesized | T1 | over the plan (see `doc/spec.rst`, Size) |
-| final netlists equal to RTL, scan held off | proved | proved at both levels (53 s, 113 s) | L2 | met |
+| final netlists equal to RTL, scan held off | proved | proved at both levels (67 s, 120 s) | L2 | met |
 | scan shift through every chain | all chains | 8 partition chains, 36 top chains | L2 | met |
 | no control output unknown after reset | four-state RTL | met | L2 | met |
 | router DRC, unrouted nets | none | 0 / 0 at both levels | L2 | met |
 | DRC and LVS (sign-off checks) | clean | partition clean (R3); top LVS clean, DRC not finished (T1) | R3 / T1 | partition met; top open |
 | static IR drop, partition / top | 1.0% / 2.0% | within / VDD within, VSS 3.10% | R3 / T2a | partition met; top open |
-| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most | T1 | met (DR13) |
+| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most (L1) | T1, T2b | met (DR13) |
 | sign-off timing audit of the top (sdc, exceptions, constrained, clocks) | run | did not finish in 60 minutes | T1 | open |
 
 ## Layout of the repository

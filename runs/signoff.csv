@@ -14,3 +14,14 @@ dlc_channel,setup_slack_ns,0.015506
 dlc_channel,synth_cells,63846
 dlc_channel,timed_endpoints,67526
 dlc_channel,wire_length_um,519942
+dlc_top,bench_bursts_per_kcycle,529
+dlc_top,bench_read_latency_cycles,9
+dlc_top,cell_area_um2,15671.6
+dlc_top,core_area_um2,201581
+dlc_top,die_area_um2,201581
+dlc_top,hold_slack_ns,0.005689
+dlc_top,period_ns,0.66665
+dlc_top,power_mw,119.641
+dlc_top,setup_slack_ns,0.012788
+dlc_top,synth_cells,48942
+dlc_top,wire_length_um,912736

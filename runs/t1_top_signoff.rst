@@ -4,8 +4,8 @@ T1: first whole sign-off run of the top
 ``signoff run signoff/dlc_top.toml -j 6 --record`` on layout L1 (commit
 9517fff), with the partition entering by its views of L1: LEF, Liberty at
 SS, TT and FF, each written in a session of its own, and its GDS. It ran
-for about two hours, most of it in the drop analysis, the DRC of the whole
-top and the timing audit.
+for 2 h 55 min, most of it in the DRC of the whole top, the drop analysis
+and the timing audit, beside other runs.
 
 Verdicts
 --------
@@ -29,6 +29,17 @@ Verdicts
      - open: 60.7% drop on VDD, 58.3% on VSS
    * - sdc, exceptions, constrained, clocks
      - error: the timing audit at SS had not finished after 60 minutes
+   * - drc
+     - pass (failed only on its row): the deck ran on 415 of the die's 2,075
+       windows, and 195,339 markers in 13 rules that stock blocks break too
+       are not judged
+   * - levels
+     - open: no partition run had judged the partition GDS that the top held
+       by the end of the run (L2's, laid out while T1 ran)
+   * - record
+     - written: the top's rows of ``runs/signoff.csv``
+   * - verdict
+     - SIGNOFF FAIL after 2 h 55 min; the DRC finished last
 
 Lines from the report
 ---------------------

@@ -126,6 +126,19 @@ live is now caught. The stall run happens to reach it first, and the ring
 run alone catches it through the PHY model's order check. The one survivor
 is the ``flush_done`` compare below.
 
+Netlist simulation
+------------------
+
+The sign-off command runs every run of the bench on the synthesized and on
+the final netlist, from three random start states and from all ones. In the
+first whole runs (R1 of the partition, T1 of the top) every netlist run
+stopped at time 0 on an assertion of the RTL that surrounds the netlist,
+because the checks looked at state that no reset had yet set. The checks of
+``dlc_port``, ``dlc_regs``, ``dlc_channel``, ``dlc_window`` and
+``dlc_retry_ctrl`` now stay off while their reset input is low and until
+the synchronized reset is released. Since then every netlist run has passed
+at both levels (R3 for the partition, T2b for the top, on layout L2).
+
 Scan shift
 ----------
 

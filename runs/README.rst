@@ -112,9 +112,9 @@ Sign-off runs
      - nothing; every check passed
    * - R4
      - ``dlc_channel``, L2
-     - whole, ``--record``, with those rows gone
-     - see ``r3_t2_signoff.rst``
-     -
+     - whole, ``--record``, with those rows gone (commit feb3a6a)
+     - SIGNOFF PASS
+     - nothing
    * - T1
      - ``dlc_top``, L1
      - whole, ``--record``
@@ -147,7 +147,8 @@ Records
 * ``l1_layout.rst``: the first pass to GDS, clock trees, repair and routing.
 * ``r1_r2_channel_signoff.rst``: the first two whole runs of the partition.
 * ``t1_top_signoff.rst``: the first whole run of the top.
-* ``r3_t2_signoff.rst``: the runs on layout L2.
+* ``r3_t2_signoff.rst``: the runs on layout L2, with the partition's
+  SIGNOFF PASS in R4.
 
 Pictures: ``dlc_channel_place.png``, ``dlc_top_place.png`` and the small
 ``dlc_top_place_small.png`` are from run P1 (``make layout-pictures``);

@@ -1,5 +1,5 @@
-R3, T2a and T2b: sign-off runs on layout L2
-===========================================
+R3, R4, T2a and T2b: sign-off runs on layout L2
+===============================================
 
 R3 is a whole run of the partition, ``signoff run signoff/dlc_channel.toml
 -j 5 --record``, on layout L2. T2a and T2b ran the top's checks that T1 had
@@ -31,6 +31,24 @@ signed off until a run prints SIGNOFF PASS.
             fail pending/*: nothing fails under the pending row dlc_channel:gatesim: remove the row
     PASS  mutants      2 of 2 items passed, 4291 s
     figures: ... power_mw=31.649 period_ns=0.66665 ...
+
+R4
+--
+
+R4 repeated the whole run of the partition on layout L2 at commit feb3a6a,
+with the stale rows gone from ``signoff/pending`` (``-j 8 --record``; 53
+minutes). It passed every check and signs the partition off::
+
+    PASS  slack        30 of 30 items passed, 676 s
+    PASS  crossings    10 of 10 items passed, 845 s
+    PASS  drc          3 of 3 items passed, 2293 s
+    PASS  gatesim      22 of 22 items passed, 2307 s
+    PASS  ir           2 of 2 items passed, 2746 s
+    PASS  exceptions   3 of 3 items passed, 3149 s
+    PASS  clocks       22 of 22 items passed, 3150 s
+    figures: ... power_mw=31.649 period_ns=0.66665 setup_slack_ns=0.015506 hold_slack_ns=0.00563 ...
+    SIGNOFF PASS dlc_channel: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
 
 T2a
 ---

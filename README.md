@@ -15,8 +15,9 @@ with 16 SRAMs of 256x128 at the top.
 
 Both levels are laid out to GDS (layout L2, commit 1e89403) and have had a
 whole `signoff run` (partition: R2 on L1, R3 and R4 on L2; top: T1 on L1,
-then T2a and T2b on L2 for the checks that L2 changed), but no level is
-signed off yet. The RTL is frozen at commit 7db325d (see
+then T2a and T2b on L2 for the checks that L2 changed). The partition is
+signed off: run R4 on layout L2 (commit feb3a6a) ended in SIGNOFF PASS. The
+top is not; its open items stand in `signoff/pending`. The RTL is frozen at commit 7db325d (see
 `doc/spec.rst`, RTL freeze): the partition is 194.4 x 98.28 um and the top
 827.712 x 243.54 um. Figures below name the run that made them; `runs/`
 holds the records, and `signoff/pending` every item still open.
@@ -27,8 +28,8 @@ holds the records, and `signoff/pending` every item still open.
 | read latency without retry | at most 18 cycles | 9 | R3 | met in RTL simulation |
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.7% | V1 | met |
 | mutants caught, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 | V1 | met, one survivor listed (`doc/verification.rst`) |
-| setup, both modes, all corners, partition / top | no negative slack | met / +19.4 ps | R3 / T2b | met; flat +16.2 ps `clk_mc` at SS (M2) |
-| hold, both modes, all corners, partition / top | no negative slack | met / +0.7 ps | R3 / T2b | met; flat +2.5 ps at FF (M2) |
+| setup, both modes, all corners, partition / top | no negative slack | +15.5 / +19.4 ps | R4 / T2b | met; flat +16.2 ps `clk_mc` at SS (M2) |
+| hold, both modes, all corners, partition / top | no negative slack | +5.6 / +0.7 ps | R4 / T2b | met; flat +2.5 ps at FF (M2) |
 | PHY transmit window after `tclk_out`, both corners | 108 to 320 ps at the top pins | met | T2b | met (DR12) |
 | `clk_mc` insertion from the top port | at most 640 ps | 416.8 ps SS, 277.2 ps FF | M2 | met |
 | `clk_mc` top trunk / inside a partition | 330 / 280 ps | 181 / 247 ps SS | M2 | met |
@@ -45,8 +46,8 @@ holds the records, and `signoff/pending` every item still open.
 | scan shift through every chain | all chains | 8 partition chains, 36 top chains | L2 | met |
 | no control output unknown after reset | four-state RTL | met | L2 | met |
 | router DRC, unrouted nets | none | 0 / 0 at both levels | L2 | met |
-| DRC and LVS (sign-off checks) | clean | clean at both levels (top DRC on 415 of 2,075 windows, layout L1) | R3 / T1 | met; the top not yet on L2 |
-| static IR drop, partition / top | 1.0% / 2.0% | within / VDD within, VSS 3.10% | R3 / T2a | partition met; top open |
+| DRC and LVS (sign-off checks) | clean | clean at both levels (top DRC on 415 of 2,075 windows, layout L1) | R4 / T1 | met; the top not yet on L2 |
+| static IR drop, partition / top | 1.0% / 2.0% | within / VDD within, VSS 3.10% | R4 / T2a | partition met; top open |
 | SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most (L1) | T1, T2b | met (DR13) |
 | sign-off timing audit of the top (sdc, exceptions, constrained, clocks) | run | did not finish in 60 minutes | T1 | open |
 

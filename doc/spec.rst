@@ -492,7 +492,8 @@ The plan asks for the depth that comes nearest 66,000 cells a partition.
 Even the largest accepted depth, 144, falls short, so we set 144 and correct
 the planned partition size to 64,000 cells. Nothing is padded or cut.
 
-The top holds about twice its planned 26,000 cells. Most of its registers
+The top holds about twice its planned 26,000 cells, so we correct the
+planned size of the top to 49,000 cells. Most of its registers
 are in ``dlc_port``: the request and response skid registers, the 8-burst
 response FIFO that keeps short stalls out of the reorder pair (DR19), the
 ring of error flags and tags beside the reorder pair, and the settings stage.
@@ -500,6 +501,11 @@ Synthesis turns enables of eight bits or more into clock gates at the top,
 which replaces one multiplexer per register bit. Without them the top was
 77,300 cells. The clock gates that the RTL instantiates are the kit's RVT
 cell, the one whose simulation model the kit ships.
+
+The sign-off limits carry a cell ceiling for each level (132,000 for
+``dlc_channel`` and 52,000 for ``dlc_top``). It bounds the synthesized
+count at twice the first plan, since synthesis settings alone move the
+count by about half, and is not a planned size. Both levels are inside it.
 
 RTL freeze
 ----------

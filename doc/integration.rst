@@ -1,0 +1,534 @@
+Gurnard-DLC integration notes
+=============================
+
+Gurnard-DLC reaches the chip as one hard block, ``dlc_top``. It holds four
+copies of the channel partition ``dlc_channel`` in a row along its south
+edge, facing the PHY, and 16 ``fakeram_256x128`` SRAMs above them. The
+scheduler ports, the register port and the clock and reset ports stand on
+its north edge. The block has one supply pair (VDD and VSS), runs ``clk_mc``
+at 1.5 GHz and ``clk_cfg`` at half that rate, and takes one ``pclk`` and one
+``rclk`` from each PHY channel. Ports and registers are given in
+*Gurnard-DLC interface*, and power and drop figures in *Gurnard-DLC power
+and supply drop*.
+
+The figures below come from layout L2 and the runs made on it: the
+partition's whole sign-off run R4 (SIGNOFF PASS), the top's runs T2a and T2b
+(the checks that L2 changed) and the measurements M2. Each table names its
+run. The layout is being changed now. The partition's outline is being
+derived again at 68% of its routed cell area, the top gets more scan chains
+of its own, and the top's grid is being strengthened to bring its drop on
+VSS within the limit. Outlines, pin positions, straps, scan ports and most
+figures here will take new values from the runs on that layout.
+
+Outlines
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - cells, without fill and taps
+     - utilization, routed
+     - signal layers
+     - run
+   * - ``dlc_channel``
+     - 194.4 x 98.28
+     - 193.536 x 97.2
+     - 76,364
+     - 64.3%
+     - M2 to M6
+     - R4
+   * - ``dlc_top``
+     - 827.712 x 243.54
+     - the die
+     - 89,339
+     - 17.6% of the core less the macros and halos
+     - M2 to M7
+     - L2, M2
+
+M1 holds only the rails. The top uses every layer up to M7 across the whole
+die, the partitions included, so the chip can route over the block on M8
+and above only.
+
+The top places its macros as below (layout L2, coordinates from the die's
+lower left corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - position (um)
+     - orientation
+   * - ``u_channel0`` to ``u_channel3``
+     - x = 10.08, 214.416, 418.896 and 623.232, y = 6.48
+     - N, all four
+   * - channels between the partitions
+     - 9.936 to 10.08 wide
+     -
+   * - SRAM row, 16 macros of 16.72 x 84
+     - y = 117.216 to 201.216, four over each partition
+     - replay macros FN (west of each pair), reorder macros N
+   * - north band, ports and top logic
+     - y = 201.216 to 243.54
+     -
+
+Pins
+----
+
+Signal pins stand on the north and south edges only, on M3 and M5 in turn.
+None stands on the east or west edge. Each is a small shape at the die edge
+(0.018 x 0.038 um on M3, 0.024 x 0.084 um on M5).
+
+.. list-table:: Top pins, layout L2
+   :header-rows: 1
+
+   * - edge
+     - M3
+     - M5
+     - ports
+   * - south
+     - 1,248
+     - 1,244
+     - for each channel N, under ``u_channelN``: ``phyN_*``, ``pclk[N]``,
+       ``rclk[N]``, ``tclk_out[N]``, ``prst_n[N]``, ``rrst_n[N]`` (623 pins)
+   * - north
+     - 1,224
+     - 1,216
+     - ``schN_*`` over ``u_channelN`` (564 pins a port), ``scan_in`` and
+       ``scan_out`` bits of each partition over its scan pins, and at the
+       middle of the edge ``clk_mc``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``,
+       the register port, ``scan_en`` and the top's own scan bits
+
+.. list-table:: Partition pins, layout L2
+   :header-rows: 1
+
+   * - edge
+     - M3
+     - M5
+     - ports
+   * - south
+     - 312
+     - 311
+     - ``phy_*``, ``pclk``, ``rclk``, ``tclk_out``, ``prst_n``, ``rrst_n``
+   * - north
+     - 484
+     - 484
+     - ``req_*``, ``replay_*``, ``rsp_*``, ``ctl_*``, ``sts_*``, ``clk_mc``,
+       ``rst_n``, ``scan_*``
+
+The PHY pins of a channel lie in the order of *Gurnard-DLC floorplan*,
+section Partition pins. Along the south edge they stand at least 0.36 um
+apart on M3 and 0.576 um on M5. In the middle zones of the north edge pins
+stand as close as one M3 track (0.036 um), so the chip needs every M3 track
+there to reach them.
+
+Supply
+------
+
+VDD and VSS are fed from above over M7 straps, which are the top's supply
+pins. They run upright over the full height of the die.
+
+.. list-table:: Supply pins of the top, layout L2
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centre x (um), k = 0 to 76
+     - width, pitch (um)
+   * - VSS
+     - 77 on M7
+     - 2.0 + 10.8 k
+     - 0.544, 10.8
+   * - VDD
+     - 77 on M7
+     - 2.672 + 10.8 k
+     - 0.544, 10.8
+
+Below the straps the top's grid has M6 straps across (0.288 um at 5.4 um),
+M5 straps upright (0.12 um at 5.4 um) and M1 and M2 rails. The partition's
+supply pins are its M6 straps, 18 for each net across its full width, and
+the top's M7 straps join them where they cross. Each SRAM's supply pins run
+across it on M4 and are joined to the top's M6 by M5 straps at 2.16 um.
+
+The specification allows a static drop of 3% of the supply on each rail.
+The drops of the two levels add, so the limit is split between them, 1% to
+the partition and 2% to the top, and no share of the 3% is left for the
+chip's grid. The sign-off analysis holds every point of the 77 straps of
+each net at the ideal supply. The chip's grid should therefore join each
+strap from M8 along its whole length, and its own drop down to the straps
+counts against the chip's budget, not the block's. The present drops and
+what they leave of the 3% are in *Gurnard-DLC power and supply drop*,
+section Static drop.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ps)
+     - source
+     - at the block
+   * - ``clk_mc``
+     - 666.65
+     - chip
+     - one tree to the four partitions, the 16 SRAMs and the top's registers
+   * - ``clk_cfg``
+     - 1333.3
+     - chip
+     - ``clk_mc`` divided by two, rising edges aligned at the ports
+   * - ``pclk[N]``
+     - 1000
+     - PHY
+     - asynchronous to ``clk_mc`` and to every other PHY clock
+   * - ``rclk[N]``
+     - 1000
+     - PHY
+     - asynchronous, phase unknown against ``pclk[N]``
+   * - ``tclk_out[N]``
+     - 1000
+     - ``pclk[N]``
+     - forwarded to the PHY with the write data
+
+``clk_cfg`` must come from ``clk_mc`` divided by two, with its rising edges
+on rising edges of ``clk_mc`` at the block's ports. The block times every
+path between the two domains as synchronous. To line the ``clk_cfg``
+registers up with the top's ``clk_mc`` registers, the layout puts a chain of
+``BUFx4f`` buffers ahead of the ``clk_cfg`` tree. On layout L2 the chain
+holds 18 buffers and left the mean arrivals 7.8 ps apart at the clock tree
+stage (slow corner). A phase error between the two clocks at the ports comes
+out of the margins of the crossing paths below, so it must stay under 25 ps
+either way.
+
+``tclk_out[N]`` is ``pclk[N]`` taken from the root of the partition's
+``pclk`` tree, through one output buffer in the partition and one at the top,
+and is not inverted. The transmit data leave from flops deeper in the same
+tree, which sets the window after ``tclk_out`` given in the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - run
+   * - ``clk_mc`` insertion from the port, latest sink
+     - 416.8 ps
+     - 277.2 ps
+     - M2
+   * - ``clk_mc`` mean arrival at the top's own sinks
+     - 396.1 ps
+     - 263.7 ps
+     - M2
+   * - ``clk_mc`` skew across the block
+     - 63.3 ps
+     - 46.9 ps
+     - M2
+   * - ``rclk`` insertion from the port, latest sink
+     - 134.9 ps
+     - 92.8 ps
+     - M2
+   * - reference arrival of the core port budgets, ``clk_mc`` / ``clk_cfg``
+     - 378.3 / 395.0 ps
+     - 255.1 / 254.6 ps
+     - T2b
+   * - ``tclk_out[N]`` at its pin after ``pclk[N]`` at its port
+     - 70.5 ps
+     - 43.6 ps
+     - T2b
+   * - worst setup, ``clk_mc`` to ``clk_cfg`` and back
+     - +121.2 ps
+     -
+     - T2b
+   * - worst hold, ``clk_mc`` to ``clk_cfg`` and back
+     -
+     - +25.3 ps
+     - T2b
+
+PHY timing at the pins
+----------------------
+
+Both windows hold at the block's pins. The chip's wires from there to the
+PHY must keep ``rclk[N]`` matched to its read data and ``tclk_out[N]`` to
+its write data, since any mismatch comes out of the margins below.
+
+* On the receive side the PHY changes ``phyN_rx_*`` between 100 and 650 ps
+  after each rising edge of ``rclk[N]`` at the block's pin. The block takes
+  the word at the next rising edge, so the data must be stable from 350 ps
+  before that edge to 100 ps after it.
+* On the transmit side the block changes ``phyN_tx_*`` between 108 and
+  320 ps after each rising edge of ``tclk_out[N]`` at its pin (the budget of
+  100 and 350 ps less 8 ps of hold and 30 ps of setup uncertainty). The PHY
+  takes the word at the next rising edge, with 650 ps of setup and 100 ps of
+  hold.
+
+``phyN_train_req`` and ``phyN_train_done`` are levels of the retraining
+handshake and are not timed against a clock.
+
+.. list-table:: Margins at the PHY pins, run T2b
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+     - worst setup, SS
+     - worst hold, FF
+   * - ``phyN_rx_data``
+     - input 100 to 650 after ``rclk[N]``
+     - +217.3 ps
+     - +45.5 ps
+   * - other ``phyN_rx_*``
+     - input 100 to 650 after ``rclk[N]``
+     - +161.7 ps (``rx_ack_valid``)
+     - +50.4 ps (``rx_valid``)
+   * - ``phyN_tx_data``
+     - output -100 to 650 against ``tclk_out[N]``
+     - +27.5 ps
+     - +16.9 ps
+   * - other ``phyN_tx_*``
+     - output -100 to 650 against ``tclk_out[N]``
+     - +27.2 ps (``tx_cmd_addr``)
+     - +15.4 ps (``tx_cmd_addr``)
+
+On layout L2 the transmit pins therefore change between 123 and 293 ps after
+``tclk_out[N]``, the earliest at FF and the latest at SS.
+
+Resets
+------
+
+Each reset port is synchronized by two flops in its own domain and then used
+as a synchronous reset. A port may fall at any time, and its clock must run
+while it is low. It must stay low for at least four cycles of the slowest
+clock that it serves (4 ns for ``rst_n``, ``prst_n`` and ``rrst_n``, 5.4 ns
+for ``rst_cfg_n``). The path from each port to its first stage is bounded at
+800 ps, and hold is not checked on it.
+
+The block needs no order among its resets, so at power-up they may be
+released in any order once the clocks run. Inside a channel the crossing
+FIFOs leave reset only after both of their synchronized resets have ended,
+and once every reset of the channel has ended, the channel retrains with the
+PHY (four phases, below) and discards its capture FIFO. Only then does
+``schN_req_ready`` rise, so the PHY must be able to answer a retraining
+request as soon as its resets end. The testbench asserts each of the ten
+resets alone in mid-traffic (``test=reset``), and the four-state reset check
+releases all of them at times between 4.03 and 5.42 ns.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - effect
+   * - ``rst_n``
+     - ``clk_mc``
+     - Empties every window and clears the counters, the channel states,
+       the link-failed state and the interrupt sources. ``IRQ_STATUS`` keeps
+       the bits already set. Reads outstanding get no response. Each channel
+       retrains before its first accept, and this retraining is not counted
+       in ``RETRAINS``.
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+     - Returns the registers to their reset values, so the channels take
+       the default limits, and holds the AXI ready outputs low. Counters and
+       channel states are kept, and no restart or clear is started.
+   * - ``prst_n[N]``
+     - ``pclk[N]``
+     - Channel N takes it as a failure at once. ``schN_req_ready`` falls,
+       nothing is issued and every answer is ignored. Both sides of the
+       transmit FIFO are reset. After the last reset of the channel ends, it
+       retrains and reissues every unverified entry. The retraining counts
+       in ``RETRAINS`` but not against the retry limit.
+   * - ``rrst_n[N]``
+     - ``rclk[N]``
+     - As ``prst_n[N]``, with both sides of the capture FIFO reset.
+
+In the link-failed state a ``prst_n[N]`` or ``rrst_n[N]`` only holds
+``schN_req_ready`` low while it lasts, and the channel stays failed. After
+``rst_cfg_n`` software must write ``CTRL``, ``TIMEOUT`` and
+``TRAIN_TIMEOUT`` again if it uses other than the reset values. Each write
+takes effect in the channel within four ``clk_mc`` cycles.
+
+Retraining handshake
+--------------------
+
+A channel retrains after a failed or timed-out answer, after its resets and
+after a restart from the link-failed state. The handshake has four phases:
+
+1. The block raises ``phyN_train_req`` once its transmit side is idle, and
+   only while ``phyN_train_done`` is low.
+2. The PHY drops every command and answer in flight, retrains the link and
+   raises ``phyN_train_done``. It sends nothing while ``phyN_train_req`` is
+   high.
+3. The block discards its capture FIFO and lowers ``phyN_train_req``.
+4. The PHY lowers ``phyN_train_done``. The block issues nothing and raises
+   no new request until it has seen ``phyN_train_done`` low.
+
+``phyN_train_req`` leaves a ``clk_mc`` flop in the partition, and the PHY
+must synchronize it. ``phyN_train_done`` enters a two-flop synchronizer in
+``clk_mc``, so the PHY should drive it from a flop, since a glitch would be
+taken as a phase. The top bounds ``phyN_train_req`` at 580 ps from the
+partition's clock pin, its clock tree included, and ``phyN_train_done`` at
+300 ps from the port to the first stage. T2b met them by +175.1 and
++238.1 ps at SS.
+
+Each wait on ``phyN_train_done`` (low before phase 1, high in phase 2, low
+in phase 4) is bounded by ``TRAIN_TIMEOUT``. Its reset value,
+``0x000F_FFFF`` cycles of ``clk_mc``, is about 0.70 ms. A wait that reaches
+it puts the channel in the link-failed state.
+
+Scan
+----
+
+The scan ports are ``scan_en``, ``scan_in[35:0]`` and ``scan_out[35:0]``.
+Every flop is a scan flop (``SDFH``, QN output only), and the links hold no
+inverter, so a chain inverts when its length is odd. Each chain holds flops
+of one clock only. ``scan_en`` also enables every clock gate, so the gated
+clocks run while the chains shift. ``scan_en`` must be held low in
+functional operation.
+
+.. list-table:: Chains, layout L2
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 8N to 8N+5, in ``u_channelN``
+     - ``clk_mc``
+     - 2,246 or 2,245 (13,474 in each partition)
+   * - 8N+6, in ``u_channelN``
+     - ``rclk[N]``
+     - 2,347
+   * - 8N+7, in ``u_channelN``
+     - ``pclk[N]``
+     - 644
+   * - 32, 33, 35, top
+     - ``clk_mc``
+     - 7,393, 7,394, 7,393
+   * - 34, top
+     - ``clk_cfg``
+     - 532
+
+The shift is timed with every clock port at 4 ns, 120 ps of setup
+uncertainty and ``scan_en`` high, and the scan ports get a quarter of the
+period (1000 ps) at each end. The scan shift check on layout L2 shifted
+every chain from X with all clock ports on one 4 ns clock. The longest
+chain, 7,394 flops, takes 29.6 us to load at that rate. In run T2b the
+shift mode met setup by +175.1 ps (SS) and hold by +0.7 ps (FF), and the
+scan ports had +2,519.9 ps (``scan_in``) and +2,260.0 ps (``scan_out``) of
+setup at SS.
+
+No capture mode is timed of its own. The paths between ``clk_mc``, ``pclk``
+and ``rclk`` have no hold check, since the clocks are asynchronous. A
+capture that pulses these clocks together from one tester clock can
+therefore catch wrong values at the synchronizers' first stages and at the
+FIFO reads. Capture should pulse one of these domains at a time, or the
+patterns should mask those flops.
+
+Timing views
+------------
+
+Both levels are signed off in a functional mode (``func``) and a shift mode
+(``shift``), each at the slow (SS, 0.63 V, 100 C), typical (TT) and fast
+(FF) corners, with clocks propagated through the built trees and parasitics
+extracted from the final layout. ASAP7 has one set of RC rules, so the three
+corners share one extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumption
+     - ``dlc_top``
+     - ``dlc_channel``
+   * - input driver
+     - ``BUFx4_ASAP7_75t_R`` on every input
+     - ``BUFx4_ASAP7_75t_R`` on every input
+   * - output load
+     - 5 fF
+     - 4 fF
+   * - setup uncertainty, ``func``
+     - 20 ps ``clk_mc``, 40 ps ``clk_cfg``, 30 ps PHY clocks
+     - 20 ps ``clk_mc``, 30 ps PHY clocks
+   * - setup uncertainty, ``shift``
+     - 120 ps
+     - 120 ps
+   * - hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - derates, early and late
+     - 5% on cells and nets, 10% on the SRAM
+     - 5% on cells and nets
+   * - reference of the core port budgets
+     - mean clock arrival at the registers
+     - mean clock arrival at the registers
+   * - reference of the PHY port budgets
+     - the clock at the pin
+     - the clock at the pin
+
+The top's port budgets are the specification's. The ``schN_*`` ports have 0
+to 300 ps against ``clk_mc``, the ``cfg_*`` ports 0 to 535 ps against
+``clk_cfg``, the PHY ports the windows above and the scan ports a quarter of
+the chain's period. The core budgets count from the mean arrival at the
+block's registers, not from the clock port, so the chip's launching and
+capturing registers must be clocked at that arrival (the reference row in
+the clock table). A load above 5 fF or a weaker driver than ``BUFx4`` at a
+port needs a buffer next to the block's pin, within the chip's budget.
+
+.. list-table:: Worst margins at the core ports, run T2b
+   :header-rows: 1
+
+   * - ports
+     - setup, SS
+     - hold, FF
+   * - ``schN_*`` inputs
+     - +28.1 ps
+     - +9.7 ps
+   * - ``schN_*`` outputs
+     - +96.2 ps
+     - +49.4 ps
+   * - ``cfg_*`` inputs
+     - +207.2 ps
+     - +8.1 ps
+   * - ``cfg_*`` outputs
+     - +448.0 ps
+     - +47.9 ps
+
+The top reads each partition through Liberty views at SS, TT and FF,
+written one corner a session from the partition's routed layout with its
+extracted wires. They hold the partition's clock tree in their arcs and are
+written from its constraints without the driving cell. The SRAM has a
+typical Liberty view only, which the top uses at every corner with the 10%
+derate. The worst figures of each level are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst setup, SS
+     - worst hold, FF
+     - run
+   * - ``dlc_channel``
+     - +15.5 ps
+     - +5.6 ps
+     - R4
+   * - ``dlc_top``
+     - +19.4 ps
+     - +0.7 ps, into an SRAM's write data
+     - T2b
+
+Estimates on the SRAM's typical model
+-------------------------------------
+
+The SRAM has only a typical model, for timing and power alike. These figures
+rest on it and are estimates:
+
+* Slack on every path that starts or ends at an SRAM, at SS and FF, where a
+  10% derate stands in for the missing corners. Among them are the top's
+  worst hold of +0.7 ps at FF (T2b) and the flat worst hold of +2.5 ps at FF
+  (M2).
+* The SRAMs' clock pin loads in the ``clk_mc`` insertion and skew (M2).
+* The power of each SRAM, the top's total power (T2b) and the top's static
+  drop (T2a), given in *Gurnard-DLC power and supply drop*.
+
+The partition holds no SRAM, so its figures (R4) do not rest on the model.

@@ -59,6 +59,15 @@ between them does not count. A Gray bus is a ``dlc_sync`` of more than one
 bit. Its skew is the latest late arrival at one bit's first stage less the
 earliest early arrival at another, launch clock and data path included.
 
+The specification's skew report covers every byte group and Gray bus of
+every channel. ``make skew-report RUN=L2`` times the four instances flat in
+the top at both corners, with the same figures and limits, and writes
+``runs/skew_report.rst``, naming the layout run and its commit (read from
+the runs table, or given as ``LAYOUT_COMMIT``). The three Gray buses of each
+channel are listed in ``flow/measure.mk`` (``GRAY_BUSES``), so a bus that
+is missing fails the report. It is written only when every figure was read,
+and the target fails when any figure is over its limit.
+
 Clock insertion is the late arrival at every register and SRAM clock pin,
 flat from the top's ports. Clock gates are no sinks, and ``clk_cfg``
 registers do not count in the ``clk_mc`` skew. The top trunk is the arrival

@@ -134,9 +134,11 @@ measure-flat: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).txt)
 # partition, behind one clock pin each, so the partition is measured alone.
 SKEW := $(MEASURE)/skew
 
+GRAY_BUSES := u_capture.u_write_sync:3 u_tx_fifo.u_read_sync:4 u_tx_fifo.u_write_sync:4
+
 skew_report = $(PYTHON) $(MEASURE_FLOW)/skew_report.py --spread-limit $(BYTE_GROUP_SPREAD) \
-	--gray-limit $(GRAY_BUS_SKEW) --inputs $(CHANNEL_MEASURE_VIEWS) \
-	--session slow:$(1)/slow.txt --session fast:$(1)/fast.txt
+	--gray-limit $(GRAY_BUS_SKEW) $(addprefix --gray-bus ,$(GRAY_BUSES)) --inputs $(CHANNEL_MEASURE_VIEWS) \
+	--channel dlc_channel --session slow:$(1)/slow.txt --session fast:$(1)/fast.txt
 
 $(SKEW)/%.txt: $(CHANNEL_MEASURE_ESTIMATES) FORCE
 	@mkdir -p $(@D)
@@ -146,16 +148,65 @@ $(SKEW)/%.txt: $(CHANNEL_MEASURE_ESTIMATES) FORCE
 measure-skew: $(SKEW)/slow.txt $(SKEW)/fast.txt
 	rm -rf $(SKEW)/doctored $(SKEW)/truncated && mkdir -p $(SKEW)/doctored $(SKEW)/truncated
 	cp $(SKEW)/*.txt $(SKEW)/truncated/ && cp $(SKEW)/fast.txt $(SKEW)/doctored/
-	awk '$$1 == "launch" && $$2 == 0 && !launch { $$6 += 100; launch = 1 } \
-		$$1 == "first_stage" && $$3 == 1 && !gray { $$4 += 500; gray = $$2 } { print }' \
+	awk '$$1 == "launch" && $$3 == 0 && !launch { $$7 += 100; launch = 1 } \
+		$$1 == "first_stage" && $$4 == 1 && !gray { $$5 += 500; gray = $$3 } { print }' \
 		$(SKEW)/slow.txt > $(SKEW)/doctored/slow.txt
-	sed -i '/^capture 1 /d' $(SKEW)/truncated/fast.txt
+	sed -i '/^capture dlc_channel 1 /d' $(SKEW)/truncated/fast.txt
 	! $(call skew_report,$(SKEW)/doctored) --report $(SKEW)/doctored/report.txt > $(SKEW)/doctored/report.log
-	grep -q '^slow byte group 0 launch spread .* FAIL' $(SKEW)/doctored/report.log
-	grep -q '^slow Gray bus .* FAIL' $(SKEW)/doctored/report.log
+	grep -q '^slow dlc_channel byte group 0 launch spread .* FAIL' $(SKEW)/doctored/report.log
+	grep -q '^slow dlc_channel Gray bus .* FAIL' $(SKEW)/doctored/report.log
 	! $(call skew_report,$(SKEW)/truncated) --report $(SKEW)/truncated/report.txt > $(SKEW)/truncated/report.log
-	grep -q 'cannot measure: fast byte group 1 capture: 144 of its pins have no register' $(SKEW)/truncated/report.log
+	grep -q 'cannot measure: fast dlc_channel byte group 1 capture: 144 of its pins have no register' \
+		$(SKEW)/truncated/report.log
 	$(call skew_report,$(SKEW)) --report $(SKEW)/report.txt
+
+# SKEW REPORT
+# Every byte group and Gray bus of the four partition instances, timed flat in
+# the top at both corners, for the specification's skew report. RUN names the
+# layout run, whose commit is read from the runs table unless LAYOUT_COMMIT
+# gives it. The report is written only once the doctored and the truncated
+# results have both failed.
+SKEW_REPORT := $(MEASURE)/skew_report
+SKEW_REPORT_FILE ?= runs/skew_report.rst
+SKEW_CHANNELS := u_channel0 u_channel1 u_channel2 u_channel3
+RUN ?=
+LAYOUT_COMMIT ?=
+
+skew_report_flat = $(PYTHON) $(MEASURE_FLOW)/skew_report.py --spread-limit $(BYTE_GROUP_SPREAD) \
+	--gray-limit $(GRAY_BUS_SKEW) $(addprefix --gray-bus ,$(GRAY_BUSES)) $(addprefix --channel ,$(SKEW_CHANNELS)) \
+	--inputs $(CHANNEL_MEASURE_VIEWS) $(TOP_MEASURE_VIEWS) \
+	--session slow:$(1)/slow.txt --session fast:$(1)/fast.txt
+
+$(SKEW_REPORT)/%.txt: $(CHANNEL_MEASURE_ESTIMATES) $(TOP_MEASURE_ESTIMATES) FORCE
+	@mkdir -p $(@D)
+	@$(call measure_inputs,$(CHANNEL_MEASURE_VIEWS) $(TOP_MEASURE_VIEWS))
+	@$(call measure_session,skew.tcl,$*,$@,LEVEL=dlc_top SDC_FILE=$(FLAT_SDC_func))
+
+.PHONY: skew-report skew-report-run
+.NOTPARALLEL: skew-report
+
+skew-report-run:
+	@test -n "$(RUN)" || { echo "give the layout run, as in make skew-report RUN=L2"; exit 1; }
+
+skew-report: skew-report-run $(SKEW_REPORT)/slow.txt $(SKEW_REPORT)/fast.txt
+	rm -rf $(SKEW_REPORT)/doctored $(SKEW_REPORT)/truncated && mkdir -p $(SKEW_REPORT)/doctored $(SKEW_REPORT)/truncated
+	cp $(SKEW_REPORT)/*.txt $(SKEW_REPORT)/doctored/ && cp $(SKEW_REPORT)/*.txt $(SKEW_REPORT)/truncated/
+	awk '$$1 == "capture" && $$2 == "u_channel3" && $$3 == 1 && register == "" { register = $$5 } \
+		$$1 == "capture" && $$5 == register { $$7 += 80 } \
+		$$1 == "first_stage" && $$2 == "u_channel1" && $$4 == 2 && !gray { $$5 += 450; gray = 1 } { print }' \
+		$(SKEW_REPORT)/fast.txt > $(SKEW_REPORT)/doctored/fast.txt
+	sed -i '/^first_stage u_channel2 u_tx_fifo.u_read_sync /d' $(SKEW_REPORT)/truncated/slow.txt
+	! $(call skew_report_flat,$(SKEW_REPORT)/doctored) --report $(SKEW_REPORT)/doctored/report.txt \
+		--rst $(SKEW_REPORT)/doctored/skew_report.rst --run $(RUN) --commit doctored > $(SKEW_REPORT)/doctored/report.log
+	grep -q '^fast u_channel3 byte group 1 capture spread .* FAIL' $(SKEW_REPORT)/doctored/report.log
+	grep -q '^fast u_channel1 Gray bus .* skew .* FAIL' $(SKEW_REPORT)/doctored/report.log
+	grep -q 'FAIL' $(SKEW_REPORT)/doctored/skew_report.rst
+	! $(call skew_report_flat,$(SKEW_REPORT)/truncated) --report $(SKEW_REPORT)/truncated/report.txt \
+		--rst $(SKEW_REPORT)/truncated/skew_report.rst --run $(RUN) --commit truncated > $(SKEW_REPORT)/truncated/report.log
+	grep -q 'cannot measure: slow u_channel2 has no Gray bus u_tx_fifo.u_read_sync' $(SKEW_REPORT)/truncated/report.log
+	test ! -e $(SKEW_REPORT)/truncated/skew_report.rst
+	$(call skew_report_flat,$(SKEW_REPORT)) --report $(SKEW_REPORT)/report.txt --rst $(SKEW_REPORT_FILE) \
+		--run $(RUN) $(if $(LAYOUT_COMMIT),--commit $(LAYOUT_COMMIT),--runs-table runs/README.rst)
 
 # CLOCK INSERTION AND SKEW
 # clk_mc and rclk flat from the top's ports, and clk_mc in the partition

@@ -322,3 +322,6 @@ include tests/tests.mk
 
 # MEASUREMENTS
 include flow/measure.mk
+
+# HAND-OFF VIEWS
+include flow/handoff.mk

@@ -19,12 +19,12 @@ CHANNEL_HANDOFF_NETLIST ?= $(CR)/6_final.v
 CHANNEL_HANDOFF_SPEF ?= $(CR)/6_final.spef
 CHANNEL_HANDOFF_VIEWS ?= $(ABSTRACT)/dlc_channel.lef $(foreach view,slow typical fast,$(ABSTRACT)/dlc_channel_$(view).lib)
 
-# The top's constraints read the sign-off helper for their port budgets from
-# where the sign-off command installs it.
-HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+# The top's constraints source the sign-off command's procedures for port
+# budgets (at_mean_arrival) from where the command is installed.
+HANDOFF_SDC_PROCEDURES := /opt/signoff/sdc.tcl
 
 HANDOFF_INPUTS := $(TOP_HANDOFF_GDS) $(TOP_HANDOFF_NETLIST) $(TOP_HANDOFF_SPEF) $(TOP_HANDOFF_DATABASE) \
-	$(TOP_HANDOFF_FLOW_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_SDC_HELPER) $(CHANNEL_HANDOFF_GDS) \
+	$(TOP_HANDOFF_FLOW_SDC) $(TOP_HANDOFF_SDC) $(HANDOFF_SDC_PROCEDURES) $(CHANNEL_HANDOFF_GDS) \
 	$(CHANNEL_HANDOFF_NETLIST) $(CHANNEL_HANDOFF_SPEF) $(CHANNEL_HANDOFF_VIEWS)
 
 # OUTPUTS
@@ -41,7 +41,7 @@ HANDOFF_NOTES := \
 	--note "fakeram_256x128 is an empty cell: the kit gives the SRAM an abstract (LEF, typical Liberty) and no layout" \
 	--note "One SPEF a level: the kit has one set of extraction rules, so it serves all three corners" \
 	--note "dlc_top.sdc is func and dlc_top_shift.sdc shift, which reads dlc_top.sdc beside it" \
-	--note "dlc_top.sdc reads the sign-off helper $(HANDOFF_SDC_HELPER) for its port budgets, not part of the views"
+	--note "dlc_top.sdc sources $(HANDOFF_SDC_PROCEDURES), the sign-off command's port budget procedures, not part of the views"
 
 # $(call handoff_copy,SOURCE,TARGET) copies one input and refuses an empty copy
 handoff_copy = cp $(1) $(HANDOFF)/$(2) && test -s $(HANDOFF)/$(2)

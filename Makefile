@@ -325,3 +325,6 @@ include flow/measure.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# SIGN-OFF OF BOTH LEVELS
+include flow/signoff.mk

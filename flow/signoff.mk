@@ -1,0 +1,88 @@
+# SIGN-OFF OF BOTH LEVELS
+# make signoff builds both levels from their sources to GDS (the route stage
+# holds the routed hold repair), runs the whole sign-off of each level with
+# --record, partition first, then the project's own checks and the hand-off
+# views. A step runs even when one before it has failed, so that one run shows
+# every verdict. Only SIGNOFF PASS passes a level: OPEN and PARTIAL also exit
+# 0. The summary is build/signoff/summary.txt, and the target fails at the end
+# if any step failed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS := $(SIGNOFF_OUT)/steps
+RELEASE_STEPS := $(SIGNOFF_OUT)/release_steps
+SIGNOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7)
+SIGNOFF_RUN = $(or $(RUN),$(SIGNOFF_COMMIT))
+comma := ,
+
+# Steps call make through this name, so that make -n prints them and runs
+# nothing. After the layout steps the finished stages are taken as they are,
+# so that a failed layout is not started again by every later step.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+LAYOUT_SETTLED = -o $(CB)/final.done -o $(ABSTRACT)/abstract.done -o $(TB)/final.done
+
+# $(call signoff_step,FOLDER,NAME,COMMAND) runs one step into NAME.log and
+# keeps its exit status in NAME.status
+signoff_step = echo "$(2): $(3)" && \
+	if $(3) > $(1)/$(2).log 2>&1; then echo 0; else echo $$?; fi > $(1)/$(2).status && \
+	echo "$(2): exit $$(cat $(1)/$(2).status), $$(grep -v '^ *$$' $(1)/$(2).log | tail -n 1)"
+
+signoff_summary = $(PYTHON) flow/signoff_summary.py --title "$(1)" --steps $(2) \
+	$(addprefix --step ,$(3)) $(addprefix --verdict ,$(4))
+
+# PARTS
+# SIGNOFF_PARTS=own runs only the project's own checks and the views on the
+# layouts as they are.
+SIGNOFF_PARTS ?= layout signoff own
+SIGNOFF_PART_layout := layout-dlc_channel layout-dlc_top
+SIGNOFF_PART_signoff := signoff-dlc_channel signoff-dlc_top
+SIGNOFF_PART_own := measure scan-sim reset-check route-check skew-report handoff
+SIGNOFF_STEP_NAMES = $(foreach part,$(SIGNOFF_PARTS),$(SIGNOFF_PART_$(part)))
+signoff_part = $(if $(filter $(1),$(SIGNOFF_PARTS)),$(2))
+
+.PHONY: signoff release-check
+.NOTPARALLEL: signoff release-check
+
+signoff:
+	rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
+
+# layouts
+	$(call signoff_part,layout,$(call signoff_step,$(SIGNOFF_STEPS),layout-dlc_channel,\
+		$(SIGNOFF_MAKE) layout-channel-final layout-abstract))
+	$(call signoff_part,layout,$(call signoff_step,$(SIGNOFF_STEPS),layout-dlc_top,\
+		$(SIGNOFF_MAKE) -o $(CB)/final.done -o $(ABSTRACT)/abstract.done layout-top-final))
+
+# sign-off runs
+	$(call signoff_part,signoff,$(call signoff_step,$(SIGNOFF_STEPS),signoff-dlc_channel,\
+		signoff run signoff/dlc_channel.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/dlc_channel))
+	$(call signoff_part,signoff,$(call signoff_step,$(SIGNOFF_STEPS),signoff-dlc_top,\
+		signoff run signoff/dlc_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/dlc_top))
+
+# own checks and views
+	$(call signoff_part,own,for step in $(SIGNOFF_PART_own); do \
+		$(call signoff_step,$(SIGNOFF_STEPS),$$step,$(SIGNOFF_MAKE) $(LAYOUT_SETTLED) $$step \
+			RUN=$(SIGNOFF_RUN) $(call signoff_part,layout,LAYOUT_COMMIT=$(SIGNOFF_COMMIT))); \
+	done)
+
+# bad input
+# The summary must fail a level whose run ended in SIGNOFF OPEN with exit 0.
+	rm -rf $(SIGNOFF_STEPS)/open && mkdir -p $(SIGNOFF_STEPS)/open
+	printf 'FAIL  ir  listed in signoff/pending\nSIGNOFF OPEN dlc_top: 30 passed; open: ir\n' \
+		> $(SIGNOFF_STEPS)/open/signoff-dlc_top.log
+	echo 0 > $(SIGNOFF_STEPS)/open/signoff-dlc_top.status
+	! $(call signoff_summary,bad input,$(SIGNOFF_STEPS)/open,signoff-dlc_top,signoff-dlc_top) \
+		--summary $(SIGNOFF_STEPS)/open/summary.txt > /dev/null
+	grep -q '^signoff-dlc_top  FAIL  SIGNOFF OPEN dlc_top: .*, exit 0, not a pass' $(SIGNOFF_STEPS)/open/summary.txt
+
+	$(call signoff_summary,make signoff at $(SIGNOFF_COMMIT)$(comma) run $(SIGNOFF_RUN)$(comma) parts $(SIGNOFF_PARTS),\
+		$(SIGNOFF_STEPS),$(SIGNOFF_STEP_NAMES),$(filter signoff-%,$(SIGNOFF_STEP_NAMES))) --summary $(SIGNOFF_OUT)/summary.txt
+
+# RELEASE
+# The sign-off command's release bars at each level, on the layouts as they
+# are, each run in a folder of its own.
+release-check:
+	rm -rf $(RELEASE_STEPS) && mkdir -p $(RELEASE_STEPS)
+	$(call signoff_step,$(RELEASE_STEPS),release-dlc_channel,signoff run signoff/dlc_channel.toml -j $(SIGNOFF_JOBS) \
+		--release --out $(SIGNOFF_OUT)/dlc_channel.release)
+	$(call signoff_step,$(RELEASE_STEPS),release-dlc_top,signoff run signoff/dlc_top.toml -j $(SIGNOFF_JOBS) \
+		--release --out $(SIGNOFF_OUT)/dlc_top.release)
+	$(call signoff_summary,make release-check at $(SIGNOFF_COMMIT),$(RELEASE_STEPS),release-dlc_channel release-dlc_top,release-dlc_channel release-dlc_top) \
+		--summary $(SIGNOFF_OUT)/release_summary.txt

@@ -1,8 +1,7 @@
 # HAND-OFF VIEWS
-# dlc_top as chip integration takes it, and dlc_channel as the top places it,
-# from the final layouts. Like the measurements, the layout's results are read
-# where they lie and are never prerequisites, so that this target cannot start
-# the layout. A missing or empty input fails it before anything is written.
+# The layout's results are read where they lie and are never prerequisites,
+# so that this target cannot start the layout. A missing or empty input fails
+# it before anything is written.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_GDS_CHECK := gds_check.txt

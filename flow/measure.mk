@@ -162,10 +162,8 @@ measure-skew: $(SKEW)/slow.txt $(SKEW)/fast.txt
 
 # SKEW REPORT
 # Every byte group and Gray bus of the four partition instances, timed flat in
-# the top at both corners, for the specification's skew report. RUN names the
-# layout run, whose commit is read from the runs table unless LAYOUT_COMMIT
-# gives it. The report is written only once the doctored and the truncated
-# results have both failed.
+# the top. RUN names the layout run, whose commit is read from the runs table
+# unless LAYOUT_COMMIT gives it.
 SKEW_REPORT := $(MEASURE)/skew_report
 SKEW_REPORT_FILE ?= runs/skew_report.rst
 SKEW_CHANNELS := u_channel0 u_channel1 u_channel2 u_channel3

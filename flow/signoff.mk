@@ -1,11 +1,7 @@
 # SIGN-OFF OF BOTH LEVELS
-# make signoff builds both levels from their sources to GDS (the route stage
-# holds the routed hold repair), runs the whole sign-off of each level with
-# --record, partition first, then the project's own checks and the hand-off
-# views. A step runs even when one before it has failed, so that one run shows
-# every verdict. Only SIGNOFF PASS passes a level: OPEN and PARTIAL also exit
-# 0. The summary is build/signoff/summary.txt, and the target fails at the end
-# if any step failed.
+# A step runs even when one before it has failed, so that one run shows every
+# verdict, and the target fails at the end. Only the verdict SIGNOFF PASS
+# passes a level, since OPEN and PARTIAL also exit 0.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS := $(SIGNOFF_OUT)/steps
 RELEASE_STEPS := $(SIGNOFF_OUT)/release_steps

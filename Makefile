@@ -322,3 +322,9 @@ include tests/tests.mk
 
 # MEASUREMENTS
 include flow/measure.mk
+
+# HAND-OFF VIEWS
+include flow/handoff.mk
+
+# SIGN-OFF OF BOTH LEVELS
+include flow/signoff.mk

@@ -99,7 +99,8 @@ route_eco = sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(1)/results/as
 FINISH_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(CB)/cts.stamp: layout-force
-	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:CTS flow/post_cts.tcl flow/layer_rc.tcl
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:CTS flow/post_cts.tcl flow/scan_reorder.tcl \
+		flow/layer_rc.tcl
 
 $(CB)/cts.done: $(CB)/cts.stamp $(CB)/place.done
 	$(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) $(CTS_STEPS)
@@ -184,7 +185,8 @@ $(TB)/place.done: $(TB)/place.stamp $(TB)/floorplan.done
 
 # TOP CLOCK TREE, ROUTING AND FINISH
 $(TB)/cts.stamp: layout-force
-	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:CTS flow/post_cts.tcl flow/layer_rc.tcl
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:CTS flow/post_cts.tcl flow/scan_reorder.tcl \
+		flow/layer_rc.tcl
 
 $(TB)/cts.done: $(TB)/cts.stamp $(TB)/place.done
 	$(call layout_orfs_corners,dlc_top,$(TOP_SDC)) $(CTS_STEPS)
@@ -311,6 +313,30 @@ stage_timing = sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(1)/results
 layout-timing:
 	$(call stage_timing,$(LEVEL),$(STAGE),$(CORNER),$(abspath $(LAYOUT_BUILD))/$(LEVEL)/timing_$(STAGE)_$(CORNER).txt)
 	cat $(abspath $(LAYOUT_BUILD))/$(LEVEL)/timing_$(STAGE)_$(CORNER).txt | sed -n '1,/^$$/p'
+
+# HOLD ON THE SCAN CHAINS
+# Chain links by leaf net, SI ends within the hold margin and hold buffers by
+# the pins they reach, for one stage and corner.
+# make layout-scan-hold LEVEL=dlc_channel STAGE=4_cts CORNER=BC
+.PHONY: layout-scan-hold
+layout-scan-hold:
+	sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE).sdc \
+		> $(abspath $(LAYOUT_BUILD))/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE)_report.sdc
+	$(call layout_orfs,$(LEVEL),constraints/$(LEVEL).sdc) run RUN_SCRIPT=$(LAYOUT_FLOW)/report_scan_hold.tcl \
+		RUN_LOG_NAME_STEM=scan_hold_$(STAGE)_$(CORNER) REPORT_STAGE=$(STAGE) CORNER=$(CORNER) \
+		REPORT_FILE=$(abspath $(LAYOUT_BUILD))/$(LEVEL)/scan_hold_$(STAGE)_$(CORNER).txt > /dev/null
+	sed -n '1,/^$$/p' $(abspath $(LAYOUT_BUILD))/$(LEVEL)/scan_hold_$(STAGE)_$(CORNER).txt | sed '/^Startpoint/,$$d'
+
+# The reorder must stop on a cut chain. It runs on the partition's tree
+# database with the SI of the first chain's last flop left open, and writes
+# its chain report aside.
+.PHONY: layout-scan-reorder-check
+layout-scan-reorder-check: $(CB)/cts.done
+	mkdir -p $(CB)/reorder_cut
+	! $(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) run RUN_SCRIPT=$(LAYOUT_FLOW)/scan_reorder_cut.tcl \
+		RUN_LOG_NAME_STEM=scan_reorder_cut CHAIN_REPORT=$(CB)/reports/asap7/dlc_channel/base/scan_chains.rpt \
+		REPORTS_DIR=$(CB)/reorder_cut > $(CB)/reorder_cut/run.log 2>&1
+	grep 'FLW-0941' $(CB)/reorder_cut/run.log
 
 # ROUTING CHECK
 # Each routed level must have a clean router DRC report and every net

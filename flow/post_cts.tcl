@@ -67,6 +67,12 @@ if {[info exists ::env(ALIGNED_CLOCKS)]} {
   }
 }
 
+# SCAN ORDER
+# The chains were stitched by location before the tree existed. Each is now
+# walked leaf net by leaf net, so that a shift path rarely crosses between
+# leaves and the hold repair has little skew to pad.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing_helper

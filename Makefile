@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/equiv_placed.mk
+include tools/layout_hooks.mk
 
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow

@@ -23,7 +23,7 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_FLOW)/$(1)/config.mk WORK_HOME=$(abspath $(LAYOUT_BUILD))/$(1) \
 	FLOW_DIR=$(LAYOUT_FLOW) LAYOUT_DIR=$(abspath $(LAYOUT_BUILD))/$(1)/floorplan \
 	LAYOUT_SDC=$(abspath $(2)) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	LAYOUT_ABSTRACT=$(ABSTRACT) LAYOUT_SRAM=$(LAYOUT_SRAM) \
+	LAYOUT_ABSTRACT=$(ABSTRACT) LAYOUT_SRAM=$(LAYOUT_SRAM) LAYOUT_TREE_HOOK=$(PNR_TREE_HOOK) \
 	OPENROAD_EXE=$(PNR) PYTHON_EXE=$(PYTHON)
 
 layout_def = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_FLOW)/write_def.tcl
@@ -100,7 +100,7 @@ FINISH_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(CB)/cts.stamp: layout-force
 	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:CTS flow/post_cts.tcl flow/scan_reorder.tcl \
-		flow/layer_rc.tcl
+		flow/layer_rc.tcl $(PNR_TREE_HOOK)
 
 $(CB)/cts.done: $(CB)/cts.stamp $(CB)/place.done
 	$(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) $(CTS_STEPS)

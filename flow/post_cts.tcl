@@ -67,6 +67,11 @@ if {[info exists ::env(ALIGNED_CLOCKS)]} {
   }
 }
 
+# TREE BALANCE
+if {[info exists ::env(TREE_BALANCE_TCL)]} {
+  source $::env(TREE_BALANCE_TCL)
+}
+
 # SCAN ORDER
 # The chains were stitched by location before the tree existed. Each is now
 # walked leaf net by leaf net, so that a shift path rarely crosses between

@@ -72,9 +72,12 @@ export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASA
 	-root_buf BUFx24_ASAP7_75t_SL -max_skew 30 -max_sink_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# At the 68% outline one gated branch came out 25 ps late, so the tree is
+# evened out once before repair.
+export TREE_BALANCE_TCL = $(LAYOUT_TREE_HOOK)
 export FORWARDED_CLOCKS = pclk:tclk_out
-# Once the chains follow the leaf nets, 5 ps saved 12 of 4,205 hold buffers
-# and left 1 ps less hold at FF after routing, so the margin stays at 10 ps.
+# With the chains on their leaf nets (layout L3a), 5 ps saved 12 of 4,205 hold
+# buffers and left 1 ps less hold at FF after routing, so 10 ps stays.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -298,21 +298,31 @@ layout-clean:
 # Slack by clock and the worst paths of one stage at one corner, each corner
 # in a session of its own. The written constraints name the slow library in
 # set_driving_cell, so the report reads a copy without that library's name.
-# make layout-timing LEVEL=dlc_top STAGE=4_cts CORNER=BC for any stage.
+# The written constraints are functional. MODE=shift reads the shift mode's
+# file instead, with the port budgets on the tree.
+# make layout-timing LEVEL=dlc_top STAGE=4_cts CORNER=BC [MODE=shift] for any stage.
 LEVEL ?= dlc_channel
 STAGE ?= 6_final
 CORNER ?= WC
+MODE ?= func
 
-# $(call stage_timing,LEVEL,STAGE,CORNER,REPORT)
-stage_timing = sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/$(2).sdc \
-		> $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/$(2)_report.sdc && \
+# $(call stage_sdc,LEVEL,STAGE,MODE) writes the constraints that a report reads
+stage_sdc = $(if $(filter shift,$(3)), \
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath constraints/$(1)_shift.sdc), \
+	sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/$(2).sdc) \
+	> $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/$(2)_report.sdc
+
+# $(call stage_timing,LEVEL,STAGE,CORNER,REPORT[,MODE])
+stage_timing = $(call stage_sdc,$(1),$(2),$(5)) && \
 	$(call layout_orfs,$(1),constraints/$(1).sdc) run RUN_SCRIPT=$(LAYOUT_FLOW)/report_stage.tcl \
 		RUN_LOG_NAME_STEM=timing_$(2)_$(3) REPORT_STAGE=$(2) CORNER=$(3) REPORT_FILE=$(4) > /dev/null
 
+timing_report = $(abspath $(LAYOUT_BUILD))/$(LEVEL)/timing_$(STAGE)_$(CORNER)$(if $(filter shift,$(MODE)),_shift).txt
+
 .PHONY: layout-timing
 layout-timing:
-	$(call stage_timing,$(LEVEL),$(STAGE),$(CORNER),$(abspath $(LAYOUT_BUILD))/$(LEVEL)/timing_$(STAGE)_$(CORNER).txt)
-	cat $(abspath $(LAYOUT_BUILD))/$(LEVEL)/timing_$(STAGE)_$(CORNER).txt | sed -n '1,/^$$/p'
+	$(call stage_timing,$(LEVEL),$(STAGE),$(CORNER),$(timing_report),$(MODE))
+	cat $(timing_report) | sed -n '1,/^$$/p'
 
 # HOLD ON THE SCAN CHAINS
 # Chain links by leaf net, SI ends within the hold margin and hold buffers by

@@ -16,23 +16,27 @@ give the rules and the values they produced for the netlists at hand.
 Partition outline
 -----------------
 
-The outline is sized from the synthesized cell area after the swap of every
-flop to its scan twin. An ASAP7 ``DFFHQNx1`` takes 0.2916 um2 and its twin
-``SDFHx1`` 0.3645 um2, so the swap adds 0.0729 um2 a flop (25%). We add 15%
-for the clock tree, hold and repair buffers and size the core for 68%
-utilization at an aspect ratio of 2:1:
+The outline holds the routed partition's cells and taps at 68% utilization,
+at an aspect ratio of 2:1. It is computed from the synthesized cell area after
+the swap of every flop to its scan twin (an ASAP7 ``DFFHQNx1`` takes
+0.2916 um2 and its twin ``SDFHx1`` 0.3645 um2, 25% more), grown by the
+margin that a routed layout of the same netlist added for the clock tree,
+hold and repair buffers and taps:
 
-* core area = scan-swapped area x 1.15 / 0.68
+* core area = scan-swapped area x (1 + margin) / 0.68
 * core height = sqrt(core area / 2), rounded up to a pair of rows (0.54 um)
-* core width = core area / height, rounded up to 0.432 um (eight sites, and
-  whole M3 and M5 track pitches)
+* core width = core area / height, rounded up to 0.432 um (eight sites of
+  0.054 um, and whole M3 and M5 track pitches)
 * die = core with 0.432 um at each side and 0.54 um at top and bottom
 
-The scan-swapped cells alone then fill 59% of the core. The check holds the
-placed partition to the 68% limit, so repair and taps may take the margin and
-no more. After the clock tree, about 7,400 hold buffers (most on the scan
-shift paths) and routing, the partition of layout L2 fills 64.3% of its core
-(measurement M2), within the 15% that the outline allows.
+The margin is 8.25% (``FLOORPLAN_MARGIN``). Layout L3a, the former outline
+with the scan chains ordered by leaf net, routed 11,945 um2 of cells and taps,
+7.5% over the scan-swapped area. The outline derived from that (layout L3b,
+187.92 x 95.04 um) routed 12,031 um2, 8.25% over and 68.5% of its core, since
+the denser placement took more SLVT cells. The outline was derived once more
+from L3b's figure. Layout L3 on it fills 67.3% of its core after routing
+(11,928 um2) and 64.1% after placement, and the check holds the placed
+partition to 68%.
 
 .. list-table::
    :header-rows: 1
@@ -42,25 +46,15 @@ shift paths) and routing, the partition of layout L2 fills 64.3% of its core
      - flops
      - cell area (um2)
      - after scan swap (um2)
+     - core (um)
      - die (um)
-   * - plan estimate
-     - 50,000 to 55,000
-     - about 17,000
-     -
-     - 12,365
-     - 205 x 102
-   * - full-size trial netlist, ``RETRY_DEPTH`` 128
-     - 87,861
-     - 15,931
-     - 11,619
-     - 12,780
-     - 208.656 x 105.300
-   * - present synthesized netlist (window and controller not yet written)
-     - 14,345
-     - 4,252
-     - 2,149
-     - 2,459
-     - 91.584 x 46.980
+   * - frozen netlist (RTL freeze)
+     - 63,846
+     - 16,465
+     - 9,914.0
+     - 11,114.3
+     - 187.056 x 94.5
+     - 188.352 x 95.58 (18,002.7 um2)
 
 Partition pins
 --------------
@@ -95,10 +89,11 @@ halves, each half into nine slices, one for each PHY pin of a byte group.
      - middle
      - all other ports in name order, ``clk_mc`` at the centre
 
-About 630 pins stand on the south edge and 860 on the north edge, at 0.3 um
-or more in each slice and 0.1 um in the north middle zone, against track
-pitches of 0.036 um (M3) and 0.048 um (M5). The DBI slices carry no north
-pins.
+There are 623 pins on the south edge and 968 on the north edge. A slice is
+9.17 um wide, so the south pins stand 0.29 um apart (0.25 um at the least,
+on their tracks), the north pins 0.19 um in a slice (0.11 um) and 0.075 um
+at the least in the north middle zone, against track pitches of 0.036 um
+(M3) and 0.048 um (M5). The DBI slices carry no north pins.
 
 Placement regions
 -----------------
@@ -135,24 +130,29 @@ The top's outline follows from the partition's abstract and the SRAM's size
 
    * - dimension
      - rule
-     - full-size trial (um)
+     - derived for the partition of layout L3 (um)
    * - width
      - four partitions, three channels of 10 um (12 um at most), 10 um at
        each side
-     - 884.736
+     - 803.52
    * - partition row
      - 6 um above the south edge, for the PHY port buffers
-     - 6.48 to 111.78
+     - 6.48 to 102.06
    * - SRAM row
      - 12 um above the partitions
-     - 124.2 to 208.2
+     - 114.48 to 198.48
    * - north band
      - 40 um or more above the SRAMs and their 2 um halo, for the scheduler
        registers, ``dlc_regs`` and the north pins
-     - 42.4
+     - 42.36
    * - height
      - sum of the above
-     - 250.56
+     - 240.84
+
+The top of layout L2 (827.712 x 243.54 um) stands on the former partition.
+The figures above are what ``flow/floorplan.py`` derives from the partition
+of layout L3, with the north band at its 40 um as in L2, where the top's own
+cells needed less. The top has not been laid out on them yet.
 
 Over each byte group of a partition stands a pair of SRAMs whose pin edges
 face each other across a 20 um wrapper channel: the west macro mirrored
@@ -231,6 +231,19 @@ upright strips, one a chain, and each strip is walked down its west half and
 up its east half, so both ends of a chain lie at the north edge. The chains
 invert at every flop.
 
+Once the clock tree is built, each chain is ordered again by the clock net at
+its flops' CLK pins (``flow/scan_reorder.tcl``, before hold repair). A chain
+keeps its ends, its clock and its flops. Its flops are grouped by leaf net,
+the groups are walked in the order of their mean position along the stitch's
+serpentine, and each group is walked nearest neighbour first. Neighbours on
+different leaf nets, often behind different clock gates, differ in arrival by
+up to 30 ps at FF, more than the SI pin's hold margin, while neighbours on
+one leaf net differ by a few picoseconds. On the partition of layout L3 the
+reorder brought the links between leaf nets from 10,842 to 1,479 of 16,457.
+The chain report gives each chain's remaining crossings, and the reorder
+stops with an error on a chain that is cut, loops, holds a flop of another
+clock or misses a scan flop.
+
 .. list-table::
    :header-rows: 1
 
@@ -273,6 +286,8 @@ read:
 
 ``make layout-check`` runs it on both levels and then once more on the
 partition with ``phy_tx_data[0]`` moved to the north edge, which must fail.
+``make layout-scan-reorder-check`` runs the reorder on the partition's tree
+database with one flop's SI left open, and it must stop.
 
 Flow
 ----
@@ -305,3 +320,9 @@ view.
        ``build/dlc_top/dlc_top_place.png``
    * - ``layout-check``
      - the checks above
+   * - ``layout-timing``
+     - slack by clock and the worst paths of one level, stage and corner,
+       functional or (``MODE=shift``) in the shift mode
+   * - ``layout-scan-hold``
+     - scan links on one leaf net and across leaf nets, SI ends within the
+       hold margin, and hold buffers by the pins they reach

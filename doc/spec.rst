@@ -445,9 +445,10 @@ constraints*.
 Floorplan
 ---------
 
-The partition's outline is sized from the synthesized cell area after the
-scan swap, plus 15% for the clock tree and repair buffers, at 68% and 2:1.
-For the netlist of run P1 that gives 194.4 x 98.28 um. The PHY pins of byte
+The partition's outline holds its routed cells and taps at 68% and 2:1. It is
+sized from the synthesized cell area after the scan swap, grown by the 8.25%
+that a routed layout of the same netlist added for the clock tree, repair
+buffers and taps. For the frozen netlist that gives 188.352 x 95.58 um. The PHY pins of byte
 group 0 lie on the west half of the south edge and those of group 1 on the
 east half, each pin's read and write bits together, with the clock pins at
 the middle. The scheduler, replay, response and settings pins lie on the
@@ -459,7 +460,9 @@ The top places the four partitions in a row along its south edge, 10 um
 apart. North of each stand its four SRAMs in two mirrored pairs whose pin
 edges face a wrapper channel, and the scheduler port above them on the north
 edge. The register file and the ``clk_mc`` and ``clk_cfg`` ports lie at the
-middle of the north edge. The top is 827.7 x 243.5 um and routes up to M7.
+middle of the north edge. The top routes up to M7. On the former partition
+(layout L2) it is 827.7 x 243.5 um, and on the partition of layout L3 it
+derives to 803.5 x 240.8 um.
 The derivation is in *Gurnard-DLC floorplan*.
 
 Size
@@ -527,14 +530,14 @@ At the floorplan's 68% the outlines are:
 
    * - level
      - die (um)
-     - utilization, placed and routed (run M2)
+     - utilization, placed and routed
    * - ``dlc_channel``
-     - 194.4 x 98.28
-     - 60.1%, 64.3%
+     - 188.352 x 95.58
+     - 64.1%, 67.3% (layout L3)
    * - ``dlc_top``
-     - 827.712 x 243.54
-     - 15.5%, 17.6% of the core less the macros and halos
+     - 827.712 x 243.54 (layout L2), 803.52 x 240.84 derived for L3
+     - 15.5%, 17.6% of the core less the macros and halos (run M2)
 
 The partition's outline comes from its scan-swapped cell area (11,114 um2)
-plus 15% at 68%. The top's comes from the four partitions in a row with
+plus 8.25% at 68%. The top's comes from the four partitions in a row with
 their SRAM pairs, and its own cells fill little of it.

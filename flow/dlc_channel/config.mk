@@ -19,7 +19,9 @@ export PIN_LAYERS_VERTICAL = M3 M5
 # FLOORPLAN
 include $(LAYOUT_DIR)/floorplan.mk
 export FLOORPLAN_UTILIZATION = 0.68
-export FLOORPLAN_MARGIN = 0.15
+# The core holds the routed cells and taps at 68%. At the first outline so
+# derived (layout L3b) they took 12,031 um2, 8.25% over the scan-swapped netlist.
+export FLOORPLAN_MARGIN = 0.0825
 export FLOORPLAN_ASPECT = 2.0
 
 # Wire-load timing before placement is far off, so the netlist is left as

@@ -77,12 +77,24 @@ Layout runs
      - 0
      - 89,339
      - 17.6%
+   * - L3
+     - 05f48f6
+     - ``dlc_channel``
+     - GDS
+     - +11.1
+     - +2.7
+     - 0
+     - 74,045
+     - 67.3%
 
 L1 and L2 were made with ``make layout-top-final LAYOUT_THREADS=8`` (L2 with
 six threads) and timed by ``make route-check``; cells are without fill and
 taps. L2 differs from L1 by the constraints' bound on the first stages' D pins,
 the checks' reset guard in the RTL (read by no logic) and the top's grid,
-whose M7 straps are now its supply pins.
+whose M7 straps are now its supply pins. L3 is the partition alone, made with ``make
+layout-channel-final LAYOUT_THREADS=4``, with its scan chains ordered by leaf
+net after the tree and its outline at 68% of the routed cells (188.352 x
+95.58 um).
 
 Sign-off runs
 -------------
@@ -149,8 +161,10 @@ Records
 * ``t1_top_signoff.rst``: the first whole run of the top.
 * ``r3_t2_signoff.rst``: the runs on layout L2, with the partition's
   SIGNOFF PASS in R4.
+* ``l3_partition.rst``: the scan order by leaf net and the partition at 68%.
 
 Pictures: ``dlc_channel_place.png``, ``dlc_top_place.png`` and the small
 ``dlc_top_place_small.png`` are from run P1 (``make layout-pictures``);
-``dlc_channel_final.png`` and ``dlc_top_final_small.png`` are from L2
-(``make layout-pictures-final``), scaled down for the repository.
+``dlc_top_final_small.png`` is from L2 and ``dlc_channel_final.png`` from L3
+(``make layout-pictures-final``, the partition's picture alone for L3), scaled
+down for the repository.

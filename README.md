@@ -18,8 +18,10 @@ whole `signoff run` (partition: R2 on L1, R3 and R4 on L2; top: T1 on L1,
 then T2a and T2b on L2 for the checks that L2 changed). The partition is
 signed off: run R4 on layout L2 (commit feb3a6a) ended in SIGNOFF PASS. The
 top is not; its open items stand in `signoff/pending`. The RTL is frozen at commit 7db325d (see
-`doc/spec.rst`, RTL freeze): the partition is 194.4 x 98.28 um and the top
-827.712 x 243.54 um. Figures below name the run that made them; `runs/`
+`doc/spec.rst`, RTL freeze). Layout L2 has the partition at 194.4 x 98.28 um
+and the top at 827.712 x 243.54 um. Layout L3 (partition alone, not yet
+signed off) brings the partition to 188.352 x 95.58 um, 68% of its routed
+cells, and the top is to follow at 803.52 x 240.84 um. Figures below name the run that made them; `runs/`
 holds the records, and `signoff/pending` every item still open.
 
 | target | specification | measured | run | state |
@@ -38,7 +40,7 @@ holds the records, and `signoff/pending` every item still open.
 | byte-group launch / capture spread | at most 60 ps | 6.9 / 9.1 ps | M2 | met |
 | Gray pointer bus skew | at most 400 ps | 104.8 ps | M2 | met |
 | SLVT share, partition / top | at most 32% | 10.0% / 14.4% routed | M2 | met |
-| partition utilization | 68% outline | 60.1% placed, 64.3% routed | M2 | met |
+| partition utilization | 68% outline | 64.1% placed, 67.3% routed | L3 | met |
 | channels between partitions | at most 12 um | 10 um | L2 | met |
 | partition cells | 66,000 planned | 63,846 synthesized | R3 | planned size corrected to 64,000 |
 | top's own cells | 26,000 planned | about 49,000 synthesized | T1 | over the plan (see `doc/spec.rst`, Size) |

@@ -189,7 +189,7 @@ proc drop_unloaded {net} {
   }
 }
 
-proc relink {block inst previous} {
+proc relink {inst previous} {
   set si [$inst findITerm SI]
   set net [$si getNet]
   $si disconnect
@@ -250,7 +250,7 @@ foreach item $chains {
     set inst [lindex $order $index]
     set previous [lindex $order [expr {$index - 1}]]
     if {[dict get $old_previous $inst] ne $previous} {
-      relink $block $inst $previous
+      relink $inst $previous
       incr moved
     }
   }

@@ -42,6 +42,19 @@ stops on a cut chain (``make layout-scan-reorder-check``)::
 
     [ERROR FLW-0941] Scan reorder: chain 0 reaches 0 scan inputs after u_window.g_slot\[1\].wdata\[68\]$_DFF_P_.
 
+After routing, L3 has 252 hold buffers that end on SI pins (of 3,402), and
+no SI end has less than 2.4 ps of hold at FF (``make layout-scan-hold
+STAGE=6_final CORNER=BC``)::
+
+    chain links 16457, on one leaf net 14978 (91.0%), across leaf nets 1479
+    SI ends under the 10 ps margin: 9 (one leaf 0, across leaves 7, from a port 2)
+    worst SI hold slack (ps): one leaf none, across leaves 8.3, from a port 2.4
+    hold buffers 3402, by the pins they reach: A1 8, A2 2, B 4, B1 6, B2 108, D 2236, SI 252, mixed 24, port 762
+
+The worst flop-to-flop link left joins two window entries behind different
+gates (``u_window.g_entry[129].cmd[33]`` to ``g_entry[143].cmd[33]``), and
+the worst of all is the scan port ``scan_in`` into a chain's first flop.
+
 With the reorder, a hold margin of 5 ps in place of 10 saved 12 of 4,205
 buffers on L3a and left 1 ps less hold at FF, so the margin stays. The
 buffers that remain are mostly on D pins and output ports, which the reorder

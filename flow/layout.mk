@@ -23,7 +23,7 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_FLOW)/$(1)/config.mk WORK_HOME=$(abspath $(LAYOUT_BUILD))/$(1) \
 	FLOW_DIR=$(LAYOUT_FLOW) LAYOUT_DIR=$(abspath $(LAYOUT_BUILD))/$(1)/floorplan \
 	LAYOUT_SDC=$(abspath $(2)) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	LAYOUT_ABSTRACT=$(ABSTRACT) LAYOUT_SRAM=$(LAYOUT_SRAM) \
+	LAYOUT_ABSTRACT=$(ABSTRACT) LAYOUT_SRAM=$(LAYOUT_SRAM) LAYOUT_TREE_HOOK=$(PNR_TREE_HOOK) \
 	OPENROAD_EXE=$(PNR) PYTHON_EXE=$(PYTHON)
 
 layout_def = $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_FLOW)/write_def.tcl
@@ -99,7 +99,8 @@ route_eco = sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(1)/results/as
 FINISH_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(CB)/cts.stamp: layout-force
-	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:CTS flow/post_cts.tcl flow/layer_rc.tcl
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:CTS flow/post_cts.tcl flow/scan_reorder.tcl \
+		flow/layer_rc.tcl $(PNR_TREE_HOOK)
 
 $(CB)/cts.done: $(CB)/cts.stamp $(CB)/place.done
 	$(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) $(CTS_STEPS)
@@ -184,7 +185,8 @@ $(TB)/place.done: $(TB)/place.stamp $(TB)/floorplan.done
 
 # TOP CLOCK TREE, ROUTING AND FINISH
 $(TB)/cts.stamp: layout-force
-	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:CTS flow/post_cts.tcl flow/layer_rc.tcl
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:CTS flow/post_cts.tcl flow/scan_reorder.tcl \
+		flow/layer_rc.tcl
 
 $(TB)/cts.done: $(TB)/cts.stamp $(TB)/place.done
 	$(call layout_orfs_corners,dlc_top,$(TOP_SDC)) $(CTS_STEPS)
@@ -296,21 +298,55 @@ layout-clean:
 # Slack by clock and the worst paths of one stage at one corner, each corner
 # in a session of its own. The written constraints name the slow library in
 # set_driving_cell, so the report reads a copy without that library's name.
-# make layout-timing LEVEL=dlc_top STAGE=4_cts CORNER=BC for any stage.
+# The written constraints are functional. MODE=shift reads the shift mode's
+# file instead, with the port budgets on the tree.
+# make layout-timing LEVEL=dlc_top STAGE=4_cts CORNER=BC [MODE=shift] for any stage.
 LEVEL ?= dlc_channel
 STAGE ?= 6_final
 CORNER ?= WC
+MODE ?= func
 
-# $(call stage_timing,LEVEL,STAGE,CORNER,REPORT)
-stage_timing = sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/$(2).sdc \
-		> $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/$(2)_report.sdc && \
+# $(call stage_sdc,LEVEL,STAGE,MODE) writes the constraints that a report reads
+stage_sdc = $(if $(filter shift,$(3)), \
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath constraints/$(1)_shift.sdc), \
+	sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/$(2).sdc) \
+	> $(abspath $(LAYOUT_BUILD))/$(1)/results/asap7/$(1)/base/$(2)_report.sdc
+
+# $(call stage_timing,LEVEL,STAGE,CORNER,REPORT[,MODE])
+stage_timing = $(call stage_sdc,$(1),$(2),$(5)) && \
 	$(call layout_orfs,$(1),constraints/$(1).sdc) run RUN_SCRIPT=$(LAYOUT_FLOW)/report_stage.tcl \
 		RUN_LOG_NAME_STEM=timing_$(2)_$(3) REPORT_STAGE=$(2) CORNER=$(3) REPORT_FILE=$(4) > /dev/null
 
+timing_report = $(abspath $(LAYOUT_BUILD))/$(LEVEL)/timing_$(STAGE)_$(CORNER)$(if $(filter shift,$(MODE)),_shift).txt
+
 .PHONY: layout-timing
 layout-timing:
-	$(call stage_timing,$(LEVEL),$(STAGE),$(CORNER),$(abspath $(LAYOUT_BUILD))/$(LEVEL)/timing_$(STAGE)_$(CORNER).txt)
-	cat $(abspath $(LAYOUT_BUILD))/$(LEVEL)/timing_$(STAGE)_$(CORNER).txt | sed -n '1,/^$$/p'
+	$(call stage_timing,$(LEVEL),$(STAGE),$(CORNER),$(timing_report),$(MODE))
+	cat $(timing_report) | sed -n '1,/^$$/p'
+
+# HOLD ON THE SCAN CHAINS
+# Chain links by leaf net, SI ends within the hold margin and hold buffers by
+# the pins they reach, for one stage and corner.
+# make layout-scan-hold LEVEL=dlc_channel STAGE=4_cts CORNER=BC
+.PHONY: layout-scan-hold
+layout-scan-hold:
+	sed 's/-library [^ ]* //' $(abspath $(LAYOUT_BUILD))/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE).sdc \
+		> $(abspath $(LAYOUT_BUILD))/$(LEVEL)/results/asap7/$(LEVEL)/base/$(STAGE)_report.sdc
+	$(call layout_orfs,$(LEVEL),constraints/$(LEVEL).sdc) run RUN_SCRIPT=$(LAYOUT_FLOW)/report_scan_hold.tcl \
+		RUN_LOG_NAME_STEM=scan_hold_$(STAGE)_$(CORNER) REPORT_STAGE=$(STAGE) CORNER=$(CORNER) \
+		REPORT_FILE=$(abspath $(LAYOUT_BUILD))/$(LEVEL)/scan_hold_$(STAGE)_$(CORNER).txt > /dev/null
+	sed -n '1,/^$$/p' $(abspath $(LAYOUT_BUILD))/$(LEVEL)/scan_hold_$(STAGE)_$(CORNER).txt | sed '/^Startpoint/,$$d'
+
+# The reorder must stop on a cut chain. It runs on the partition's tree
+# database with the SI of the first chain's last flop left open, and writes
+# its chain report aside.
+.PHONY: layout-scan-reorder-check
+layout-scan-reorder-check: $(CB)/cts.done
+	mkdir -p $(CB)/reorder_cut
+	! $(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) run RUN_SCRIPT=$(LAYOUT_FLOW)/scan_reorder_cut.tcl \
+		RUN_LOG_NAME_STEM=scan_reorder_cut CHAIN_REPORT=$(CB)/reports/asap7/dlc_channel/base/scan_chains.rpt \
+		REPORTS_DIR=$(CB)/reorder_cut > $(CB)/reorder_cut/run.log 2>&1
+	grep 'FLW-0941' $(CB)/reorder_cut/run.log
 
 # ROUTING CHECK
 # Each routed level must have a clean router DRC report and every net

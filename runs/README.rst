@@ -19,64 +19,96 @@ Layout runs
      - level
      - stage reached
      - worst setup, SS (ps)
+     - total negative setup slack, SS (ps)
      - worst hold, FF (ps)
+     - global-route overflow
      - router DRC
      - cells
+     - cell area (um2)
      - utilization
    * - P1
      - 8f0c96d
      - ``dlc_channel``
      - placement
      - +22.0, ideal clocks
+     - 0, ideal clocks
      - not judged
+     - 20 gcell edges by 20 tracks
      - n/a
      - 69,106
+     - 11,345
      - 60.3%
    * - P1
      - 8f0c96d
      - ``dlc_top``
      - placement
      - +25.3, ideal clocks
+     - 0, ideal clocks
      - not judged
+     - 0
      - n/a
      - 73,731
+     - not recorded
      - 13.8%
    * - L1
      - 9517fff
      - ``dlc_channel``
      - GDS
      - +3.3
+     - 0
      - +4.9
+     - 158 gcell edges, tracks not recorded
      - 0
      - 77,307
+     - 12,214
      - 64.9%
    * - L1
      - 9517fff
      - ``dlc_top``
      - GDS
      - +9.7
+     - 0
      - +5.8
+     - 1 gcell edge, tracks not recorded
      - 0
      - 91,757
+     - 16,258
      - 17.8%
    * - L2
      - 1e89403
      - ``dlc_channel``
      - GDS
      - +13.5
+     - 0
      - +5.4
+     - 168 gcell edges by 174 tracks
      - 0
      - 76,364
+     - 12,092
      - 64.3%
    * - L2
      - 1e89403
      - ``dlc_top``
      - GDS
      - +17.6
+     - 0
      - +2.5
+     - 1 gcell edge by 1 track
      - 0
      - 89,339
+     - 16,060
      - 17.6%
+
+The total negative slack is zero wherever the worst slack is positive.
+Global-route overflow counts the gcell edges over their adjusted capacity
+and the tracks by which they are over. The logs of P1 and L2 and the record
+of L1's partition report free tracks on every such edge. P1's figures come from the trial global route of the placement
+report, L1's from its run record and L2's from the global-route stage after
+its repairs. Cell area is that of the standard cells and taps, without fill
+and macros. P1's partition figure is from its detailed placement log, L1's
+from measurement M1 and L2's from M2. At the top, P1's utilization is over
+the core less the macros, while M1 and M2 also leave out the macros' halos
+(91,238 um2 free), so P1's figure is not comparable with the later ones.
 
 L1 and L2 were made with ``make layout-top-final LAYOUT_THREADS=8`` (L2 with
 six threads) and timed by ``make route-check``; cells are without fill and

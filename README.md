@@ -30,7 +30,9 @@ holds the records, and `signoff/pending` every item still open.
 | mutants caught, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 | V1 | met, one survivor listed (`doc/verification.rst`) |
 | setup, both modes, all corners, partition / top | no negative slack | +15.5 / +19.4 ps | R4 / T2b | met; flat +16.2 ps `clk_mc` at SS (M2) |
 | hold, both modes, all corners, partition / top | no negative slack | +5.6 / +0.7 ps | R4 / T2b | met; flat +2.5 ps at FF (M2) |
-| PHY transmit window after `tclk_out`, both corners | 108 to 320 ps at the top pins | met | T2b | met (DR12) |
+| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +18.5 ps SS, +148.4 ps FF, hold +96.4 ps SS, +9.7 ps FF | R4 | met (DR12) |
+| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +27.2 ps SS, +154.8 ps FF, hold +109.9 ps SS, +15.4 ps FF | T2b | met (DR12) |
+| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | setup +164.9 ps SS, +250.7 ps FF, hold +19.2 ps SS, +21.8 ps FF | R4 | met |
 | `clk_mc` insertion from the top port | at most 640 ps | 416.8 ps SS, 277.2 ps FF | M2 | met |
 | `clk_mc` top trunk / inside a partition | 330 / 280 ps | 181 / 247 ps SS | M2 | met |
 | `clk_mc` skew across the block / in a partition | 120 / 60 ps | 63.3 / 47.2 ps SS | M2 | met |

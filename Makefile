@@ -56,8 +56,8 @@ FORCE:
 all: tables lint synth
 
 # The test command. Each group writes into build/ and fails on any miss.
-ci: tables refmodel codec lint signoff-function synth layout layout-check route-check equiv-layout \
-	scan-sim reset-check measure
+ci: tables refmodel codec lint signoff-function synth layout layout-check early-placed route-check \
+	equiv-layout scan-sim reset-check measure
 
 # REFERENCE MODEL
 refmodel:
@@ -92,15 +92,7 @@ signoff-function:
 	signoff run signoff/dlc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/dlc_top.function
 	signoff run signoff/dlc_channel.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/dlc_channel.function
 
-# EARLY SIGN-OFF ON THE PLACED LAYOUTS
-.PHONY: refmodel codec signoff-function early-placed early-placed-channel early-placed-top
-early-placed: early-placed-channel early-placed-top
-
-early-placed-channel:
-	signoff run signoff/dlc_channel.toml -j $(THREADS) --early $(CR)/3_place.def --out $(SIGNOFF_OUT)/dlc_channel.early
-
-early-placed-top:
-	signoff run signoff/dlc_top.toml -j $(THREADS) --early $(TR)/3_place.def --out $(SIGNOFF_OUT)/dlc_top.early
+.PHONY: refmodel codec signoff-function
 
 # CODE TABLES
 TABLES := build/tables
@@ -254,6 +246,21 @@ ifdef CB
 $(CB)/floorplan.stamp: $(CHANNEL_SYNTH)/dlc_channel.v
 $(TB)/floorplan.stamp: $(TOP_SYNTH)/dlc_top.v
 endif
+
+# EARLY SIGN-OFF ON THE PLACED LAYOUTS
+# The constraints and taps of each level, on the DEF that its placement
+# wrote, once the scan chains are stitched. This follows the layout's
+# include, whose folders it names.
+.PHONY: early-placed early-placed-channel early-placed-top
+early-placed: early-placed-channel early-placed-top
+
+early-placed-channel: $(CB)/place.done
+	signoff run signoff/dlc_channel.toml -j $(THREADS) --early $(CR)/3_place.def \
+		--out $(SIGNOFF_OUT)/dlc_channel.early_placed
+
+early-placed-top: $(TB)/place.done
+	signoff run signoff/dlc_top.toml -j $(THREADS) --early $(TR)/3_place.def \
+		--out $(SIGNOFF_OUT)/dlc_top.early_placed
 
 # EQUIVALENCE OF THE LAYOUT NETLISTS
 # This follows the layout's include, whose folders it names. The layout

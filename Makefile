@@ -83,14 +83,17 @@ $(CODEC)/passed: $(CODEC)/inputs.sha
 
 # FUNCTION SIGN-OFF
 # The sign-off command's own checks of the design file, the testbench on the
-# RTL and the locked limits, at both levels, and its mutants at the top,
-# whose draw covers every module of the partition too. Each run has its own
-# folder.
+# RTL, its line and branch coverage and the locked limits, at both levels,
+# and its mutants at the top, whose draw covers every module of the partition
+# too. The partition's coverage counts its own modules alone. Each run has its
+# own folder.
 SIGNOFF_OUT := build/signoff
 
 signoff-function:
-	signoff run signoff/dlc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/dlc_top.function
-	signoff run signoff/dlc_channel.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/dlc_channel.function
+	signoff run signoff/dlc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+		--out $(SIGNOFF_OUT)/dlc_top.function
+	signoff run signoff/dlc_channel.toml -j $(THREADS) --only lock,design,bench,coverage \
+		--out $(SIGNOFF_OUT)/dlc_channel.function
 
 .PHONY: refmodel codec signoff-function
 

@@ -76,9 +76,9 @@ The test command, which CI runs, is
 
 It regenerates and compares the code tables, runs the reference model's
 tests and the coder unit bench, lints the RTL, runs `signoff run --only
-lock,design,bench` at both levels (with the mutants at the top), and takes
-both levels at full size from synthesis through placement, clock trees,
-routing and the routed hold repair to GDS. It then checks the placed design
+lock,design,bench,coverage` at both levels (with the mutants at the top),
+and takes both levels at full size from synthesis through placement, clock
+trees, routing and the routed hold repair to GDS. It then checks the placed design
 against the floorplan and scan targets, runs `signoff run --early` on the
 placed DEF of each level (`early-placed`), fails on a router DRC violation, an
 unrouted net or negative slack at either corner that `signoff/pending` does

@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/equiv_placed.mk
 
 THREADS ?= 4
+SIGNOFF_THREADS ?= 3
 FLOW_HOME ?= /opt/orfs/flow
 
 # DESIGN
@@ -55,9 +56,42 @@ FORCE:
 
 all: tables lint synth
 
-# The test command. Each group writes into build/ and fails on any miss.
-ci: tables refmodel codec lint signoff-function synth layout layout-check early-placed route-check \
-	equiv-layout scan-sim reset-check measure
+# THE TEST COMMAND
+# Two groups that share no output run side by side, each in a make of its own
+# with its log in build/ci: the checks of the models and the RTL with the
+# function sign-off, and the layout with all that reads it. The layout group
+# runs three recipes at a time, so that the early sign-off of a placed level
+# overlaps its routing and the checks of the routed levels overlap each
+# other. Thread counts stay pinned in each recipe (sign-off runs and
+# simulations 3, the rest 4), so the groups ask for at most 15 threads once
+# the lint and the unit bench are built. The log of a group that fails is
+# printed whole.
+CI := build/ci
+CI_GROUPS := rtl layout
+CI_JOBS_rtl := 1
+CI_JOBS_layout := 3
+
+# $(call ci_group,GROUP) starts one group in the background and leaves its
+# exit status and seconds in build/ci/GROUP.status
+ci_group = { start=$$SECONDS; \
+	$(MAKE) --no-print-directory -k -O -j $(CI_JOBS_$(1)) ci-$(1) > $(CI)/$(1).log 2>&1 && status=0 || status=$$?; \
+	echo "$$status $$((SECONDS - start))" > $(CI)/$(1).status; } &
+
+ci:
+	@rm -rf $(CI) && mkdir -p $(CI)
+	@echo "ci: groups $(CI_GROUPS) started, logs in $(CI)"
+	@$(foreach group,$(CI_GROUPS),$(call ci_group,$(group))) wait
+	@failed=0; for group in $(CI_GROUPS); do \
+		if read -r status seconds < $(CI)/$$group.status && [ "$$status" = 0 ]; then \
+			echo "ci: $$group passed in $$((seconds / 60)) min $$((seconds % 60)) s"; \
+		else \
+			echo "ci: $$group FAILED, its log follows"; cat $(CI)/$$group.log; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+.PHONY: ci-rtl ci-layout ci-measure
+ci-rtl: tables refmodel codec lint reset-check signoff-function
 
 # REFERENCE MODEL
 refmodel:
@@ -90,9 +124,9 @@ $(CODEC)/passed: $(CODEC)/inputs.sha
 SIGNOFF_OUT := build/signoff
 
 signoff-function:
-	signoff run signoff/dlc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/dlc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
 		--out $(SIGNOFF_OUT)/dlc_top.function
-	signoff run signoff/dlc_channel.toml -j $(THREADS) --only lock,design,bench,coverage \
+	signoff run signoff/dlc_channel.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage \
 		--out $(SIGNOFF_OUT)/dlc_channel.function
 
 .PHONY: refmodel codec signoff-function
@@ -132,6 +166,9 @@ $(KIT_MODELS)/fakeram_256x128.v: $(SRAM_MODEL)
 	@mkdir -p $(@D)
 	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+# Both groups of CI read the copy, so CI makes it before they start.
+ci: $(KIT_MODELS)/fakeram_256x128.v
 
 bench: $(BENCH)/passed
 
@@ -232,10 +269,10 @@ EARLY := build/signoff
 early: early-channel early-top
 
 early-channel: $(CHANNEL_SYNTH)/dlc_channel.v
-	signoff run signoff/dlc_channel.toml -j $(THREADS) --early $< --out $(EARLY)/dlc_channel.early
+	signoff run signoff/dlc_channel.toml -j $(SIGNOFF_THREADS) --early $< --out $(EARLY)/dlc_channel.early
 
 early-top: $(TOP_SYNTH)/dlc_top.v
-	signoff run signoff/dlc_top.toml -j $(THREADS) --early $< --out $(EARLY)/dlc_top.early
+	signoff run signoff/dlc_top.toml -j $(SIGNOFF_THREADS) --early $< --out $(EARLY)/dlc_top.early
 
 # PROTOCOL MODELS
 model:
@@ -258,12 +295,20 @@ endif
 early-placed: early-placed-channel early-placed-top
 
 early-placed-channel: $(CB)/place.done
-	signoff run signoff/dlc_channel.toml -j $(THREADS) --early $(CR)/3_place.def \
+	signoff run signoff/dlc_channel.toml -j $(SIGNOFF_THREADS) --early $(CR)/3_place.def \
 		--out $(SIGNOFF_OUT)/dlc_channel.early_placed
 
 early-placed-top: $(TB)/place.done
-	signoff run signoff/dlc_top.toml -j $(THREADS) --early $(TR)/3_place.def \
+	signoff run signoff/dlc_top.toml -j $(SIGNOFF_THREADS) --early $(TR)/3_place.def \
 		--out $(SIGNOFF_OUT)/dlc_top.early_placed
+
+# LAYOUT GROUP OF CI
+# The measurements read the layout's results where they lie, so CI starts
+# them once both levels are finished.
+ci-layout: synth layout layout-check early-placed route-check equiv-layout scan-sim ci-measure
+
+ci-measure: $(CB)/final.done $(TB)/final.done
+	$(MAKE) --no-print-directory measure
 
 # EQUIVALENCE OF THE LAYOUT NETLISTS
 # This follows the layout's include, whose folders it names. The layout

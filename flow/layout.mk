@@ -18,8 +18,11 @@ CR := $(CB)/results/asap7/dlc_channel/base
 TR := $(TB)/results/asap7/dlc_top/base
 ABSTRACT := $(CB)/views
 
-# $(call layout_orfs,LEVEL,SDC) runs stages of the stock flow for one level
-layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(call layout_orfs,LEVEL,SDC) runs stages of the stock flow for one level.
+# The stock flow's do- targets have no order among themselves, so that make
+# is told to run them one at a time, in the order given, whatever -j the
+# caller has.
+layout_orfs = $(MAKE) --no-print-directory --eval=.NOTPARALLEL: -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_FLOW)/$(1)/config.mk WORK_HOME=$(abspath $(LAYOUT_BUILD))/$(1) \
 	FLOW_DIR=$(LAYOUT_FLOW) LAYOUT_DIR=$(abspath $(LAYOUT_BUILD))/$(1)/floorplan \
 	LAYOUT_SDC=$(abspath $(2)) LAYOUT_THREADS=$(LAYOUT_THREADS) \
@@ -327,8 +330,11 @@ $(CB)/timing_6_final_%.txt: $(CB)/final.done $(CB)/timing.stamp
 $(TB)/timing_6_final_%.txt: $(TB)/final.done $(TB)/timing.stamp
 	$(call stage_timing,dlc_top,6_final,$*,$@)
 
+# The timing sessions of one level write the same copy of its constraints,
+# so they run one at a time, the partition's first.
 .PHONY: route-check
-route-check: $(foreach corner,$(ROUTE_CHECK_CORNERS),$(CB)/timing_6_final_$(corner).txt $(TB)/timing_6_final_$(corner).txt)
+.NOTPARALLEL: route-check
+route-check: $(foreach level,$(CB) $(TB),$(foreach corner,$(ROUTE_CHECK_CORNERS),$(level)/timing_6_final_$(corner).txt))
 	$(PYTHON) flow/check_route.py --level dlc_channel --drc $(CB)/reports/asap7/dlc_channel/base/5_route_drc.rpt \
 		--def $(CR)/6_final.def --pending signoff/pending \
 		--timing $(foreach corner,$(ROUTE_CHECK_CORNERS),$(CB)/timing_6_final_$(corner).txt)

@@ -85,7 +85,12 @@ unrouted net or negative slack at either corner that `signoff/pending` does
 not list (`route-check`), proves the final netlists equal to the RTL with
 scan held off (`equiv-layout`), shifts every scan chain of the final
 netlists, runs the four-state reset check, and makes the measurements of
-`doc/measurements.rst`. `make model` runs the Murphi models and
+`doc/measurements.rst`. The checks of the models and the RTL with the
+function sign-off form one group, and the layout with all that reads it
+another. The two run side by side, each in a make of its own with its log in
+`build/ci`, and the layout group runs three recipes at a time. `make ci`
+prints the time of each group and the whole log of a group that fails.
+`make model` runs the Murphi models and
 `make layout-pictures-final` draws the routed layouts (both outside CI).
 The tools and their versions are listed in `tools/README.rst`. The sign-off
 command `signoff` is a tool that the project needs and does not contain,

@@ -116,6 +116,11 @@ gearbox never holds at four, because a head write outside a run that has
 waited four cycles starts in that cycle and clears the count, so the else
 arm of its compare cannot be reached.
 
+From the RTL freeze on, CI runs the coverage check at both levels with the
+function sign-off. Run F1 read the same figures at the top, and 99.7% of
+lines and 98.7% of branches at the partition, which counts its own modules
+alone.
+
 Mutants
 -------
 

@@ -171,6 +171,27 @@ Measurements and function
   minutes and stopped at the route check's bad-input case, whose failure
   line went to standard error (fixed in 1e89403); the rest of ``make ci``
   then ran in the same clone with the fix.
+* F1: the function sign-off of ``make ci`` with coverage, on the frozen RTL
+  (commit d0f8deb) at ``-j 3`` on a shared machine. The top's lock, design,
+  bench, coverage and mutants took 22.3 minutes, its coverage ending 43 s
+  after the bench that it runs beside (lines 99.8%, branches 99.7%). The
+  partition's lock, design, bench and coverage took 7.1 minutes, against 4.1
+  without coverage (lines 99.7%, branches 98.7%). Every check passed.
+* E1: the recipes of ``make early-placed`` at ``-j 3`` on the placed DEFs of
+  layout L2. The partition took 11.5 minutes and the top 17.3, both SIGNOFF
+  PARTIAL with every check passed.
+* G1: the RTL group of ``make ci`` alone (``make ci CI_GROUPS=rtl
+  THREADS=3``) on commit dfe941b passed in 32.4 minutes on a shared
+  machine: the checks of the models and RTL in under a minute, the top's
+  function sign-off in 23.7 and the partition's in 8.4.
+
+With the two groups of ``make ci`` side by side, CI is expected to take
+about 30 to 33 minutes, set by the RTL group (G1). The layout group should
+take about 28: C3's layout of both levels (about 18 minutes), then the route
+check, proofs, scan shift and measurements beside each other (about 9). E1's
+early run of the top starts after the top's placement, at about 11 minutes,
+and ends near the same time. No clean clone has run the two groups together
+yet.
 
 Records
 -------

@@ -139,9 +139,9 @@ module dlc_top (
   // scan
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]  scan_in,            // 35:32 are stitched in the layout
+  input  logic [42:0]  scan_in,            // 42:32 are stitched in the layout
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [35:0]  scan_out
+  output logic [42:0]  scan_out
 );
 
   // PORT TO PARTITION
@@ -644,6 +644,6 @@ module dlc_top (
   );
 
   // The top's own chains are stitched in the layout.
-  assign scan_out[35:32] = 4'd0;
+  assign scan_out[42:32] = 11'd0;
 
 endmodule

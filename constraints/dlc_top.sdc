@@ -93,7 +93,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
 
 # SCAN PORTS
 # Chains 8N to 8N+5 run on clk_mc in channel N, 8N+6 on its rclk and 8N+7 on
-# its pclk. The top's own chains 32, 33 and 35 run on clk_mc, 34 on clk_cfg.
+# its pclk. The top's own chains 32 to 41 run on clk_mc, 42 on clk_cfg.
 proc scan_budget {reference period chain} {
   set budget [expr {0.25 * $period}]
   set_input_delay {*}$reference -max $budget [get_ports "scan_in\[$chain\]"]
@@ -110,10 +110,10 @@ for {set channel 0} {$channel < 4} {incr channel} {
   scan_budget [at_mean_arrival rclk_$channel] $phy_clock_period [expr {$base + 6}]
   scan_budget [at_mean_arrival pclk_$channel] $phy_clock_period [expr {$base + 7}]
 }
-foreach chain {32 33 35} {
+for {set chain 32} {$chain < 42} {incr chain} {
   scan_budget $core_clock $clk_mc_period $chain
 }
-scan_budget $register_clock $clk_cfg_period 34
+scan_budget $register_clock $clk_cfg_period 42
 
 # ASYNCHRONOUS PORTS
 # Every reset enters two-flop synchronizers in its own domain, some of them

@@ -98,7 +98,7 @@ and register ports count from the mean clock arrival at the registers
 
 The scan ports are not in the specification. Chains 8N to 8N+5 run on
 ``clk_mc``, 8N+6 on ``rclk_N``, 8N+7 on ``pclk_N``, and the top's own chains
-32, 33 and 35 on ``clk_mc`` and 34 on ``clk_cfg``. A quarter of the period
+32 to 41 on ``clk_mc`` and 42 on ``clk_cfg``. A quarter of the period
 (167 ps on ``clk_mc`` in functional mode, 1000 ps in shift) leaves the tester
 interface loose while every scan path is still timed.
 

@@ -12,7 +12,7 @@ SCAN_KIT_MODELS := $(PLATFORM)/verilog/stdcell
 SCAN_SCRIPTS := tests/scan/netlist.py tests/scan/scan_chains.py tests/scan/swap_si.py
 SCAN_BENCH := tests/scan/scan_tb.sv
 SCAN_MUTANT_CHAIN := 3
-SCAN_TOP_MUTANT_CHAIN := 34
+SCAN_TOP_MUTANT_CHAIN := 42
 
 .PHONY: scan-sim scan-sim-channel scan-sim-top reset-check
 scan-sim: scan-sim-channel scan-sim-top

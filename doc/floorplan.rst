@@ -231,6 +231,17 @@ upright strips, one a chain, and each strip is walked down its west half and
 up its east half, so both ends of a chain lie at the north edge. The chains
 invert at every flop.
 
+The longest chain sets the shift time, so the top's chains are sized
+against the partition's. The partition's longest is chain 6, which holds
+every ``rclk`` flop of a channel (2,347 on layout L2). The top's own flops
+are 22,180 on ``clk_mc`` and 532 on ``clk_cfg`` (the scan swap of layout
+L2's netlist). A chain holds the flops of one clock, so each domain of the
+top gets its flop count divided by 2,347, rounded up: ten chains on
+``clk_mc`` (22,180 / 2,347 = 9.45) and one on ``clk_cfg``. The stitch cuts a
+domain into strips of equal count, which gives ten ``clk_mc`` chains of
+2,218 flops. Layout L2 had three ``clk_mc`` chains of 7,393 flops, so a scan
+load of the top took 7,393 shift cycles against the partition's 2,347.
+
 .. list-table::
    :header-rows: 1
 
@@ -241,8 +252,44 @@ invert at every flop.
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - 0 to 5 ``clk_mc``, 6 ``rclk``, 7 ``pclk``
    * - top
-     - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 32, 33 and 35 ``clk_mc``, 34 ``clk_cfg``
+     - ``scan_in[42:32]``, ``scan_out[42:32]``
+     - 32 to 41 ``clk_mc``, 42 ``clk_cfg``
+
+At the top, bits ``8N`` to ``8N+7`` carry the chains of channel N, each as
+long as in the partition. The lengths below are from the stitch reports of
+layout L2 (partition) and run T3 (top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - clock
+     - flops
+   * - partition
+     - 0, 2, 3, 5
+     - ``clk_mc``
+     - 2,246
+   * - partition
+     - 1, 4
+     - ``clk_mc``
+     - 2,245
+   * - partition
+     - 6
+     - ``rclk``
+     - 2,347
+   * - partition
+     - 7
+     - ``pclk``
+     - 644
+   * - top
+     - 32 to 41
+     - ``clk_mc``
+     - 2,218
+   * - top
+     - 42
+     - ``clk_cfg``
+     - 532
 
 A flop whose data come straight (through buffers and inverters) from an
 asynchronous input, or from a register of a clock that is not synchronous to

@@ -472,7 +472,23 @@ towards the top. All outputs leave flip-flops, except ``tclk_out``.
      - 1, 8, 8
      - scan: chains 0 to 5 ``clk_mc``, chain 6 ``rclk``, chain 7 ``pclk``
 
-At the top, ``scan_en``, ``scan_in[35:0]`` and ``scan_out[35:0]`` carry the
-partitions' chains (``8*N`` to ``8*N+7`` for channel N) and the top's four own
-chains (32 to 35: two ``clk_mc``, one ``clk_cfg`` and one more ``clk_mc``).
-``scan_out`` is driven low until the chains are stitched in the layout.
+The top's scan ports carry the partitions' chains and eleven chains of the
+top's own flops. ``scan_out`` is driven low in the RTL until the chains are
+stitched in the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``scan_en``
+     - in
+     - 1
+     - shift, to every scan flop and clock gate of both levels
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 43, 43
+     - bits ``8*N`` to ``8*N+7``: the chains of channel N; 32 to 41: the
+       top's ``clk_mc`` chains; 42: the top's ``clk_cfg`` chain

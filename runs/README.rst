@@ -77,12 +77,22 @@ Layout runs
      - 0
      - 89,339
      - 17.6%
+   * - T3
+     - 9187eb4
+     - ``dlc_top``, on L2's partition
+     - GDS
+     - +11.0
+     - +4.6
+     - 0
+     - 89,818
+     - 17.6%
 
 L1 and L2 were made with ``make layout-top-final LAYOUT_THREADS=8`` (L2 with
 six threads) and timed by ``make route-check``; cells are without fill and
 taps. L2 differs from L1 by the constraints' bound on the first stages' D pins,
 the checks' reset guard in the RTL (read by no logic) and the top's grid,
-whose M7 straps are now its supply pins.
+whose M7 straps are now its supply pins. T3 (``LAYOUT_THREADS=4``) differs
+from L2 at the top by its eleven own scan chains and the removed last row.
 
 Sign-off runs
 -------------
@@ -125,6 +135,11 @@ Sign-off runs
      - ``ir,structure,crossings`` and ``slack,electrical,parasitics,gatesim,power``
      - SIGNOFF FAIL, only on rows still listed, but for the drop on VSS
      - static drop on VSS 3.10%
+   * - T3a, T3b
+     - ``dlc_top``, T3
+     - ``ir`` and ``slack,electrical``
+     - T3a: SIGNOFF FAIL, only on its pending row (now gone); T3b: every item passed
+     - no whole run on T3
 
 Measurements and function
 -------------------------
@@ -149,6 +164,8 @@ Records
 * ``t1_top_signoff.rst``: the first whole run of the top.
 * ``r3_t2_signoff.rst``: the runs on layout L2, with the partition's
   SIGNOFF PASS in R4.
+* ``t3_top_scan_ir.rst``: the top with its own chains cut to the
+  partition's longest and without its last row, and its drop.
 
 Pictures: ``dlc_channel_place.png``, ``dlc_top_place.png`` and the small
 ``dlc_top_place_small.png`` are from run P1 (``make layout-pictures``);

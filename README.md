@@ -43,11 +43,11 @@ holds the records, and `signoff/pending` every item still open.
 | partition cells | 66,000 planned | 63,846 synthesized | R3 | planned size corrected to 64,000 |
 | top's own cells | 26,000 planned | about 49,000 synthesized | T1 | over the plan (see `doc/spec.rst`, Size) |
 | final netlists equal to RTL, scan held off | proved | proved at both levels (67 s, 120 s) | L2 | met |
-| scan shift through every chain | all chains | 8 partition chains, 36 top chains | L2 | met |
+| scan shift through every chain | all chains | 8 partition chains, 43 top chains (longest 2,347) | T3 | met |
 | no control output unknown after reset | four-state RTL | met | L2 | met |
 | router DRC, unrouted nets | none | 0 / 0 at both levels | L2 | met |
 | DRC and LVS (sign-off checks) | clean | clean at both levels (top DRC on 415 of 2,075 windows, layout L1) | R4 / T1 | met; the top not yet on L2 |
-| static IR drop, partition / top | 1.0% / 2.0% | within / VDD within, VSS 3.10% | R4 / T2a | partition met; top open |
+| static IR drop, partition / top | 1.0% / 2.0% | within / VDD 1.27%, VSS 1.19% | R4 / T3a | met |
 | SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most (L1) | T1, T2b | met (DR13) |
 | sign-off timing audit of the top (sdc, exceptions, constrained, clocks) | run | did not finish in 60 minutes | T1 | open |
 

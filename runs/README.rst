@@ -137,7 +137,7 @@ Sign-off runs
      - static drop on VSS 3.10%
    * - T3a, T3b
      - ``dlc_top``, T3
-     - ``ir`` and ``slack,electrical``
+     - ``ir`` and ``slack,electrical`` (and single checks, see the record)
      - T3a: SIGNOFF FAIL, only on its pending row (now gone); T3b: every item passed
      - no whole run on T3
 

@@ -167,12 +167,29 @@ data at FF, and the new scan ports time with room::
      - +15.7
      - +0.9
 
+Other checks
+------------
+
+Single checks on T3, each into its own folder, all passed: lock, design and
+bench on the RTL with the wider ports (bench 24 of 24), structure (7 of 7),
+and placement, macros, grid and routing (27 minutes at ``-j 4``; antenna is
+not applicable on this kit). Placement and grid passed with the last row
+gone::
+
+    PASS  placement    4 of 4 items passed, 103 s
+    PASS  grid         7 of 7 items passed, 270 s
+    PASS  macros       11 of 11 items passed, 779 s
+    PASS  routing      5 of 5 items passed, 1626 s
+
+The flow's own checks passed too: ``make lint bench equiv layout-check
+route-check scan-sim reset-check equiv-layout-top``.
+
 Not checked
 -----------
 
 No whole sign-off run has taken layout T3. DRC, LVS, the timing audit,
-gatesim and the other checks of the top were not run on it, so the north
-edge without its last row has not been through the DRC deck. The
-measurements of ``doc/measurements.rst`` (clock insertion, skew, byte
-groups) were not made again. The partition's outline is still being
-changed, so the top is laid out again on the new partition views.
+gatesim, crossings and power were not run on it, so the north edge without
+its last row has not been through the DRC deck. The measurements of
+``doc/measurements.rst`` (clock insertion, skew, byte groups) were not made
+again. The partition's outline is still being changed, so the top is laid
+out again on the new partition views.

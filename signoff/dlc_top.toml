@@ -1,8 +1,11 @@
 include = "signoff/dlc_top.limits.toml"
 design = "design.json"
 
-# The timing audit of the whole top took over the default hour in run T1.
-patience = 3
+# The timing audit traces every port of the top alone, about 0.5 to 1 s a
+# port with 4,900 ports, twice in each mode: run A1 on layout L2 took about
+# 45 minutes for one pass of the func mode on a loaded machine, so the
+# whole audit needs well over the default hour.
+patience = 4
 
 # clk_cfg is clk_mc divided by two outside the block, rising edges aligned,
 # and the constraints time paths between the two.

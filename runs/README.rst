@@ -105,10 +105,10 @@ Layout runs
      - +11.1
      - 0
      - +2.7
-     - 185 gcell edges, all with free tracks
+     - 202 gcell edges by 206 tracks, all with free tracks
      - 0
      - 74,045
-     - 11,871
+     - 11,928
      - 67.3%
    * - T3
      - 9187eb4
@@ -122,6 +122,18 @@ Layout runs
      - 89,818
      - not recorded
      - 17.6%
+   * - L3
+     - 3954f9a
+     - ``dlc_top``
+     - GDS
+     - +17.0
+     - 0
+     - +4.4
+     - 1 gcell edge by 1 track, with free tracks
+     - 0
+     - 90,218
+     - 16,067
+     - 18.3%
 
 The total negative slack is zero wherever the worst slack is positive.
 Global-route overflow counts the gcell edges over their adjusted capacity
@@ -142,7 +154,10 @@ whose M7 straps are now its supply pins. L3 is the partition alone, made with ``
 layout-channel-final LAYOUT_THREADS=4``, with its scan chains ordered by leaf
 net after the tree and its outline at 68% of the routed cells (188.352 x
 95.58 um). T3 (``LAYOUT_THREADS=4``) differs from L2 at the top by its
-eleven own scan chains and the removed last row.
+eleven own scan chains and the removed last row. L3's top is T3's flow on
+L3's partition (``make synth-top layout-top-final LAYOUT_THREADS=4`` at
+3954f9a), 803.52 x 240.84 um; its cell area and utilization are from
+measurement M3.
 
 Sign-off runs
 -------------
@@ -190,6 +205,16 @@ Sign-off runs
      - ``ir`` and ``slack,electrical`` (and single checks, see the record)
      - T3a: SIGNOFF FAIL, only on its pending row (now gone); T3b: every item passed
      - no whole run on T3
+   * - A1
+     - ``dlc_top``, L2
+     - ``sdc,exceptions,constrained,clocks`` at ``-j 2``, to time the audit
+     - stopped once the func mode's audit had ended (see the record)
+     - the audit's time per port
+   * - R5
+     - ``dlc_channel``, L3
+     - whole, ``--record`` (commit 6f86a55)
+     - SIGNOFF PASS
+     - nothing; one mutant survivor noted (``doc/verification.rst``)
 
 Measurements and function
 -------------------------
@@ -218,13 +243,14 @@ Measurements and function
   machine: the checks of the models and RTL in under a minute, the top's
   function sign-off in 23.7 and the partition's in 8.4.
 
-With the two groups of ``make ci`` side by side, CI is expected to take
-about 30 to 33 minutes, set by the RTL group (G1). The layout group should
-take about 28: C3's layout of both levels (about 18 minutes), then the route
-check, proofs, scan shift and measurements beside each other (about 9). E1's
-early run of the top starts after the top's placement, at about 11 minutes,
-and ends near the same time. No clean clone has run the two groups together
-yet.
+* C4: a clean clone at 1e276cf ran ``.ci/run`` with an empty HOME and passed
+  in 36 minutes, on a machine that also ran sign-off run R5 and the audit
+  A1. The RTL group took 34 minutes and the layout group 36, layouts of both
+  levels, early runs, route check, proofs, scan shift and measurements
+  included.
+* M3: the measurements of C4's layouts, which equal L3's (the routed
+  timing reports of both levels are the same byte for byte). Every figure
+  is within its limit; the README gives them.
 
 Records
 -------

@@ -1,19 +1,19 @@
 name,figure,value
 dlc_channel,bench_bursts_per_kcycle,529
 dlc_channel,bench_read_latency_cycles,9
-dlc_channel,cell_area_um2,12034.5
-dlc_channel,core_area_um2,18811.7
-dlc_channel,die_area_um2,19105.6
+dlc_channel,cell_area_um2,11871.2
+dlc_channel,core_area_um2,17717.6
+dlc_channel,die_area_um2,18002.7
 dlc_channel,excepted_endpoints,3834
 dlc_channel,exceptions,12
-dlc_channel,hold_slack_ns,0.00563
+dlc_channel,hold_slack_ns,0.003054
 dlc_channel,max_delays_ns,1.18
 dlc_channel,period_ns,0.66665
-dlc_channel,power_mw,31.6493
-dlc_channel,setup_slack_ns,0.015506
+dlc_channel,power_mw,31.7658
+dlc_channel,setup_slack_ns,0.020648
 dlc_channel,synth_cells,63846
 dlc_channel,timed_endpoints,67526
-dlc_channel,wire_length_um,519942
+dlc_channel,wire_length_um,540184
 dlc_top,bench_bursts_per_kcycle,529
 dlc_top,bench_read_latency_cycles,9
 dlc_top,cell_area_um2,15671.6

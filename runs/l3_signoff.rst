@@ -1,0 +1,127 @@
+Layout L3 and its sign-off runs
+===============================
+
+Layout L3 joins the two changes made apart: the partition with its chains
+ordered by leaf net and its 68% outline (``l3_partition.rst``), and the top
+with eleven chains of its own and no row along its north edge
+(``t3_top_scan_ir.rst``). The top was synthesized again against L3's
+partition views and laid out with ``make synth-top layout-top-final
+LAYOUT_THREADS=4`` at 3954f9a. It took 10.5 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dlc_channel``
+     - ``dlc_top``
+     - goal or limit
+   * - die (um)
+     - 188.352 x 95.58
+     - 803.52 x 240.84
+     -
+   * - die area (um2)
+     - 18,002.7
+     - 193,520
+     - 18,200 / 194,000
+   * - routed utilization (M3)
+     - 67.3%
+     - 18.3% of the core less macros and halos
+     - 68%
+   * - setup at SS, flow's timing (ps)
+     - +11.1
+     - +17.0
+     - 0
+   * - hold at FF, flow's timing (ps)
+     - +2.7
+     - +4.4
+     - 0
+   * - router DRC, unrouted nets
+     - 0, 0
+     - 0, 0
+     - none
+
+Partition run R5
+----------------
+
+``signoff run signoff/dlc_channel.toml -j 6 --record`` on L3 (commit
+6f86a55) ended in SIGNOFF PASS::
+
+    PASS  slack        30 of 30 items passed, 1260 s
+    PASS  drc          3 of 3 items passed, 3618 s
+    PASS  mutants      2 of 2 items passed, 4018 s
+    PASS  ir           2 of 2 items passed, 4376 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS dlc_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R4 (L2)
+     - R5 (L3)
+   * - setup slack (ps)
+     - +15.5
+     - +20.6
+   * - hold slack (ps)
+     - +5.6
+     - +3.1, the transmit window at FF
+   * - power, workload at TT (mW)
+     - 31.6
+     - 31.8
+   * - static drop
+     - within 1%
+     - 0.67%
+   * - die area (um2)
+     - 19,105.6
+     - 18,002.7
+
+The mutant check passed, but it noted one survivor: the settle term of
+``train_req`` in ``dlc_retry_ctrl`` stuck at 0. The partition's runs leave
+out the ring run, which alone caught it, and only through a later
+retraining. The PHY model of the bench now checks both edges of
+``phyN_train_req`` against ``train_done`` (``doc/verification.rst``). That
+change came after R5 and T4 had started, so neither run holds it.
+
+Timing audit of the top (A1)
+----------------------------
+
+Run T1 stopped the top's audit (sdc, exceptions, constrained, clocks) at its
+60 minutes. Its ``audit.tsv`` showed why: the audit traces every one of the
+top's 4,875 ports alone, once before and once after the path exceptions, and
+T1 had reached 779 ports of the second pass. We timed the path search of
+single ports on L1's top with its SPEF, in a session of our own with the
+same constraints, first without the exceptions and then adding them one at a
+time. Every search took about 1.1 s, with or without each exception, so the
+time is the search over the flat top for each port and not a constraint.
+Run A1 (``--only sdc,exceptions,constrained,clocks -j 2`` on L2) took the
+func mode's audit from 04:20 to 06:12, about 0.45 s a port in the first pass
+and 0.5 to 1 s in the second on a loaded machine, and ended; it was then
+stopped, before the shift mode's audit. Both modes run side by side in a
+whole run, so ``patience = 4`` (four hours for a step) covers them.
+
+Hold at the top
+---------------
+
+T2b's thinnest hold, +0.7 ps at FF into an SRAM's write data, is +11.2 ps on
+L3 (``u_port2.u_replay_lo.u_ram/wd_in[16]``), by T4's timing reports. We
+have not traced which change of L3 moved it. The thinnest
+hold of the top is now +1.3 ps at FF from ``cfg_wdata[5]`` to
+``u_regs.w_data[5]``. Its input delay of 0 ps counts from the mean
+``clk_cfg`` arrival at the register port's flops (234.4 ps early at FF), and
+the flop is clocked 30.6 ps later, behind another clock gate; a hold buffer
+already lies on the path. The +1.3 ps comes after the 8 ps of hold
+uncertainty and the 5% derates, and the register port's own budget gives 0
+ps of hold at the pin, so the margin rests on no estimate. The SRAM path
+rests on the SRAM's typical-only view, derated 10% both ways.
+
+Runs beside these
+-----------------
+
+* C4: a clean clone at 1e276cf ran ``.ci/run`` with an empty HOME in 36
+  minutes (RTL group 34, layout group 36), while R5 and A1 ran.
+* M3: ``make measure`` in C4 on layouts equal to L3's: flat timing +11.0 ps
+  setup at SS and +2.3 ps hold at FF, ``clk_mc`` insertion 420.2 ps, skew
+  59.5 ps across the block and 55.0 ps in a partition, every figure within
+  its limit.
+* The skew report of L3 (``skew_report.rst``): 56 figures, launch spread at
+  most 8.7 ps, capture spread 10.9 ps, Gray bus skew 103.3 ps.

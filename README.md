@@ -9,51 +9,78 @@ retrains. The block is built in ASAP7 for 1.5 GHz at the slow corner, as a
 top (`dlc_top`) and a channel partition (`dlc_channel`) placed four times,
 with 16 SRAMs of 256x128 at the top.
 
-![Routed top level, layout L2](runs/dlc_top_final_small.png)
+![Routed top level, layout L3](runs/dlc_top_final_small.png)
 
 ## Targets and results
 
-Both levels are laid out to GDS (layout L2, commit 1e89403) and have had a
-whole `signoff run` (partition: R2 on L1, R3 and R4 on L2; top: T1 on L1,
-then T2a and T2b on L2 for the checks that L2 changed). The partition is
-signed off: run R4 on layout L2 (commit feb3a6a) ended in SIGNOFF PASS. The
-top is not; its open items stand in `signoff/pending`. The RTL is frozen at commit 7db325d (see
-`doc/spec.rst`, RTL freeze). Layout L2 has the partition at 194.4 x 98.28 um
-and the top at 827.712 x 243.54 um. Layout L3 (partition alone, not yet
-signed off) brings the partition to 188.352 x 95.58 um, 68% of its routed
-cells, and the top is to follow at 803.52 x 240.84 um. Figures below name the run that made them; `runs/`
-holds the records, and `signoff/pending` every item still open.
+Both levels are laid out to GDS as layout L3 (commit 3954f9a): the partition
+at 188.352 x 95.58 um, its 2:1 outline at 68% of its routed cells, and the
+top at 803.52 x 240.84 um. The RTL is frozen at commit 7db325d (see
+`doc/spec.rst`, RTL freeze). The partition is signed off: its whole run R5
+on L3 ended in SIGNOFF PASS. The top's whole run T4 on L3 is under way; the rows that name T4 give the checks it has finished, and the rest name earlier runs. Figures below name the run that
+made them; `runs/` holds the records, and `signoff/pending` every item still
+open. No `make signoff` run has been made yet, so no single run has signed
+off both levels at one commit.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | R3 | met in RTL simulation |
-| read latency without retry | at most 18 cycles | 9 | R3 | met in RTL simulation |
-| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% | V1 | met |
-| mutants caught, all modules / control | 85% / 70% | 30 of 30 / 19 of 20 | V1 | met, one survivor listed (`doc/verification.rst`) |
-| setup, both modes, all corners, partition / top | no negative slack | +15.5 / +19.4 ps | R4 / T2b | met; flat +16.2 ps `clk_mc` at SS (M2) |
-| hold, both modes, all corners, partition / top | no negative slack | +5.6 / +0.7 ps | R4 / T2b | met; flat +2.5 ps at FF (M2) |
-| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +18.5 ps SS, +148.4 ps FF, hold +96.4 ps SS, +9.7 ps FF | R4 | met (DR12) |
-| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +27.2 ps SS, +154.8 ps FF, hold +109.9 ps SS, +15.4 ps FF | T2b | met (DR12) |
-| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | setup +164.9 ps SS, +250.7 ps FF, hold +19.2 ps SS, +21.8 ps FF | R4 | met |
-| `clk_mc` insertion from the top port | at most 640 ps | 416.8 ps SS, 277.2 ps FF | M2 | met |
-| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 181 / 247 ps SS | M2 | met |
-| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 63.3 / 47.2 ps SS | M2 | met |
-| `rclk` insertion | at most 380 ps | 134.9 ps SS | M2 | met |
-| byte-group launch / capture spread | at most 60 ps | 6.9 / 9.1 ps | M2 | met |
-| Gray pointer bus skew | at most 400 ps | 104.8 ps | M2 | met |
-| SLVT share, partition / top | at most 32% | 10.0% / 14.4% routed | M2 | met |
-| partition utilization | 68% outline | 64.1% placed, 67.3% routed | L3 | met |
-| channels between partitions | at most 12 um | 10 um | L2 | met |
-| partition cells | 66,000 planned | 63,846 synthesized | R3 | planned size corrected to 64,000 |
-| top's own cells | 26,000 planned | about 49,000 synthesized | T1 | over the plan (see `doc/spec.rst`, Size) |
-| final netlists equal to RTL, scan held off | proved | proved at both levels (67 s, 120 s) | L2 | met |
-| scan shift through every chain | all chains | 8 partition chains, 43 top chains (longest 2,347) | T3 | met |
-| no control output unknown after reset | four-state RTL | met | L2 | met |
-| router DRC, unrouted nets | none | 0 / 0 at both levels | L2 | met |
-| DRC and LVS (sign-off checks) | clean | clean at both levels (top DRC on 415 of 2,075 windows, layout L1) | R4 / T1 | met; the top not yet on L2 |
-| static IR drop, partition / top | 1.0% / 2.0% | within / VDD 1.27%, VSS 1.19% | R4 / T3a | met |
-| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most (L1) | T1, T2b | met (DR13) |
-| sign-off timing audit of the top (sdc, exceptions, constrained, clocks) | run | did not finish in 60 minutes | T1 | open |
+| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | R5 | met in RTL simulation |
+| read latency without retry | at most 18 cycles | 9 | R5 | met in RTL simulation |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 98.7% (partition) | F1 | met |
+| mutants caught | sign-off's bars | passed at both levels | R5 / T4 | met; survivors listed in `doc/verification.rst` |
+| setup, both modes, all corners, partition / top | no negative slack | +20.6 / +22.3 ps | R5 / T4 | met; flat +11.0 ps `clk_mc` at SS (M3) |
+| hold, both modes, all corners, partition / top | no negative slack | +3.1 / +1.3 ps | R5 / T4 | met; flat +2.3 ps at FF (M3); the top's margin is read in `runs/l3_signoff.rst` |
+| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +23.1 ps SS, +149.3 ps FF, hold +81.1 ps SS, +3.1 ps FF | R5 | met (DR12) |
+| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +23.8 ps SS, +151.3 ps FF, hold +104.0 ps SS, +14.6 ps FF | T4 | met (DR12) |
+| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | setup +155.1 ps SS, +245.0 ps FF, hold +19.7 ps SS, +21.7 ps FF | R5 | met |
+| `clk_mc` insertion from the top port | at most 640 ps | 420.2 ps SS, 276.3 ps FF | M3 | met |
+| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 176.1 / 257.7 ps SS | M3 | met |
+| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 59.5 / 55.0 ps SS | M3 | met |
+| `rclk` insertion | at most 380 ps | 134.5 ps SS | M3 | met |
+| byte-group launch / capture spread | at most 60 ps | 8.7 / 10.9 ps | L3 skew report | met (`runs/skew_report.rst`) |
+| Gray pointer bus skew | at most 400 ps | 103.3 ps | L3 skew report | met |
+| SLVT share, partition / top | at most 32% | 11.9% / 10.0% routed | M3 | met |
+| partition utilization | 68% | 64.1% placed, 67.3% routed | M3 | met |
+| die area, partition / top | at most 18,200 / 194,000 um2 | 18,003 / 193,520 um2 | R5 / L3 | met |
+| channels between partitions | at most 12 um | 10 um | L3 | met |
+| partition cells | 66,000 planned | 63,846 synthesized | R5 | planned size corrected to 64,000 |
+| top's own cells | 26,000 planned | 49,298 synthesized | L3 synthesis | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
+| final netlists equal to RTL, scan held off | proved | proved at both levels | C4 | met |
+| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | C4 | met |
+| no control output unknown after reset | four-state RTL | met | C4 | met |
+| router DRC, unrouted nets | none | 0 / 0 at both levels | L3 | met |
+| DRC and LVS (sign-off checks) | clean | partition clean (38 of 190 windows); top clean on L1 (T1, 415 of 2,075 windows) | R5 / T1 | partition met; the top on L3 awaits T4 |
+| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition 0.67%, top VDD 1.27% / VSS 1.19% (T3a, top on L2's partition) | R5 / T3a | met at each level; the sums, VDD 1.91% and VSS 1.86%, are within 3% |
+| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most (L2) | T2b | met (DR13), an estimate on the typical-only SRAM view |
+| timing audit of the top (sdc, exceptions, constrained, clocks) | run | the func mode's audit ended in 1 h 52 min on L2 | A1 | open until T4 ends |
+
+## Hand-off views
+
+`make handoff` writes the views that chip integration takes into
+`build/handoff/`, from the final layouts of both levels. It does not start
+the layout, and it fails on a missing input or an empty output.
+`build/handoff/MANIFEST` lists every file with its size and sha256. The
+notes for the chip team are in `doc/integration.rst`, and power and drop in
+`doc/power.rst`.
+
+| view | `dlc_top/` | `dlc_channel/` |
+| --- | --- | --- |
+| GDS | `dlc_top.gds`, holding the four partitions | `dlc_channel.gds` |
+| LEF | `dlc_top.lef` | `dlc_channel.lef` |
+| Liberty, SS / TT / FF | `dlc_top_slow.lib`, `dlc_top_typical.lib`, `dlc_top_fast.lib` | `dlc_channel_slow.lib`, `dlc_channel_typical.lib`, `dlc_channel_fast.lib` |
+| netlist | `dlc_top.v` | `dlc_channel.v` |
+| SPEF | `dlc_top.spef` | `dlc_channel.spef` |
+| SDC | `dlc_top.sdc` (func), `dlc_top_shift.sdc` (shift, reads `dlc_top.sdc`) | |
+
+Each Liberty view is written in a session of its own, from the constraints
+without `set_driving_cell`, so the fast view keeps the fast clock-to-output.
+The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
+0.77 V and 0 C. The kit has one set of extraction rules, so one SPEF for
+each level serves all three corners. The SRAM `fakeram_256x128` is an empty
+cell in the GDS, because the kit gives it an abstract (LEF and typical
+Liberty) and no layout. `dlc_top.sdc` sources the port-budget procedures of
+the sign-off command from its installation, which are not part of the
+views.
 
 ## Layout of the repository
 
@@ -67,7 +94,7 @@ holds the records, and `signoff/pending` every item still open.
 | `flow/` | floorplan, power grid, scan, clock tree, routing and hold repair scripts, layout checks and measurements |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, constraints, floorplan, verification and measurement notes |
+| `doc/` | specification, interface, design review, constraints, floorplan, verification, measurement, integration and power notes |
 | `runs/` | the runs table, run records, sign-off figures and layout pictures |
 
 ## Building and testing
@@ -94,6 +121,16 @@ another. The two run side by side, each in a make of its own with its log in
 prints the time of each group and the whole log of a group that fails.
 `make model` runs the Murphi models and
 `make layout-pictures-final` draws the routed layouts (both outside CI).
+
+`make signoff` rebuilds both levels to GDS, the routed hold repair
+included, runs the whole `signoff run --record` of the partition and then
+of the top, and then the project's own checks: the measurements (flat
+timing, clocks and skew, utilization, SLVT share), the scan shift
+simulation, the reset check, the route check, the skew report
+(`runs/skew_report.rst`) and the hand-off views. It keeps going after a
+failure, writes `build/signoff/summary.txt`, and fails unless every level
+ends in SIGNOFF PASS and every own check passes. `make release-check`
+runs `signoff run --release` at each level.
 The tools and their versions are listed in `tools/README.rst`. The sign-off
 command `signoff` is a tool that the project needs and does not contain,
 and only its SIGNOFF PASS signs a level off; the whole runs are

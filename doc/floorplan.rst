@@ -149,10 +149,9 @@ The top's outline follows from the partition's abstract and the SRAM's size
      - sum of the above
      - 240.84
 
-The top of layout L2 (827.712 x 243.54 um) stands on the former partition.
 The figures above are what ``flow/floorplan.py`` derives from the partition
-of layout L3, with the north band at its 40 um as in L2, where the top's own
-cells needed less. The top has not been laid out on them yet.
+of layout L3, with the north band at its 40 um, where the top's own cells
+need less. The top of layout L3 is laid out on them (193,520 um2).
 
 Over each byte group of a partition stands a pair of SRAMs whose pin edges
 face each other across a 20 um wrapper channel: the west macro mirrored

@@ -535,8 +535,8 @@ At the floorplan's 68% the outlines are:
      - 188.352 x 95.58
      - 64.1%, 67.3% (layout L3)
    * - ``dlc_top``
-     - 827.712 x 243.54 (layout L2), 803.52 x 240.84 derived for L3
-     - 15.5%, 17.6% of the core less the macros and halos (run M2)
+     - 803.52 x 240.84 (layout L3)
+     - 15.9%, 18.3% of the core less the macros and halos (run M3)
 
 The partition's outline comes from its scan-swapped cell area (11,114 um2)
 plus 8.25% at 68%. The top's comes from the four partitions in a row with

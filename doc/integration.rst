@@ -11,14 +11,13 @@ at 1.5 GHz and ``clk_cfg`` at half that rate, and takes one ``pclk`` and one
 *Gurnard-DLC interface*, and power and drop figures in *Gurnard-DLC power
 and supply drop*.
 
-The figures below come from layout L2 and the runs made on it: the
-partition's whole sign-off run R4 (SIGNOFF PASS), the top's runs T2a and T2b
-(the checks that L2 changed) and the measurements M2. Each table names its
-run. The layout is being changed now. The partition's outline is being
-derived again at 68% of its routed cell area, the top gets more scan chains
-of its own, and the top's grid is being strengthened to bring its drop on
-VSS within the limit. Outlines, pin positions, straps, scan ports and most
-figures here will take new values from the runs on that layout.
+The figures below are for layout L3 (partition at commit 05f48f6, top at
+3954f9a). They come from the partition's whole sign-off run R5 (SIGNOFF
+PASS), from the measurements M3 and from the layout itself. The top has
+had no sign-off run on L3 yet. Its sign-off slack, margins and power are
+still those of run T2b or T3b and its drop that of run T3a, all made on
+layouts of the top that stood on L2's partition, and each such table names
+its run.
 
 Outlines
 --------
@@ -34,25 +33,25 @@ Outlines
      - signal layers
      - run
    * - ``dlc_channel``
-     - 194.4 x 98.28
-     - 193.536 x 97.2
-     - 76,364
-     - 64.3%
+     - 188.352 x 95.58
+     - 187.488 x 94.5
+     - 74,045
+     - 67.3%
      - M2 to M6
-     - R4
+     - R5
    * - ``dlc_top``
-     - 827.712 x 243.54
-     - the die
-     - 89,339
-     - 17.6% of the core less the macros and halos
+     - 803.52 x 240.84
+     - 803.52 x 240.57, the die less its north row
+     - 90,218
+     - 18.3% of the core less the macros and halos
      - M2 to M7
-     - L2, M2
+     - L3, M3
 
 M1 holds only the rails. The top uses every layer up to M7 across the whole
 die, the partitions included, so the chip can route over the block on M8
 and above only.
 
-The top places its macros as below (layout L2, coordinates from the die's
+The top places its macros as below (layout L3, coordinates from the die's
 lower left corner).
 
 .. list-table::
@@ -62,16 +61,16 @@ lower left corner).
      - position (um)
      - orientation
    * - ``u_channel0`` to ``u_channel3``
-     - x = 10.08, 214.416, 418.896 and 623.232, y = 6.48
+     - x = 10.08, 208.368, 406.8 and 605.088, y = 6.48
      - N, all four
    * - channels between the partitions
      - 9.936 to 10.08 wide
      -
    * - SRAM row, 16 macros of 16.72 x 84
-     - y = 117.216 to 201.216, four over each partition
+     - y = 114.48 to 198.48, four over each partition
      - replay macros FN (west of each pair), reorder macros N
    * - north band, ports and top logic
-     - y = 201.216 to 243.54
+     - y = 198.48 to 240.84 (42.36 um)
      -
 
 Pins
@@ -81,7 +80,7 @@ Signal pins stand on the north and south edges only, on M3 and M5 in turn.
 None stands on the east or west edge. Each is a small shape at the die edge
 (0.018 x 0.038 um on M3, 0.024 x 0.084 um on M5).
 
-.. list-table:: Top pins, layout L2
+.. list-table:: Top pins, layout L3
    :header-rows: 1
 
    * - edge
@@ -94,14 +93,14 @@ None stands on the east or west edge. Each is a small shape at the die edge
      - for each channel N, under ``u_channelN``: ``phyN_*``, ``pclk[N]``,
        ``rclk[N]``, ``tclk_out[N]``, ``prst_n[N]``, ``rrst_n[N]`` (623 pins)
    * - north
-     - 1,224
-     - 1,216
+     - 1,231
+     - 1,223
      - ``schN_*`` over ``u_channelN`` (564 pins a port), ``scan_in`` and
        ``scan_out`` bits of each partition over its scan pins, and at the
        middle of the edge ``clk_mc``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``,
        the register port, ``scan_en`` and the top's own scan bits
 
-.. list-table:: Partition pins, layout L2
+.. list-table:: Partition pins, layout L3
    :header-rows: 1
 
    * - edge
@@ -120,9 +119,9 @@ None stands on the east or west edge. Each is a small shape at the die edge
 
 The PHY pins of a channel lie in the order of *Gurnard-DLC floorplan*,
 section Partition pins. Along the south edge they stand at least 0.36 um
-apart on M3 and 0.576 um on M5. In the middle zones of the north edge pins
-stand as close as one M3 track (0.036 um), so the chip needs every M3 track
-there to reach them.
+apart on M3 and 0.528 um on M5, at the top as in the partition. In the
+middle zones of the top's north edge pins stand as close as one M3 track
+(0.036 um), so the chip needs every M3 track there to reach them.
 
 Supply
 ------
@@ -130,19 +129,19 @@ Supply
 VDD and VSS are fed from above over M7 straps, which are the top's supply
 pins. They run upright over the full height of the die.
 
-.. list-table:: Supply pins of the top, layout L2
+.. list-table:: Supply pins of the top, layout L3
    :header-rows: 1
 
    * - net
      - straps
-     - centre x (um), k = 0 to 76
+     - centre x (um), k = 0 to 74
      - width, pitch (um)
    * - VSS
-     - 77 on M7
+     - 75 on M7
      - 2.0 + 10.8 k
      - 0.544, 10.8
    * - VDD
-     - 77 on M7
+     - 75 on M7
      - 2.672 + 10.8 k
      - 0.544, 10.8
 
@@ -155,7 +154,7 @@ across it on M4 and are joined to the top's M6 by M5 straps at 2.16 um.
 The specification allows a static drop of 3% of the supply on each rail.
 The drops of the two levels add, so the limit is split between them, 1% to
 the partition and 2% to the top, and no share of the 3% is left for the
-chip's grid. The sign-off analysis holds every point of the 77 straps of
+chip's grid. The sign-off analysis holds every point of the 75 straps of
 each net at the ideal supply. The chip's grid should therefore join each
 strap from M8 along its whole length, and its own drop down to the straps
 counts against the chip's budget, not the block's. The present drops and
@@ -197,9 +196,8 @@ Clocks
 on rising edges of ``clk_mc`` at the block's ports. The block times every
 path between the two domains as synchronous. To line the ``clk_cfg``
 registers up with the top's ``clk_mc`` registers, the layout puts a chain of
-``BUFx4f`` buffers ahead of the ``clk_cfg`` tree. On layout L2 the chain
-holds 18 buffers and left the mean arrivals 7.8 ps apart at the clock tree
-stage (slow corner). A phase error between the two clocks at the ports comes
+``BUFx4f`` buffers ahead of the ``clk_cfg`` tree. The chain 17 buffers and left the mean arrivals 6.3 ps apart at the clock tree
+stage on layout L3 (slow corner). A phase error between the two clocks at the ports comes
 out of the margins of the crossing paths below, so it must stay under 25 ps
 either way.
 
@@ -216,21 +214,29 @@ tree, which sets the window after ``tclk_out`` given in the next section.
      - FF
      - run
    * - ``clk_mc`` insertion from the port, latest sink
-     - 416.8 ps
-     - 277.2 ps
-     - M2
+     - 420.2 ps
+     - 276.3 ps
+     - M3
    * - ``clk_mc`` mean arrival at the top's own sinks
-     - 396.1 ps
-     - 263.7 ps
-     - M2
+     - 388.2 ps
+     - 255.4 ps
+     - M3
+   * - ``clk_mc`` mean arrival in the partitions
+     - 375.3 to 379.9 ps
+     - 247.6 to 250.1 ps
+     - M3
    * - ``clk_mc`` skew across the block
-     - 63.3 ps
-     - 46.9 ps
-     - M2
+     - 59.5 ps
+     - 43.4 ps
+     - M3
+   * - ``clk_mc`` top trunk to ``u_channelN/clk_mc``
+     - 171.3 to 176.1 ps
+     - 117.9 to 122.7 ps
+     - M3
    * - ``rclk`` insertion from the port, latest sink
-     - 134.9 ps
-     - 92.8 ps
-     - M2
+     - 134.5 ps
+     - 92.1 ps
+     - M3
    * - reference arrival of the core port budgets, ``clk_mc`` / ``clk_cfg``
      - 378.3 / 395.0 ps
      - 255.1 / 254.6 ps
@@ -247,6 +253,8 @@ tree, which sets the window after ``tclk_out`` given in the next section.
      -
      - +25.3 ps
      - T2b
+
+The rows of run T2b were timed on the top of layout L2.
 
 PHY timing at the pins
 ----------------------
@@ -292,8 +300,38 @@ handshake and are not timed against a clock.
      - +27.2 ps (``tx_cmd_addr``)
      - +15.4 ps (``tx_cmd_addr``)
 
-On layout L2 the transmit pins therefore change between 123 and 293 ps after
+In run T2b the transmit pins therefore changed between 123 and 293 ps after
 ``tclk_out[N]``, the earliest at FF and the latest at SS.
+
+The partition is signed off alone against the budgets below, at its own
+pins. Its margins on layout L3 are from run R5.
+
+.. list-table:: Margins at the partition's PHY pins, run R5
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+     - worst setup, SS
+     - worst hold, FF
+   * - ``phy_rx_data``
+     - input 80 to 670 after ``rclk``
+     - +234.3 ps
+     - +21.7 ps
+   * - other ``phy_rx_*``
+     - input 80 to 670 after ``rclk``
+     - +155.1 ps (``rx_ack_valid``)
+     - +30.0 ps (``rx_ack_err``)
+   * - ``phy_tx_data``
+     - output -105 to 655 against ``tclk_out``
+     - +23.1 ps
+     - +3.1 ps
+   * - other ``phy_tx_*``
+     - output -105 to 655 against ``tclk_out``
+     - +25.6 ps (``tx_cmd_write``)
+     - +6.4 ps (``tx_cmd_addr``)
+
+The transmit hold of +3.1 ps at FF (``phy_tx_data[256]``) is the
+partition's worst hold in R5.
 
 Resets
 ------
@@ -381,14 +419,14 @@ it puts the channel in the link-failed state.
 Scan
 ----
 
-The scan ports are ``scan_en``, ``scan_in[35:0]`` and ``scan_out[35:0]``.
+The scan ports are ``scan_en``, ``scan_in[42:0]`` and ``scan_out[42:0]``.
 Every flop is a scan flop (``SDFH``, QN output only), and the links hold no
 inverter, so a chain inverts when its length is odd. Each chain holds flops
 of one clock only. ``scan_en`` also enables every clock gate, so the gated
 clocks run while the chains shift. ``scan_en`` must be held low in
 functional operation.
 
-.. list-table:: Chains, layout L2
+.. list-table:: Chains, layout L3
    :header-rows: 1
 
    * - chains
@@ -403,21 +441,27 @@ functional operation.
    * - 8N+7, in ``u_channelN``
      - ``pclk[N]``
      - 644
-   * - 32, 33, 35, top
+   * - 32 to 41, top
      - ``clk_mc``
-     - 7,393, 7,394, 7,393
-   * - 34, top
+     - 2,218 each
+   * - 42, top
      - ``clk_cfg``
      - 532
 
+The lengths are from the chain reports of the partition's and the top's
+layout L3. The top's own chains are cut to no more than the partition's
+longest (*Gurnard-DLC floorplan*, section Scan).
+
 The shift is timed with every clock port at 4 ns, 120 ps of setup
 uncertainty and ``scan_en`` high, and the scan ports get a quarter of the
-period (1000 ps) at each end. The scan shift check on layout L2 shifted
-every chain from X with all clock ports on one 4 ns clock. The longest
-chain, 7,394 flops, takes 29.6 us to load at that rate. In run T2b the
-shift mode met setup by +175.1 ps (SS) and hold by +0.7 ps (FF), and the
-scan ports had +2,519.9 ps (``scan_in``) and +2,260.0 ps (``scan_out``) of
-setup at SS.
+period (1000 ps) at each end. The scan shift check on the final netlists of
+layout L3 (CI run C4) shifted all 43 chains from X with all clock ports on
+one 4 ns clock. The longest chain is a partition's ``rclk`` chain of 2,347
+flops, which takes 9.4 us to load at that rate. In the partition's run R5
+the shift mode met setup by +83.3 ps (SS) and hold by +3.1 ps (FF). For the
+top, run T2b on layout L2, with its four own chains, met setup by +175.1 ps
+(SS) and hold by +0.7 ps (FF) in the shift mode, and the scan ports had
++2,519.9 ps (``scan_in``) and +2,260.0 ps (``scan_out``) of setup at SS.
 
 No capture mode is timed of its own. The paths between ``clk_mc``, ``pclk``
 and ``rclk`` have no hold check, since the clocks are asynchronous. A
@@ -509,13 +553,16 @@ derate. The worst figures of each level are:
      - worst hold, FF
      - run
    * - ``dlc_channel``
-     - +15.5 ps
-     - +5.6 ps
-     - R4
+     - +20.6 ps
+     - +3.1 ps, at ``phy_tx_data[256]``
+     - R5
    * - ``dlc_top``
-     - +19.4 ps
-     - +0.7 ps, into an SRAM's write data
-     - T2b
+     - +15.7 ps
+     - +0.9 ps, into an SRAM's write data
+     - T3b
+
+Run T3b timed the top of layout run T3, which stood on L2's partition views.
+The top of layout L3 awaits its own sign-off timing.
 
 Estimates on the SRAM's typical model
 -------------------------------------
@@ -524,11 +571,11 @@ The SRAM has only a typical model, for timing and power alike. These figures
 rest on it and are estimates:
 
 * Slack on every path that starts or ends at an SRAM, at SS and FF, where a
-  10% derate stands in for the missing corners. Among them are the top's
-  worst hold of +0.7 ps at FF (T2b) and the flat worst hold of +2.5 ps at FF
-  (M2).
-* The SRAMs' clock pin loads in the ``clk_mc`` insertion and skew (M2).
+  10% derate stands in for the missing corners. Among them is the top's
+  worst hold of +0.9 ps at FF (T3b). The flat worst hold of M3 (+2.3 ps at
+  FF, ``clk_cfg`` into the register block) does not touch an SRAM.
+* The SRAMs' clock pin loads in the ``clk_mc`` insertion and skew (M3).
 * The power of each SRAM, the top's total power (T2b) and the top's static
-  drop (T2a), given in *Gurnard-DLC power and supply drop*.
+  drop (T3a), given in *Gurnard-DLC power and supply drop*.
 
-The partition holds no SRAM, so its figures (R4) do not rest on the model.
+The partition holds no SRAM, so its figures (R5) do not rest on the model.

@@ -13,8 +13,11 @@ channels at full rate, on the final netlist with extracted wires, in the
 functional mode at the typical corner (TT) and with ``clk_mc`` at 0.667 ns. The
 activity comes from a simulation without cell delays, so glitches are not
 counted. The static drop of each supply net is then solved at that power,
-with the level's supply pins held at the ideal supply. Every figure below is
-from layout L2 and names its run.
+with the level's supply pins held at the ideal supply. The partition's
+figures are from run R5 on layout L3. The top has had no power or drop
+check on L3 yet, so its power is from run T2b (layout L2) and its drop from
+run T3a (layout T3), both tops laid out against L2's partition. Every
+figure names its run.
 
 Power by level
 --------------
@@ -23,44 +26,44 @@ Power by level
    :header-rows: 1
 
    * - figure (mW)
-     - ``dlc_channel``, R4
+     - ``dlc_channel``, R5
      - ``dlc_top``, T2b
    * - total
-     - 31.65
+     - 31.77
      - 120.34
    * - internal
      - 20.12
      - 42.16
    * - switching
-     - 11.38
+     - 11.47
      - 19.69
    * - leakage
-     - 0.15
+     - 0.17
      - 2.48
    * - clock network
-     - 6.26
+     - 6.18
      - 21.51
    * - sequential
-     - 15.14
+     - 15.32
      - 14.65
    * - combinational
-     - 10.25
+     - 10.27
      - 17.44
    * - macros
      - 0
      - 66.73
    * - workload energy (nJ over 3,654.8 ns)
-     - 115.7
+     - 116.1
      - 439.8
 
 The internal, switching and leakage rows leave out the 56.0 mW that the
 sign-off adds for the SRAMs (below), which the macro row and the total
 include.
 
-For the top we take T2b, which ran the power check on layout L2. The whole
-run T1 on layout L1 gave 119.6 mW and is still the top's recorded sign-off
-figure, since no whole run of the top on L2 has been recorded. The top's
-total is made up as follows (T2b):
+For the top we take T2b, the latest power check of the top, which ran on
+layout L2. The whole run T1 on layout L1 gave 119.6 mW and is still the
+top's recorded sign-off figure, since no later whole run of the top has been
+recorded. The top's total is made up as follows (T2b):
 
 * 53.6 mW for the top's own cells (clock network, sequential and
   combinational).
@@ -70,10 +73,11 @@ total is made up as follows (T2b):
 * Nothing for the four partitions, which enter the top as macros whose
   views carry no power.
 
-The block as a whole has not been run. Adding the four partitions of R4 to
-the top's own cells and the SRAMs' modelled power gives about 190.9 mW on
-the workload (53.6 + 10.7 + 4 x 31.65). With each SRAM at its 3.5 mW budget
-instead, it gives about 236.2 mW. Both are estimates.
+The block as a whole has not been run. Adding the four partitions of R5 to
+the top's own cells and the SRAMs' modelled power of T2b gives about
+191.4 mW on the workload (53.6 + 10.7 + 4 x 31.77). With each SRAM at its
+3.5 mW budget instead, it gives about 236.7 mW. Both are estimates, and the
+top's share is from layout L2.
 
 SRAMs
 -----
@@ -197,8 +201,9 @@ Static drop
 
 The specification allows 3% of the supply on each rail. The drops of the two
 levels add, so the partition is held to 1% and the top to 2%. The partition
-is fed over its M6 supply pins (54 shapes for each net) and the top over its
-M7 straps (77 for each net).
+is fed over its M6 supply pins (54 shapes for each net). The top is fed over
+its M7 straps, 75 for each net on layout L3 and 77 on the wider top of
+layout T3 that run T3a analysed.
 
 .. list-table::
    :header-rows: 1
@@ -211,57 +216,59 @@ M7 straps (77 for each net).
      - run
    * - ``dlc_channel``
      - VDD
-     - 0.619% (4.33 mV)
-     - ``clkbuf_4_0_0_clk_mc`` (30.726, 60.21)
+     - 0.640% (4.48 mV)
+     - ``clkbuf_1_0__f_clk_mc`` (122.094, 59.13)
      - 1%, met
-     - R4
+     - R5
    * - ``dlc_channel``
      - VSS
-     - 0.617% (4.32 mV)
-     - ``clkbuf_4_0_0_clk_mc`` (30.726, 59.94)
+     - 0.668% (4.67 mV)
+     - ``clkbuf_1_0__f_clk_mc`` (122.094, 59.4)
      - 1%, met
-     - R4
+     - R5
    * - ``dlc_top``
      - VDD
-     - 1.726% (12.1 mV)
-     - ``clkbuf_0__028068_`` (256.284, 183.33)
+     - 1.274% (8.92 mV)
+     - ``clkbuf_7_6_0_clk_mc`` (642.384, 162.81)
      - 2%, met
-     - T2a
+     - T3a
    * - ``dlc_top``
      - VSS
-     - 3.099% (21.7 mV)
-     - ``clkbuf_0_clk_cfg`` (418.554, 243.54)
-     - 2%, over
-     - T2a
+     - 1.188% (8.31 mV)
+     - ``clkbuf_10_48__f_clk_mc`` (679.212, 187.92)
+     - 2%, met
+     - T3a
 
-The top's worst point on VSS is the root buffer of the ``clk_cfg`` tree at
-the middle of the north edge, beside the alignment chain and the ``clk_mc``
-root, where the grid has no strap beyond the last row. It is open on the
-sign-off pending list, and the top's grid is being strengthened there. The
-top's drops rest on the SRAM power above and are estimates.
+The partition's worst point on both rails is the same ``clk_mc`` tree
+buffer. The top's worst points in T3a lie where rows end at
+an SRAM's halo. Its north edge has no row, so the ``clk_cfg`` root and its
+alignment chain stand one row lower, on a VSS rail fed at every strap
+(*Gurnard-DLC floorplan*, section Power grid). The top's drops rest on the
+SRAM power above and are estimates.
 
-.. list-table:: Drop against the specification, layout L2
+.. list-table:: Drop against the specification, R5 and T3a
    :header-rows: 1
 
    * - rail
-     - partition (R4)
-     - top (T2a)
+     - partition (R5)
+     - top (T3a)
      - sum
      - against 3% (21 mV)
    * - VDD
-     - 0.619%
-     - 1.726%
-     - 2.345% (16.4 mV)
-     - 0.655% in hand
+     - 0.640%
+     - 1.274%
+     - 1.914% (13.4 mV)
+     - 1.086% in hand
    * - VSS
-     - 0.617%
-     - 3.099%
-     - 3.715% (26.0 mV)
-     - 0.715% over
+     - 0.668%
+     - 1.188%
+     - 1.856% (13.0 mV)
+     - 1.144% in hand
 
 Each sum adds the worst points of the two levels, which lie in different
-places. No share of the 3% is left for the chip's grid, which must hold the
-77 straps of each net at the supply (*Gurnard-DLC integration notes*,
+places. The top's share is from layout T3 and waits for a drop check of the
+top on L3. No share of the 3% is left for the chip's grid, which must hold
+the 75 straps of each net at the supply (*Gurnard-DLC integration notes*,
 section Supply).
 
 Not measured
@@ -269,7 +276,7 @@ Not measured
 
 * The partitions' current in the top's drop. The partitions carry no power
   in the top's analysis, so the top's grid over them carries none of their
-  4 x 31.65 mW in T2a, and the top's drop there is understated.
+  4 x 31.77 mW in T3a, and the top's drop there is understated.
 * Power and leakage at SS and FF. Every figure is at TT, so the leakage of
   the slow corner at 100 C is not known.
 * Power in the scan shift mode.
@@ -278,5 +285,6 @@ Not measured
 * Dynamic drop, and current density in the grid, which the drop check does
   not judge.
 * The drop of the chip's grid down to the top's M7 straps.
-* Power and drop of the top in a whole run on layout L2. T2a and T2b took
-  only the checks that L2 changed.
+* Power and drop of the top on layout L3. T2b (power, layout L2) and T3a
+  (drop, layout T3) took only single checks, and no whole run of the top
+  has been recorded since T1.

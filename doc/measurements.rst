@@ -60,7 +60,7 @@ bit. Its skew is the latest late arrival at one bit's first stage less the
 earliest early arrival at another, launch clock and data path included.
 
 The specification's skew report covers every byte group and Gray bus of
-every channel. ``make skew-report RUN=L2`` times the four instances flat in
+every channel. ``make skew-report RUN=L3`` times the four instances flat in
 the top at both corners, with the same figures and limits, and writes
 ``runs/skew_report.rst``, naming the layout run and its commit (read from
 the runs table, or given as ``LAYOUT_COMMIT``). The three Gray buses of each
@@ -82,12 +82,14 @@ Each target also runs its report on a doctored copy of its results and on a
 copy with one line removed. Both must fail with the expected message before
 the real report runs.
 
-Results on layout L2
+Results on layout L3
 --------------------
 
-Run M2 (``make measure`` on layout L2, commit 1e89403) met every limit.
-Run M1 on layout L1 differed mainly in flat timing, where the partition's
-crossing bound still took the scan port into one first stage's SI pin.
+Run M3 is ``make measure`` on the final layouts of the clean-clone CI run C4
+(commit 1e276cf), which equal those of layout L3 byte for byte. It met every
+limit. On layout L2, run M2 met every limit as well. Run M1 on layout L1
+differed mainly in flat timing, where the partition's crossing bound still
+took the scan port into one first stage's SI pin.
 
 .. list-table::
    :header-rows: 1
@@ -97,44 +99,48 @@ crossing bound still took the scan port into one first stage's SI pin.
      - FF
      - limit
    * - flat worst setup, func (``clk_mc``)
-     - +16.2 ps
-     - +174.6 ps
+     - +11.0 ps
+     - +174.8 ps
      - 0
-   * - flat worst hold, func and shift (``clk_mc``, at an SRAM input)
-     - +17.2 ps
-     - +2.5 ps
+   * - flat worst hold, func and shift (``clk_cfg``, into ``u_regs``)
+     - +19.8 ps
+     - +2.3 ps
+     - 0
+   * - flat worst hold, func and shift, ``clk_mc``
+     - +23.1 ps
+     - +7.7 ps
      - 0
    * - byte-group launch spread, groups 0 and 1
-     - 6.9, 4.8 ps
-     - 3.7, 2.0 ps
+     - 6.4, 8.7 ps
+     - 5.2, 5.5 ps
      - 60 ps
    * - byte-group capture spread, groups 0 and 1
-     - 8.1, 8.3 ps
-     - 9.1, 8.7 ps
+     - 10.9, 8.2 ps
+     - 10.7, 8.9 ps
      - 60 ps
    * - Gray bus skew (capture write, transmit read, transmit write)
-     - 104.8, 47.6, 60.9 ps
-     - 57.0, 22.8, 31.2 ps
+     - 101.2, 81.2, 51.8 ps
+     - 57.9, 35.5, 26.9 ps
      - 400 ps
    * - ``clk_mc`` insertion from the top port
-     - 416.8 ps
-     - 277.2 ps
+     - 420.2 ps
+     - 276.3 ps
      - 640 ps
    * - ``clk_mc`` top trunk to ``u_channelN/clk_mc``
-     - 165.2 to 180.8 ps
-     - 112.4 to 127.5 ps
+     - 171.3 to 176.1 ps
+     - 117.9 to 122.7 ps
      - 330 ps
    * - ``clk_mc`` insertion, partition alone
-     - 246.7 ps
-     - 146.9 ps
+     - 257.7 ps
+     - 158.4 ps
      - 280 ps
    * - ``clk_mc`` skew across the block, within a partition
-     - 63.3, 47.2 ps
-     - 46.9, 27.7 ps
+     - 59.5, 55.0 ps
+     - 43.4, 40.9 ps
      - 120, 60 ps
    * - ``rclk`` insertion
-     - 134.9 ps
-     - 92.8 ps
+     - 134.5 ps
+     - 92.1 ps
      - 380 ps
 
 .. list-table::
@@ -144,11 +150,14 @@ crossing bound still took the scan port into one first stage's SI pin.
      - utilization, placed and routed
      - SLVT share of cells, placed and routed
    * - ``dlc_channel``
-     - 60.1%, 64.3%
-     - 7.5%, 10.0%
+     - 64.1%, 67.3%
+     - 8.5%, 11.9%
    * - ``dlc_top``
-     - 15.5%, 17.6%
-     - 8.4%, 14.4%
+     - 15.9%, 18.3%
+     - 9.3%, 10.0%
 
 The skew within a partition is the same for all four, since they are one
-layout; the trunk to each differs.
+layout, and the trunk to each differs. The partition's skew (55.0 of 60 ps)
+and its own insertion (257.7 of 280 ps) at SS leave the least room. The
+top's own ``clk_mc`` sinks have a mean arrival of 388.2 ps at SS (255.4 ps
+at FF), and those of the partitions 375.3 to 379.9 ps (247.6 to 250.1 ps).

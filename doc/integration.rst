@@ -196,10 +196,11 @@ Clocks
 on rising edges of ``clk_mc`` at the block's ports. The block times every
 path between the two domains as synchronous. To line the ``clk_cfg``
 registers up with the top's ``clk_mc`` registers, the layout puts a chain of
-``BUFx4f`` buffers ahead of the ``clk_cfg`` tree. The chain 17 buffers and left the mean arrivals 6.3 ps apart at the clock tree
-stage on layout L3 (slow corner). A phase error between the two clocks at the ports comes
-out of the margins of the crossing paths below, so it must stay under 25 ps
-either way.
+``BUFx4f`` buffers ahead of the ``clk_cfg`` tree. On layout L3 the chain
+holds 17 buffers and left the mean arrivals 6.3 ps apart at the clock tree
+stage (slow corner). A phase error between the two clocks at the ports
+comes out of the margins of the crossing paths below, so it must stay under
+25 ps either way.
 
 ``tclk_out[N]`` is ``pclk[N]`` taken from the root of the partition's
 ``pclk`` tree, through one output buffer in the partition and one at the top,

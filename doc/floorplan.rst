@@ -53,7 +53,7 @@ partition to 68%.
      - 16,465
      - 9,914.0
      - 11,114.3
-     - 187.056 x 94.5
+     - 187.488 x 94.5
      - 188.352 x 95.58 (18,002.7 um2)
 
 Partition pins

@@ -481,6 +481,15 @@ class Checker:
             self.miss(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
         if not flops:
             self.miss("no scan flops")
+        if self.args.longest_chain_of:
+            text = Path(self.args.longest_chain_of).read_text().split()
+            if not text or not all(word.isdigit() for word in text):
+                raise Unreadable(f"{self.args.longest_chain_of} holds no chain lengths")
+            bound = max(int(word) for word in text)
+            for index, length in enumerate(self.chain_lengths):
+                if length > bound:
+                    bit = first_bit + index
+                    self.miss(f"chain {bit} holds {length} flops, more than the partition's longest ({bound})")
 
     def run(self):
         self.check_outline()
@@ -505,6 +514,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--sram", default="fakeram_256x128")
     parser.add_argument("--move-pin", help="move this pin to the opposite edge first, to see the check fail")
+    parser.add_argument("--write-chains", help="write the chain lengths to this file")
+    parser.add_argument("--longest-chain-of", help="no chain may be longer than the longest in this file")
     args = parser.parse_args()
 
     try:
@@ -520,6 +531,8 @@ def main():
     if len(checker.misses) > 50:
         print(f"{args.level}: and {len(checker.misses) - 50} more")
     print(f"{args.level}: utilization {checker.utilization:.3f}, chains {checker.chain_lengths}")
+    if args.write_chains:
+        Path(args.write_chains).write_text("".join(f"{length}\n" for length in checker.chain_lengths))
     if checker.misses:
         print("0 passed, 1 failed")
         return 1

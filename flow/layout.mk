@@ -281,11 +281,19 @@ layout-pictures-final: $(CB)/dlc_channel_final.png $(TB)/dlc_top_final.png
 layout-check: $(CB)/place.done $(TB)/place.done
 	$(PYTHON) flow/check_layout.py --level dlc_channel --config flow/dlc_channel/config.mk \
 		--def $(CR)/3_place.def --floorplan $(CB)/floorplan/floorplan.json \
-		--limits signoff/dlc_channel.limits.toml --lef $(LAYOUT_CELL_LEFS)
+		--limits signoff/dlc_channel.limits.toml --lef $(LAYOUT_CELL_LEFS) --write-chains $(CB)/chain_lengths.txt
 	$(PYTHON) flow/check_layout.py --level dlc_top --config flow/dlc_top/config.mk \
 		--def $(TR)/3_place.def --floorplan $(TB)/floorplan/floorplan.json \
 		--limits signoff/dlc_top.limits.toml --lef $(LAYOUT_CELL_LEFS) \
-		$(ABSTRACT)/dlc_channel.lef $(LAYOUT_PLATFORM)/lef/$(LAYOUT_SRAM).lef
+		$(ABSTRACT)/dlc_channel.lef $(LAYOUT_PLATFORM)/lef/$(LAYOUT_SRAM).lef \
+		--longest-chain-of $(CB)/chain_lengths.txt
+	echo 2000 > $(TB)/chain_lengths_short.txt
+	! $(PYTHON) flow/check_layout.py --level dlc_top --config flow/dlc_top/config.mk \
+		--def $(TR)/3_place.def --floorplan $(TB)/floorplan/floorplan.json \
+		--limits signoff/dlc_top.limits.toml --lef $(LAYOUT_CELL_LEFS) \
+		$(ABSTRACT)/dlc_channel.lef $(LAYOUT_PLATFORM)/lef/$(LAYOUT_SRAM).lef \
+		--longest-chain-of $(TB)/chain_lengths_short.txt > $(TB)/check_long_chain.log
+	grep -q "more than the partition's longest (2000)" $(TB)/check_long_chain.log
 	! $(PYTHON) flow/check_layout.py --level dlc_channel --config flow/dlc_channel/config.mk \
 		--def $(CR)/3_place.def --floorplan $(CB)/floorplan/floorplan.json \
 		--limits signoff/dlc_channel.limits.toml --lef $(LAYOUT_CELL_LEFS) --move-pin 'phy_tx_data[0]' \

@@ -114,6 +114,24 @@ uncertainty and the 5% derates, and the register port's own budget gives 0
 ps of hold at the pin, so the margin rests on no estimate. The SRAM path
 rests on the SRAM's typical-only view, derated 10% both ways.
 
+Hold buffers at the top
+-----------------------
+
+The chain order by leaf net runs at the top too: it moved 19,260 SI pins
+and cut the chain links across leaf nets from 14,592 to 3,895 of 22,701.
+The top still took 7,146 hold buffers at the tree stage and 4,111 at global
+route (L1: 12,610 in all). ``make layout-scan-hold LEVEL=dlc_top
+STAGE=4_cts CORNER=BC`` sorts the tree stage's buffers by the pin they
+reach::
+
+    chain links 22701, on one leaf net 18806 (82.8%), across leaf nets 3895
+    hold buffers 7147, by the pins they reach: ... B2 1097, ... D 4008, SI 284, ... mixed 820, ...
+
+Only 284 reach scan inputs. Most reach D pins (4,008), second inputs of
+two-input cells (1,097), and the SRAMs' write data and address pins (about
+830, five to eleven a pin, since the SRAM asks for its hold at every
+corner). The paths behind the D-pin buffers have not been read yet.
+
 Runs beside these
 -----------------
 

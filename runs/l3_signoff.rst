@@ -128,9 +128,9 @@ reach::
     hold buffers 7147, by the pins they reach: ... B2 1097, ... D 4008, SI 284, ... mixed 820, ...
 
 Only 284 reach scan inputs. Most reach D pins (4,008), second inputs of
-two-input cells (1,097), and the SRAMs' write data and address pins (about
-830, five to eleven a pin, since the SRAM asks for its hold at every
-corner). The paths behind the D-pin buffers have not been read yet.
+two-input cells (1,097), and the SRAMs' write-data pins (about 830, three to
+eleven a pin, against the hold time that the SRAM's view asks at its
+inputs). The paths behind the D-pin buffers have not been read yet.
 
 Runs beside these
 -----------------

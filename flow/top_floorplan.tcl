@@ -5,14 +5,17 @@ set block [ord::get_db_block]
 set die_x1 [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set partition_count [llength $::floorplan(partition_slots)]
 
-# NORTH ROW
-# The last row's VSS rail lies on the die's north edge among the north pins,
-# which keep the grid's M5 straps from dropping vias onto it, so that rail is
-# fed only between pin groups. The row is removed, so that no cell, the clock
-# roots beside clk_mc and clk_cfg least of all, draws its current from it.
+# EDGE ROWS
+# The first and the last row each have a VSS rail on a die edge, among the
+# south or north pins, which keep the grid's M5 straps from dropping vias
+# onto it, so that rail is fed only between pin groups. Both rows are
+# removed, so that no cell, the clock roots beside clk_mc and clk_cfg or the
+# PHY ports' buffers, draws its current from such a rail.
+set die_y0 [[$block getDieArea] yMin]
 set die_y1 [[$block getDieArea] yMax]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] >= $die_y1} {
+  set box [$row getBBox]
+  if {[$box yMin] <= $die_y0 || [$box yMax] >= $die_y1} {
     odb::dbRow_destroy $row
   }
 }

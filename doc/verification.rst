@@ -131,6 +131,25 @@ live is now caught. The stall run happens to reach it first, and the ring
 run alone catches it through the PHY model's order check. The one survivor
 is the ``flush_done`` compare below.
 
+The partition's latest mutant run had a second survivor, the ``S_SETTLE``
+term of ``train_req`` in ``dlc_retry_ctrl`` held at 0. The request then
+falls as soon as the controller has seen ``train_done``, stays low for the
+six-cycle wait and rises again for the discard cycle. Only the ring run,
+which the partition's runs leave out, caught it through an extra
+retraining. The PHY model now checks both edges of ``phyN_train_req``. A
+rise needs ``train_done`` low, and a fall before ``train_done`` has risen
+is accepted only after a reset of the channel or in a training time-out.
+
+With the mutant patched into a copy of the RTL, each of the twelve runs
+fails at the retraining after ``rst_n``, because the request rises again
+while the PHY model still holds ``train_done`` high. The model lowers it
+6 ns after the request falls. With the rise check taken out of a copy of
+the bench, the ring run, whose PHY model lowers ``train_done`` within
+0.9 ns, fails on the fall check instead. The bench still sets no lower bound on the time from
+``train_done`` to the fall of the request, so the six-cycle wait stays a
+miss. On the real RTL every run passes, and so do the partition's lock,
+design and bench checks.
+
 Netlist simulation
 ------------------
 

@@ -218,13 +218,15 @@ it on M4 and are joined by the SRAM grid's M5 straps to the core grid's M6.
 Once the grid is built, the flow checks that every shape of VDD and VSS is
 connected.
 
-The top has no row along its north edge. That row's upper rail is VSS and
-lies on the die edge among the north pins, which keep the M5 straps' vias
-off it, so it was fed at only 53 of 154 strap positions. The clock roots and
-the ``clk_cfg`` alignment chain sit there, and in run T2a they read 3.10% of
-static drop on VSS. With the row removed before the taps, the last rail is
-VDD, fed at every strap, and the drop in run T3a was 1.19% on VSS and 1.27%
-on VDD.
+The top has no row along its south or north edge. The first row's lower
+rail and the last row's upper rail are VSS and lie on the die edges among
+the pins, which keep the M5 straps' vias off them, so such a rail is fed
+only between pin groups (53 of 154 strap positions on the north edge of
+layout L2). With the last row in, the clock roots and the ``clk_cfg``
+alignment chain read 3.10% of static drop on VSS (run T2a). With only the
+last row removed, a hold buffer on the first row read 2.89% (run T4, layout
+L3). With both removed, the outer rails are VDD, fed at every strap, and
+run T5a on layout L4 read 1.29% on VDD and 1.28% on VSS.
 
 Scan
 ----

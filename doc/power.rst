@@ -202,8 +202,7 @@ Static drop
 The specification allows 3% of the supply on each rail. The drops of the two
 levels add, so the partition is held to 1% and the top to 2%. The partition
 is fed over its M6 supply pins (54 shapes for each net). The top is fed over
-its M7 straps, 75 for each net on layout L3 and 77 on the wider top of
-layout T3 that run T3a analysed.
+its M7 straps, 75 for each net on layouts L3 and L4.
 
 .. list-table::
    :header-rows: 1
@@ -228,46 +227,46 @@ layout T3 that run T3a analysed.
      - R5
    * - ``dlc_top``
      - VDD
-     - 1.274% (8.92 mV)
-     - ``clkbuf_7_6_0_clk_mc`` (642.384, 162.81)
+     - 1.29% (9.06 mV)
+     - ``clkbuf_10_0__f_clk_mc`` (64.368, 150.39)
      - 2%, met
-     - T3a
+     - T5a
    * - ``dlc_top``
      - VSS
-     - 1.188% (8.31 mV)
-     - ``clkbuf_10_48__f_clk_mc`` (679.212, 187.92)
+     - 1.28% (8.99 mV)
+     - a filler at (64.368, 167.94)
      - 2%, met
-     - T3a
+     - T5a
 
 The partition's worst point on both rails is the same ``clk_mc`` tree
-buffer. The top's worst points in T3a lie where rows end at
-an SRAM's halo. Its north edge has no row, so the ``clk_cfg`` root and its
-alignment chain stand one row lower, on a VSS rail fed at every strap
-(*Gurnard-DLC floorplan*, section Power grid). The top's drops rest on the
+buffer. The top's worst points in T5a lie near the west SRAM pair, where
+rows end at an SRAM's halo. Its south and north edges have no row, since a
+VSS rail on either die edge is fed only between the pins: on layout L3, with
+the first row still in, run T4 read 2.89% on VSS at a hold buffer on that
+row (*Gurnard-DLC floorplan*, section Power grid). The top's drops rest on the
 SRAM power above and are estimates.
 
-.. list-table:: Drop against the specification, R5 and T3a
+.. list-table:: Drop against the specification, R5 and T5a
    :header-rows: 1
 
    * - rail
      - partition (R5)
-     - top (T3a)
+     - top (T5a)
      - sum
      - against 3% (21 mV)
    * - VDD
      - 0.640%
-     - 1.274%
-     - 1.914% (13.4 mV)
-     - 1.086% in hand
+     - 1.29%
+     - 1.93% (13.5 mV)
+     - 1.07% in hand
    * - VSS
      - 0.668%
-     - 1.188%
-     - 1.856% (13.0 mV)
-     - 1.144% in hand
+     - 1.28%
+     - 1.95% (13.7 mV)
+     - 1.05% in hand
 
 Each sum adds the worst points of the two levels, which lie in different
-places. The top's share is from layout T3 and waits for a drop check of the
-top on L3. No share of the 3% is left for the chip's grid, which must hold
+places. The top's share is from layout L4 (run T5a). No share of the 3% is left for the chip's grid, which must hold
 the 75 straps of each net at the supply (*Gurnard-DLC integration notes*,
 section Supply).
 
@@ -276,7 +275,7 @@ Not measured
 
 * The partitions' current in the top's drop. The partitions carry no power
   in the top's analysis, so the top's grid over them carries none of their
-  4 x 31.77 mW in T3a, and the top's drop there is understated.
+  4 x 31.77 mW in T5a, and the top's drop there is understated.
 * Power and leakage at SS and FF. Every figure is at TT, so the leakage of
   the slow corner at 100 C is not known.
 * Power in the scan shift mode.

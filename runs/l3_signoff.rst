@@ -99,6 +99,62 @@ and 0.5 to 1 s in the second on a loaded machine, and ended; it was then
 stopped, before the shift mode's audit. Both modes run side by side in a
 whole run, so ``patience = 4`` (four hours for a step) covers them.
 
+Top run T4
+----------
+
+``signoff run signoff/dlc_top.toml -j 8 --record`` on L3 (commit afab731),
+with the top's pending list empty and ``patience = 4``, started once R5 had
+passed. Every check of timing, function, structure and layout that it
+finished passed, but for the static drop::
+
+    PASS  slack        36 of 36 items passed, 1518 s
+    PASS  gatesim      24 of 24 items passed, 3572 s
+    FAIL  ir           1 of 2 items passed, 3361 s
+            fail drop/VSS: 2.8887 % (at most 2), 20.2 mV at hold44169 (49.167, 0)
+    PASS  mutants      2 of 2 items passed, 5890 s
+
+@@T4REST@@
+
+The drop map showed the cause at once. The VSS rail on the die's south
+edge, the first row's lower rail, reached 20.2 mV, and the next VSS rail up
+(y = 0.54 um) 0.85 mV. The south pins keep the grid's M5 straps from
+dropping vias onto that rail, as the north pins did on the last row (run
+T2a), and on L3 a hold buffer beneath partition 0 drew its current from it.
+Layout L4 removes the first row as well (3c2ca81); its outer rails are then
+VDD, fed at every strap.
+
+Layout L4 and run T5a
+---------------------
+
+L4 is L3 with the top laid out again on the new floorplan (10.4 minutes);
+the partition is L3's. ``signoff run --only ir`` on it (T5a) passed::
+
+    PASS  ir           2 of 2 items passed, 1930 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - T4 (L3)
+     - T5a (L4)
+     - worst point in T5a (um)
+   * - VDD
+     - 1.11%
+     - 1.29%
+     - ``clkbuf_10_0__f_clk_mc`` (64.368, 150.39)
+   * - VSS
+     - 2.89%
+     - 1.28%
+     - a filler at (64.368, 167.94)
+
+On L4 the flow's routed timing reads +18.8 ps of setup at SS and +5.7 ps of
+hold at FF, router DRC 0 and no unrouted net. The top took 6,377 hold
+buffers at the tree stage and 3,783 at global route. The layout check, the
+route check, the proof of the top's final netlist against the RTL, the scan
+shift through all 43 chains, the reset check, the measurements (M4) and the
+skew report passed on L4. No whole sign-off run of L4 has been made: its
+DRC, LVS, timing audit and the rest wait for ``make signoff``.
+
 Hold at the top
 ---------------
 
@@ -141,5 +197,9 @@ Runs beside these
   setup at SS and +2.3 ps hold at FF, ``clk_mc`` insertion 420.2 ps, skew
   59.5 ps across the block and 55.0 ps in a partition, every figure within
   its limit.
-* The skew report of L3 (``skew_report.rst``): 56 figures, launch spread at
-  most 8.7 ps, capture spread 10.9 ps, Gray bus skew 103.3 ps.
+* The skew report of L3: 56 figures, launch spread at most 8.7 ps, capture
+  spread 10.9 ps, Gray bus skew 103.3 ps.
+* M4: ``make measure`` on L4: flat timing +11.0 ps setup at SS and +7.8 ps
+  hold at FF, ``clk_mc`` insertion 427.5 ps, skew 71.5 ps across the block
+  and 55.0 ps in a partition, every figure within its limit. The skew report
+  of L4 (``skew_report.rst``) gives the same worst figures as L3's.

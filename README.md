@@ -9,7 +9,7 @@ retrains. The block is built in ASAP7 for 1.5 GHz at the slow corner, as a
 top (`dlc_top`) and a channel partition (`dlc_channel`) placed four times,
 with 16 SRAMs of 256x128 at the top.
 
-![Routed top level, layout L3](runs/dlc_top_final_small.png)
+![Routed top level, layout L4](runs/dlc_top_final_small.png)
 
 ## Targets and results
 

@@ -13,11 +13,12 @@ and supply drop*.
 
 The figures below are for layout L3 (partition at commit 05f48f6, top at
 3954f9a). They come from the partition's whole sign-off run R5 (SIGNOFF
-PASS), from the measurements M3 and from the layout itself. The top has
-had no sign-off run on L3 yet. Its sign-off slack, margins and power are
-still those of run T2b or T3b and its drop that of run T3a, all made on
-layouts of the top that stood on L2's partition, and each such table names
-its run.
+PASS), from the top's whole sign-off run T4 (commit afab731), from the
+measurements M3 and from the layout itself. The top's current layout is
+L4, which differs from L3's top only by its removed first row and the
+placement that follows from it. The top's slack, margins and power are
+those of L3's top in T4, and its static drop is that of L4 in run T5a. T4's DRC and timing audit had not ended when these figures
+were taken. Each table names its run.
 
 Outlines
 --------
@@ -199,8 +200,9 @@ registers up with the top's ``clk_mc`` registers, the layout puts a chain of
 ``BUFx4f`` buffers ahead of the ``clk_cfg`` tree. On layout L3 the chain
 holds 17 buffers and left the mean arrivals 6.3 ps apart at the clock tree
 stage (slow corner). A phase error between the two clocks at the ports
-comes out of the margins of the crossing paths below, so it must stay under
-25 ps either way.
+comes out of the margins of the crossing paths below. Going by the hold
+margins at FF, ``clk_cfg`` may reach its port at most 8 ps after ``clk_mc``
+and at most 42 ps before it.
 
 ``tclk_out[N]`` is ``pclk[N]`` taken from the root of the partition's
 ``pclk`` tree, through one output buffer in the partition and one at the top,
@@ -239,23 +241,29 @@ tree, which sets the window after ``tclk_out`` given in the next section.
      - 92.1 ps
      - M3
    * - reference arrival of the core port budgets, ``clk_mc`` / ``clk_cfg``
-     - 378.3 / 395.0 ps
-     - 255.1 / 254.6 ps
-     - T2b
+     - 362.0 / 389.4 ps
+     - 240.1 / 252.1 ps
+     - T4
    * - ``tclk_out[N]`` at its pin after ``pclk[N]`` at its port
-     - 70.5 ps
-     - 43.6 ps
-     - T2b
-   * - worst setup, ``clk_mc`` to ``clk_cfg`` and back
-     - +121.2 ps
+     - 70.8 to 71.1 ps
+     - 44.0 to 44.3 ps
+     - T4
+   * - worst setup, ``clk_cfg`` to ``clk_mc``
+     - +218.2 ps
      -
-     - T2b
-   * - worst hold, ``clk_mc`` to ``clk_cfg`` and back
+     - T4
+   * - worst setup, ``clk_mc`` to ``clk_cfg``
+     - +287.2 ps
      -
-     - +25.3 ps
-     - T2b
-
-The rows of run T2b were timed on the top of layout L2.
+     - T4
+   * - worst hold, ``clk_cfg`` to ``clk_mc``
+     -
+     - +42.6 ps
+     - T4
+   * - worst hold, ``clk_mc`` to ``clk_cfg``
+     -
+     - +8.3 ps
+     - T4
 
 PHY timing at the pins
 ----------------------
@@ -277,7 +285,7 @@ its write data, since any mismatch comes out of the margins below.
 ``phyN_train_req`` and ``phyN_train_done`` are levels of the retraining
 handshake and are not timed against a clock.
 
-.. list-table:: Margins at the PHY pins, run T2b
+.. list-table:: Margins at the PHY pins, run T4
    :header-rows: 1
 
    * - ports
@@ -286,22 +294,22 @@ handshake and are not timed against a clock.
      - worst hold, FF
    * - ``phyN_rx_data``
      - input 100 to 650 after ``rclk[N]``
-     - +217.3 ps
+     - +234.0 ps
      - +45.5 ps
    * - other ``phyN_rx_*``
      - input 100 to 650 after ``rclk[N]``
-     - +161.7 ps (``rx_ack_valid``)
-     - +50.4 ps (``rx_valid``)
+     - +155.8 ps (``rx_ack_valid``)
+     - +49.8 ps (``rx_ack_err``)
    * - ``phyN_tx_data``
      - output -100 to 650 against ``tclk_out[N]``
-     - +27.5 ps
-     - +16.9 ps
+     - +23.8 ps
+     - +14.7 ps
    * - other ``phyN_tx_*``
      - output -100 to 650 against ``tclk_out[N]``
-     - +27.2 ps (``tx_cmd_addr``)
-     - +15.4 ps (``tx_cmd_addr``)
+     - +26.3 ps (``tx_cmd_addr``)
+     - +14.6 ps (``tx_cmd_addr``)
 
-In run T2b the transmit pins therefore changed between 123 and 293 ps after
+In run T4 the transmit pins therefore changed between 123 and 296 ps after
 ``tclk_out[N]``, the earliest at FF and the latest at SS.
 
 The partition is signed off alone against the budgets below, at its own
@@ -409,8 +417,8 @@ must synchronize it. ``phyN_train_done`` enters a two-flop synchronizer in
 ``clk_mc``, so the PHY should drive it from a flop, since a glitch would be
 taken as a phase. The top bounds ``phyN_train_req`` at 580 ps from the
 partition's clock pin, its clock tree included, and ``phyN_train_done`` at
-300 ps from the port to the first stage. T2b met them by +175.1 and
-+238.1 ps at SS.
+300 ps from the port to the first stage. T4 met them by +112.1 and
++292.9 ps at SS.
 
 Each wait on ``phyN_train_done`` (low before phase 1, high in phase 2, low
 in phase 4) is bounded by ``TRAIN_TIMEOUT``. Its reset value,
@@ -460,9 +468,11 @@ layout L3 (CI run C4) shifted all 43 chains from X with all clock ports on
 one 4 ns clock. The longest chain is a partition's ``rclk`` chain of 2,347
 flops, which takes 9.4 us to load at that rate. In the partition's run R5
 the shift mode met setup by +83.3 ps (SS) and hold by +3.1 ps (FF). For the
-top, run T2b on layout L2, with its four own chains, met setup by +175.1 ps
-(SS) and hold by +0.7 ps (FF) in the shift mode, and the scan ports had
-+2,519.9 ps (``scan_in``) and +2,260.0 ps (``scan_out``) of setup at SS.
+top, run T4 with its eleven own chains met setup by +112.1 ps (SS) and
+hold by +1.3 ps (FF) in the shift mode, both on paths that the shift mode
+shares with the functional one (``phyN_train_req`` and ``cfg_wdata[5]``).
+The scan ports had +2,484.3 ps (``scan_in``) and +2,261.5 ps
+(``scan_out``) of setup at SS.
 
 No capture mode is timed of its own. The paths between ``clk_mc``, ``pclk``
 and ``rclk`` have no hold check, since the clocks are asynchronous. A
@@ -520,24 +530,24 @@ capturing registers must be clocked at that arrival (the reference row in
 the clock table). A load above 5 fF or a weaker driver than ``BUFx4`` at a
 port needs a buffer next to the block's pin, within the chip's budget.
 
-.. list-table:: Worst margins at the core ports, run T2b
+.. list-table:: Worst margins at the core ports, run T4
    :header-rows: 1
 
    * - ports
      - setup, SS
      - hold, FF
    * - ``schN_*`` inputs
-     - +28.1 ps
-     - +9.7 ps
+     - +22.3 ps (``req_wdata``)
+     - +10.3 ps (``req_wdata``)
    * - ``schN_*`` outputs
-     - +96.2 ps
-     - +49.4 ps
+     - +98.9 ps (``rsp_rdata``)
+     - +43.7 ps (``rsp_rdata``)
    * - ``cfg_*`` inputs
-     - +207.2 ps
-     - +8.1 ps
+     - +203.4 ps (``araddr``)
+     - +1.3 ps (``wdata``)
    * - ``cfg_*`` outputs
-     - +448.0 ps
-     - +47.9 ps
+     - +462.8 ps (``rdata``)
+     - +43.3 ps (``rdata``)
 
 The top reads each partition through Liberty views at SS, TT and FF,
 written one corner a session from the partition's routed layout with its
@@ -558,12 +568,9 @@ derate. The worst figures of each level are:
      - +3.1 ps, at ``phy_tx_data[256]``
      - R5
    * - ``dlc_top``
-     - +15.7 ps
-     - +0.9 ps, into an SRAM's write data
-     - T3b
-
-Run T3b timed the top of layout run T3, which stood on L2's partition views.
-The top of layout L3 awaits its own sign-off timing.
+     - +22.3 ps, from ``sch1_req_wdata[155]`` to ``u_port1.head_wdata[155]``
+     - +1.3 ps, from ``cfg_wdata[5]`` to ``u_regs.w_data[5]``
+     - T4
 
 Estimates on the SRAM's typical model
 -------------------------------------
@@ -572,11 +579,14 @@ The SRAM has only a typical model, for timing and power alike. These figures
 rest on it and are estimates:
 
 * Slack on every path that starts or ends at an SRAM, at SS and FF, where a
-  10% derate stands in for the missing corners. Among them is the top's
-  worst hold of +0.9 ps at FF (T3b). The flat worst hold of M3 (+2.3 ps at
-  FF, ``clk_cfg`` into the register block) does not touch an SRAM.
+  10% derate stands in for the missing corners. In T4 the thinnest are
+  +64.3 ps of setup at SS (into ``u_port0.u_replay_hi.u_ram/addr_in[7]``)
+  and +11.2 ps of hold at FF (into ``u_port2.u_replay_lo.u_ram/wd_in[16]``).
+  The top's worst setup and hold in T4 touch no SRAM, and neither does the
+  flat worst hold of M3 (+2.3 ps at FF, ``clk_cfg`` into the register
+  block).
 * The SRAMs' clock pin loads in the ``clk_mc`` insertion and skew (M3).
-* The power of each SRAM, the top's total power (T2b) and the top's static
-  drop (T3a), given in *Gurnard-DLC power and supply drop*.
+* The power of each SRAM and the top's total power (T4), and the top's
+  static drop (T5a), given in *Gurnard-DLC power and supply drop*.
 
 The partition holds no SRAM, so its figures (R5) do not rest on the model.

@@ -14,10 +14,10 @@ functional mode at the typical corner (TT) and with ``clk_mc`` at 0.667 ns. The
 activity comes from a simulation without cell delays, so glitches are not
 counted. The static drop of each supply net is then solved at that power,
 with the level's supply pins held at the ideal supply. The partition's
-figures are from run R5 on layout L3. The top has had no power or drop
-check on L3 yet, so its power is from run T2b (layout L2) and its drop from
-run T3a (layout T3), both tops laid out against L2's partition. Every
-figure names its run.
+figures are from run R5 on layout L3. The top's power is from its whole run
+T4 on layout L3 and its drop from run T5a on layout L4. L4's top differs
+from L3's only by its removed first row and the placement that follows
+from it. Every figure names its run.
 
 Power by level
 --------------
@@ -27,45 +27,46 @@ Power by level
 
    * - figure (mW)
      - ``dlc_channel``, R5
-     - ``dlc_top``, T2b
+     - ``dlc_top``, T4
    * - total
      - 31.77
-     - 120.34
+     - 119.37
    * - internal
      - 20.12
-     - 42.16
+     - 41.60
    * - switching
      - 11.47
-     - 19.69
+     - 19.35
    * - leakage
      - 0.17
-     - 2.48
+     - 2.42
    * - clock network
      - 6.18
-     - 21.51
+     - 20.72
    * - sequential
      - 15.32
-     - 14.65
+     - 14.77
    * - combinational
      - 10.27
-     - 17.44
+     - 17.15
    * - macros
      - 0
      - 66.73
    * - workload energy (nJ over 3,654.8 ns)
      - 116.1
-     - 439.8
+     - 436.3
 
 The internal, switching and leakage rows leave out the 56.0 mW that the
 sign-off adds for the SRAMs (below), which the macro row and the total
-include.
+include. Every row of the top but the clock network, sequential and
+combinational rows holds the SRAMs' Liberty power, so those rows are
+estimates.
 
-For the top we take T2b, the latest power check of the top, which ran on
-layout L2. The whole run T1 on layout L1 gave 119.6 mW and is still the
-top's recorded sign-off figure, since no later whole run of the top has been
-recorded. The top's total is made up as follows (T2b):
+The top's figures are those of the power check in T4, which annotated
+every pin from the workload. T2b gave 120.34 mW on layout L2. The top's
+total is made up as follows (T4):
 
-* 53.6 mW for the top's own cells (clock network, sequential and
+* 52.64 mW for the top's own cells (clock network, sequential and
   combinational).
 * 10.73 mW for the 16 SRAMs, from their Liberty model.
 * 56.0 mW that the sign-off adds for the SRAMs, the specification's 3.5 mW
@@ -74,20 +75,20 @@ recorded. The top's total is made up as follows (T2b):
   views carry no power.
 
 The block as a whole has not been run. Adding the four partitions of R5 to
-the top's own cells and the SRAMs' modelled power of T2b gives about
-191.4 mW on the workload (53.6 + 10.7 + 4 x 31.77). With each SRAM at its
-3.5 mW budget instead, it gives about 236.7 mW. Both are estimates, and the
-top's share is from layout L2.
+the top's own cells and the SRAMs' modelled power of T4 gives about
+190.4 mW on the workload (52.6 + 10.7 + 4 x 31.77). With each SRAM at its
+3.5 mW budget instead, it gives about 235.7 mW. Both are estimates, and the
+top's share is from layout L3.
 
 SRAMs
 -----
 
 Each SRAM's clock is gated on its chip enable. The per-instance report of
-the power check in T2b gives the SRAMs below, against the specification's
+the power check in T4 gives the SRAMs below, against the specification's
 3.5 mW a macro. They rest on the SRAM's typical-only model and are
-estimates. T1 on layout L1 gave the same figures to within 0.004 mW.
+estimates. T2b on layout L2 gave the same figures to within 0.004 mW.
 
-.. list-table:: SRAM power on the workload, TT, run T2b (estimates)
+.. list-table:: SRAM power on the workload, TT, run T4 (estimates)
    :header-rows: 1
 
    * - instance
@@ -98,15 +99,15 @@ estimates. T1 on layout L1 gave the same figures to within 0.004 mW.
      - limit 3.5 mW
    * - ``u_port0.u_replay_lo.u_ram``
      - 1.054
-     - 0.025
+     - 0.027
      - 0.129
-     - 1.208
+     - 1.209
      - met
    * - ``u_port0.u_replay_hi.u_ram``
      - 1.054
-     - 0.025
+     - 0.027
      - 0.129
-     - 1.208
+     - 1.210
      - met
    * - ``u_port0.u_reorder_lo.u_ram``
      - 0
@@ -124,7 +125,7 @@ estimates. T1 on layout L1 gave the same figures to within 0.004 mW.
      - 1.062
      - 0.025
      - 0.129
-     - 1.216
+     - 1.215
      - met
    * - ``u_port1.u_replay_hi.u_ram``
      - 1.062
@@ -146,15 +147,15 @@ estimates. T1 on layout L1 gave the same figures to within 0.004 mW.
      - met
    * - ``u_port2.u_replay_lo.u_ram``
      - 1.052
-     - 0.025
+     - 0.028
      - 0.129
-     - 1.206
+     - 1.209
      - met
    * - ``u_port2.u_replay_hi.u_ram``
      - 1.052
-     - 0.025
+     - 0.022
      - 0.129
-     - 1.206
+     - 1.203
      - met
    * - ``u_port2.u_reorder_lo.u_ram``
      - 0
@@ -170,15 +171,15 @@ estimates. T1 on layout L1 gave the same figures to within 0.004 mW.
      - met
    * - ``u_port3.u_replay_lo.u_ram``
      - 1.064
-     - 0.027
+     - 0.024
      - 0.129
-     - 1.220
+     - 1.217
      - met
    * - ``u_port3.u_replay_hi.u_ram``
      - 1.064
      - 0.026
      - 0.129
-     - 1.220
+     - 1.219
      - met
    * - ``u_port3.u_reorder_lo.u_ram``
      - 0
@@ -234,7 +235,7 @@ its M7 straps, 75 for each net on layouts L3 and L4.
    * - ``dlc_top``
      - VSS
      - 1.28% (8.99 mV)
-     - a filler at (64.368, 167.94)
+     - ``clkbuf_9_0__f_clk_mc`` (64.368, 167.94)
      - 2%, met
      - T5a
 
@@ -284,6 +285,4 @@ Not measured
 * Dynamic drop, and current density in the grid, which the drop check does
   not judge.
 * The drop of the chip's grid down to the top's M7 straps.
-* Power and drop of the top on layout L3. T2b (power, layout L2) and T3a
-  (drop, layout T3) took only single checks, and no whole run of the top
-  has been recorded since T1.
+* The top's power on layout L4, for which T4's power on L3 stands in.

@@ -267,8 +267,9 @@ SRAM power above and are estimates.
      - 1.05% in hand
 
 Each sum adds the worst points of the two levels, which lie in different
-places. The top's share is from layout L4 (run T5a). No share of the 3% is left for the chip's grid, which must hold
-the 75 straps of each net at the supply (*Gurnard-DLC integration notes*,
+places. The top's share is from layout L4 (run T5a). No share of the 3% is
+left for the chip's grid, which must hold the 75 straps of each net at the
+supply (*Gurnard-DLC integration notes*,
 section Supply).
 
 Not measured

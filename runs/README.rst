@@ -232,8 +232,8 @@ Sign-off runs
    * - T4
      - ``dlc_top``, L3
      - whole, ``--record`` (commit afab731)
-     - @@T4VERDICT@@
-     - @@T4OPEN@@
+     - SIGNOFF FAIL, only on the static drop on VSS (2.89% at the first row)
+     - the drop, fixed in L4 (T5a); every other check passed, the timing audit, DRC on 405 of 2,025 windows, LVS and levels included
    * - T5a
      - ``dlc_top``, L4
      - ``ir``

@@ -113,7 +113,20 @@ finished passed, but for the static drop::
             fail drop/VSS: 2.8887 % (at most 2), 20.2 mV at hold44169 (49.167, 0)
     PASS  mutants      2 of 2 items passed, 5890 s
 
-@@T4REST@@
+The run ended after 2 h 28 min with every other check passed, the timing
+audit and DRC among them::
+
+    PASS  sdc          29 of 29 items passed, 7494 s
+    PASS  drc          3 of 3 items passed, 8915 s
+            note: the deck ran on 405 of the die's 2025 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL dlc_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The audit (sdc, exceptions, constrained, clocks) ended in both modes about
+2 h 05 min into the run, inside the four hours that ``patience = 4``
+allows. The recorded power, 246.4 mW, counts each partition at R5's
+31.8 mW beside the top's own 119.4 mW.
 
 The drop map showed the cause at once. The VSS rail on the die's south
 edge, the first row's lower rail, reached 20.2 mV, and the next VSS rail up
@@ -145,7 +158,7 @@ the partition is L3's. ``signoff run --only ir`` on it (T5a) passed::
    * - VSS
      - 2.89%
      - 1.28%
-     - a filler at (64.368, 167.94)
+     - ``clkbuf_9_0__f_clk_mc`` (64.368, 167.94)
 
 On L4 the flow's routed timing reads +18.8 ps of setup at SS and +5.7 ps of
 hold at FF, router DRC 0 and no unrouted net. The top took 6,377 hold

@@ -272,6 +272,9 @@ Measurements and function
   A1. The RTL group took 34 minutes and the layout group 36, layouts of both
   levels, early runs, route check, proofs, scan shift and measurements
   included.
+* C5: a clean clone at 77c7598 (layout L4's flow, the bench's new
+  train_req checks) ran ``.ci/run`` with an empty HOME and passed in 27
+  minutes, both groups in about 27, on an otherwise idle machine.
 * M3: the measurements of C4's layouts, which equal L3's (the routed
   timing reports of both levels are the same byte for byte). Every figure
   is within its limit; the README gives them.

@@ -22,6 +22,24 @@ if [ -n "$open_values" ]; then
   golden_x=dont_care
 fi
 
+# A level with partitions keeps them as boxes, and its synthesis stages
+# instantiate them without defining them, so the search would read no stage
+# and go unguided. Each stage file gets the box declarations that it lacks.
+if [ -d in/stages ]; then
+  for box in $(sed -n 's/^module \([A-Za-z_][A-Za-z_0-9$]*\).*/\1/p' in/ref.v.boxes); do
+    for stage in in/stages/*.v; do
+      grep -q "^module $box\b" "$stage" && continue
+      awk -v box="$box" '
+        /^\(\* blackbox \*\)/ { held = $0; next }
+        $1 == "module" { inside = ($2 ~ "^" box "[ (;]" || $2 == box) ; if (inside && held != "") print held }
+        inside { print }
+        $1 == "endmodule" { inside = 0 }
+        { held = "" }' in/ref.v.boxes >> "$stage"
+      grep -q "^module $box\b" "$stage" || { echo "equiv_job: box $box not added to $stage" >&2; exit 1; }
+    done
+  done
+fi
+
 cat > job.yaml <<JOB
 $(printf '%s\n' "$open_values" | sed '/^$/d; s/^/# open in the reference: /')
 input_paths:

@@ -2,7 +2,16 @@
 # A step runs even when one before it has failed, so that one run shows every
 # verdict, and the target fails at the end. Only the verdict SIGNOFF PASS
 # passes a level, since OPEN and PARTIAL also exit 0.
+# The two levels' runs go side by side, with the own checks beside them, so
+# their thread counts add up to the machine's 15 cores or so: the top's run
+# sets the time.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS_dlc_channel ?= 4
+SIGNOFF_JOBS_dlc_top ?= $(SIGNOFF_JOBS)
+# SIGNOFF_RELEASE=1 applies the release bars in the same whole runs, so that
+# one run of each level is both the recorded run and the release check.
+SIGNOFF_RELEASE ?=
+SIGNOFF_RUN_FLAGS = --record $(if $(SIGNOFF_RELEASE),--release)
 SIGNOFF_STEPS := $(SIGNOFF_OUT)/steps
 RELEASE_STEPS := $(SIGNOFF_OUT)/release_steps
 SIGNOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7)
@@ -46,17 +55,18 @@ signoff:
 	$(call signoff_part,layout,$(call signoff_step,$(SIGNOFF_STEPS),layout-dlc_top,\
 		$(SIGNOFF_MAKE) -o $(CB)/final.done -o $(ABSTRACT)/abstract.done layout-top-final))
 
-# sign-off runs
-	$(call signoff_part,signoff,$(call signoff_step,$(SIGNOFF_STEPS),signoff-dlc_channel,\
-		signoff run signoff/dlc_channel.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/dlc_channel))
-	$(call signoff_part,signoff,$(call signoff_step,$(SIGNOFF_STEPS),signoff-dlc_top,\
-		signoff run signoff/dlc_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/dlc_top))
-
-# own checks and views
-	$(call signoff_part,own,for step in $(SIGNOFF_PART_own); do \
+# sign-off runs and own checks
+# Each level's run and the chain of own checks go side by side; the own
+# checks read the layouts and write nothing that a run reads.
+	( true; $(call signoff_part,signoff,$(call signoff_step,$(SIGNOFF_STEPS),signoff-dlc_channel,\
+		signoff run signoff/dlc_channel.toml -j $(SIGNOFF_JOBS_dlc_channel) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/dlc_channel)) ) & \
+	( true; $(call signoff_part,signoff,$(call signoff_step,$(SIGNOFF_STEPS),signoff-dlc_top,\
+		signoff run signoff/dlc_top.toml -j $(SIGNOFF_JOBS_dlc_top) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/dlc_top)) ) & \
+	( true; $(call signoff_part,own,for step in $(SIGNOFF_PART_own); do \
 		$(call signoff_step,$(SIGNOFF_STEPS),$$step,$(SIGNOFF_MAKE) $(LAYOUT_SETTLED) $$step \
 			RUN=$(SIGNOFF_RUN) $(call signoff_part,layout,LAYOUT_COMMIT=$(SIGNOFF_COMMIT))); \
-	done)
+	done) ) & \
+	wait
 
 # bad input
 # The summary must fail a level whose run ended in SIGNOFF OPEN with exit 0.
@@ -68,7 +78,7 @@ signoff:
 		--summary $(SIGNOFF_STEPS)/open/summary.txt > /dev/null
 	grep -q '^signoff-dlc_top  FAIL  SIGNOFF OPEN dlc_top: .*, exit 0, not a pass' $(SIGNOFF_STEPS)/open/summary.txt
 
-	$(call signoff_summary,make signoff at $(SIGNOFF_COMMIT)$(comma) run $(SIGNOFF_RUN)$(comma) parts $(SIGNOFF_PARTS),\
+	$(call signoff_summary,make signoff at $(SIGNOFF_COMMIT)$(comma) run $(SIGNOFF_RUN)$(comma) parts $(SIGNOFF_PARTS)$(comma) flags $(SIGNOFF_RUN_FLAGS),\
 		$(SIGNOFF_STEPS),$(SIGNOFF_STEP_NAMES),$(filter signoff-%,$(SIGNOFF_STEP_NAMES))) --summary $(SIGNOFF_OUT)/summary.txt
 
 # RELEASE

@@ -2,11 +2,11 @@
 # A step runs even when one before it has failed, so that one run shows every
 # verdict, and the target fails at the end. Only the verdict SIGNOFF PASS
 # passes a level, since OPEN and PARTIAL also exit 0.
-# The two levels' runs go side by side, with the own checks beside them, so
-# their thread counts add up to the machine's 15 cores or so: the top's run
-# sets the time.
+# The top's run reads the partition's report (its verdict and its power), so
+# the partition runs first and the top after it. The own checks run beside
+# them, since they read only the layouts.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_JOBS_dlc_channel ?= 4
+SIGNOFF_JOBS_dlc_channel ?= $(SIGNOFF_JOBS)
 SIGNOFF_JOBS_dlc_top ?= $(SIGNOFF_JOBS)
 # SIGNOFF_RELEASE=1 applies the release bars in the same whole runs, so that
 # one run of each level is both the recorded run and the release check.
@@ -56,11 +56,11 @@ signoff:
 		$(SIGNOFF_MAKE) -o $(CB)/final.done -o $(ABSTRACT)/abstract.done layout-top-final))
 
 # sign-off runs and own checks
-# Each level's run and the chain of own checks go side by side; the own
-# checks read the layouts and write nothing that a run reads.
+# The levels' runs, one after the other, and the chain of own checks go side
+# by side; the own checks read the layouts and write nothing that a run reads.
 	( true; $(call signoff_part,signoff,$(call signoff_step,$(SIGNOFF_STEPS),signoff-dlc_channel,\
-		signoff run signoff/dlc_channel.toml -j $(SIGNOFF_JOBS_dlc_channel) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/dlc_channel)) ) & \
-	( true; $(call signoff_part,signoff,$(call signoff_step,$(SIGNOFF_STEPS),signoff-dlc_top,\
+		signoff run signoff/dlc_channel.toml -j $(SIGNOFF_JOBS_dlc_channel) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/dlc_channel); \
+		$(call signoff_step,$(SIGNOFF_STEPS),signoff-dlc_top,\
 		signoff run signoff/dlc_top.toml -j $(SIGNOFF_JOBS_dlc_top) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/dlc_top)) ) & \
 	( true; $(call signoff_part,own,for step in $(SIGNOFF_PART_own); do \
 		$(call signoff_step,$(SIGNOFF_STEPS),$$step,$(SIGNOFF_MAKE) $(LAYOUT_SETTLED) $$step \

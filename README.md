@@ -129,17 +129,17 @@ prints the time of each group and the whole log of a group that fails.
 `make layout-pictures-final` draws the routed layouts (both outside CI).
 
 `make signoff` rebuilds both levels to GDS, the routed hold repair
-included, and then runs three things side by side: the whole `signoff run
---record` of the partition (4 threads), that of the top (8 threads), and the
-project's own checks one after another: the measurements (flat timing,
-clocks and skew, utilization, SLVT share), the scan shift simulation, the
-reset check, the route check, the skew report (`runs/skew_report.rst`) and
-the hand-off views. It keeps going after a failure, writes
-`build/signoff/summary.txt`, and fails unless every level ends in SIGNOFF
-PASS and every own check passes. `make signoff SIGNOFF_RELEASE=1` adds
-`--release` to both whole runs, so that each is also the level's release
-check; `make release-check` runs `signoff run --release` alone at each
-level.
+included. It then runs the whole `signoff run --record` of the partition and
+after it that of the top, which reads the partition's report, 8 threads
+each. Beside them it runs the project's own checks one after another: the
+measurements (flat timing, clocks and skew, utilization, SLVT share), the
+scan shift simulation, the reset check, the route check, the skew report
+(`runs/skew_report.rst`) and the hand-off views. It keeps going after a
+failure, writes `build/signoff/summary.txt`, and fails unless every level
+ends in SIGNOFF PASS and every own check passes. `make signoff
+SIGNOFF_RELEASE=1` adds `--release` to both whole runs, so that each is
+also the level's release check; `make release-check` runs `signoff run
+--release` alone at each level.
 The tools and their versions are listed in `tools/README.rst`. The sign-off
 command `signoff` is a tool that the project needs and does not contain,
 and only its SIGNOFF PASS signs a level off; the whole runs are

@@ -275,6 +275,16 @@ Measurements and function
 * C5: a clean clone at 77c7598 (layout L4's flow, the bench's new
   train_req checks) ran ``.ci/run`` with an empty HOME and passed in 27
   minutes, both groups in about 27, on an otherwise idle machine.
+* C6: the CI run on 8e4eb77 (C5's flow and bench) failed after 56 minutes.
+  The top's proof of its routed netlist ended with no answer
+  (INCONCLUSIVE, no-proof) 38 minutes into its search, on a netlist equal
+  byte for byte to the one that it had proved in 97 s in C5 and in the
+  main build. The top's synthesis stages instantiate ``dlc_channel``
+  without defining it, so the search read none of them and went
+  unguided. Commit d0400b7 gives each stage the partition's box
+  declaration, and both top proofs then passed in about 30 s with the
+  stages read. The other checks of C6 are not known, since its log holds
+  only the failing group.
 * M3: the measurements of C4's layouts, which equal L3's (the routed
   timing reports of both levels are the same byte for byte). Every figure
   is within its limit; the README gives them.

@@ -8,10 +8,11 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_JOBS_dlc_channel ?= $(SIGNOFF_JOBS)
 SIGNOFF_JOBS_dlc_top ?= $(SIGNOFF_JOBS)
-# SIGNOFF_RELEASE=1 applies the release bars in the same whole runs, so that
-# one run of each level is both the recorded run and the release check.
-SIGNOFF_RELEASE ?=
-SIGNOFF_RUN_FLAGS = --record $(if $(SIGNOFF_RELEASE),--release)
+SIGNOFF_RUN_FLAGS = --record
+# The release bars compare a run's figures with the committed record, and
+# refuse to run with --record, so a release check is a run of its own, made
+# after the record of the same layouts is written.
+RELEASE_LEVELS ?= dlc_channel dlc_top
 SIGNOFF_STEPS := $(SIGNOFF_OUT)/steps
 RELEASE_STEPS := $(SIGNOFF_OUT)/release_steps
 SIGNOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7)
@@ -86,9 +87,9 @@ signoff:
 # are, each run in a folder of its own.
 release-check:
 	rm -rf $(RELEASE_STEPS) && mkdir -p $(RELEASE_STEPS)
-	$(call signoff_step,$(RELEASE_STEPS),release-dlc_channel,signoff run signoff/dlc_channel.toml -j $(SIGNOFF_JOBS) \
-		--release --out $(SIGNOFF_OUT)/dlc_channel.release)
-	$(call signoff_step,$(RELEASE_STEPS),release-dlc_top,signoff run signoff/dlc_top.toml -j $(SIGNOFF_JOBS) \
-		--release --out $(SIGNOFF_OUT)/dlc_top.release)
-	$(call signoff_summary,make release-check at $(SIGNOFF_COMMIT),$(RELEASE_STEPS),release-dlc_channel release-dlc_top,release-dlc_channel release-dlc_top) \
+	for level in $(RELEASE_LEVELS); do \
+		$(call signoff_step,$(RELEASE_STEPS),release-$$level,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) \
+			--release --out $(SIGNOFF_OUT)/$$level.release); \
+	done
+	$(call signoff_summary,make release-check at $(SIGNOFF_COMMIT),$(RELEASE_STEPS),$(addprefix release-,$(RELEASE_LEVELS)),$(addprefix release-,$(RELEASE_LEVELS))) \
 		--summary $(SIGNOFF_OUT)/release_summary.txt

@@ -136,10 +136,11 @@ measurements (flat timing, clocks and skew, utilization, SLVT share), the
 scan shift simulation, the reset check, the route check, the skew report
 (`runs/skew_report.rst`) and the hand-off views. It keeps going after a
 failure, writes `build/signoff/summary.txt`, and fails unless every level
-ends in SIGNOFF PASS and every own check passes. `make signoff
-SIGNOFF_RELEASE=1` adds `--release` to both whole runs, so that each is
-also the level's release check; `make release-check` runs `signoff run
---release` alone at each level.
+ends in SIGNOFF PASS and every own check passes. `make release-check`
+runs `signoff run --release` at each level (or at those that
+`RELEASE_LEVELS` names), each in a run of its own: the release bars compare
+a run's figures with the committed record `runs/signoff.csv`, so they run
+after `make signoff` has written it.
 The tools and their versions are listed in `tools/README.rst`. The sign-off
 command `signoff` is a tool that the project needs and does not contain,
 and only its SIGNOFF PASS signs a level off; the whole runs are

@@ -285,6 +285,11 @@ Measurements and function
   declaration, and both top proofs then passed in about 30 s with the
   stages read. The other checks of C6 are not known, since its log holds
   only the failing group.
+* C7: a clean clone at 0a072c3 (C6 with the stages' boxes) ran ``.ci/run``
+  with an empty HOME and passed in 35 minutes (RTL group 31 min 16 s,
+  layout group 34 min 30 s), beside the layouts of make signoff S1. The
+  top's proof of its routed netlist passed in 32 s with the stages read,
+  on a netlist equal to C6's.
 * M3: the measurements of C4's layouts, which equal L3's (the routed
   timing reports of both levels are the same byte for byte). Every figure
   is within its limit; the README gives them.

@@ -277,3 +277,18 @@ measure-util: $(foreach result,$(UTIL_RESULTS),$(UTIL)/$(call util_file,$(result
 	grep -q 'cannot measure: .*dlc_top_$(UTILIZATION_ROUTED).txt does not count every kind of cell' \
 		$(UTIL)/truncated/report.log
 	$(call util_report,$(UTIL)) --report $(UTIL)/report.txt
+
+# HOLD BUFFER SOURCES
+# Counts each level's hold buffers by where their chains start and what they
+# reach. A report with no limit; it fails on a netlist without hold buffers,
+# as the synthesized one shows.
+HOLD_SOURCES := $(MEASURE)/hold_sources
+.PHONY: hold-sources
+hold-sources: $(CR)/6_final.v $(TR)/6_final.v
+	mkdir -p $(HOLD_SOURCES)
+	! $(PYTHON) $(MEASURE_FLOW)/hold_sources.py $(CHANNEL_SYNTH)/dlc_channel.v --top dlc_channel \
+		> $(HOLD_SOURCES)/bad_input.txt 2>&1
+	grep -q 'no hold buffer found' $(HOLD_SOURCES)/bad_input.txt
+	$(PYTHON) $(MEASURE_FLOW)/hold_sources.py $(CR)/6_final.v --top dlc_channel > $(HOLD_SOURCES)/dlc_channel.txt
+	$(PYTHON) $(MEASURE_FLOW)/hold_sources.py $(TR)/6_final.v --top dlc_top > $(HOLD_SOURCES)/dlc_top.txt
+	head -n 12 $(HOLD_SOURCES)/dlc_channel.txt $(HOLD_SOURCES)/dlc_top.txt

@@ -71,6 +71,7 @@
       "+test=reset",
       "+test=stall",
       "+test=window",
+      "+test=ring",
       "+test=regs",
       "+test=random +seed=1",
       "+test=random +seed=2"

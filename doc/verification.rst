@@ -135,8 +135,8 @@ The partition's latest mutant run had a second survivor, the ``S_SETTLE``
 term of ``train_req`` in ``dlc_retry_ctrl`` held at 0. The request then
 falls as soon as the controller has seen ``train_done``, stays low for the
 six-cycle wait and rises again for the discard cycle. Only the ring run,
-which the partition's runs leave out, caught it through an extra
-retraining. The PHY model now checks both edges of ``phyN_train_req``. A
+which the partition's runs left out up to run S1, caught it through an
+extra retraining. The partition's bench now lists the ring run as well. The PHY model now checks both edges of ``phyN_train_req``. A
 rise needs ``train_done`` low, and a fall before ``train_done`` has risen
 is accepted only after a reset of the channel or in a training time-out.
 

@@ -18,7 +18,8 @@ the clock tree stage slack is taken with ideal clocks.
      - figure
      - limit
    * - ``measure-flat``
-     - setup and hold WNS by capture clock, both modes, both corners
+     - setup and hold WNS by capture clock, and the worst setup and hold
+       from ``clk_mc`` to ``clk_cfg`` and back, both modes, both corners
      - no negative slack
    * - ``measure-skew``
      - clock spread of the launch flops and of the capture flops of each

@@ -106,21 +106,27 @@ FLAT_SDC_func := $(TOP_SDC)
 FLAT_SDC_shift := $(basename $(TOP_SDC))_shift.sdc
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 TOP_CLOCK_NAMES := clk_mc clk_cfg $(foreach channel,0 1 2 3,pclk_$(channel) rclk_$(channel) tclk_out_$(channel))
+CROSSING_PAIRS := clk_mc:clk_cfg clk_cfg:clk_mc
 
 flat_mode = $(firstword $(subst _, ,$(1)))
 flat_corner = $(lastword $(subst _, ,$(1)))
 flat_report = $(PYTHON) $(MEASURE_FLOW)/flat_report.py --clocks $(TOP_CLOCK_NAMES) --min-slack $(FLAT_MIN_SLACK) \
+	$(addprefix --crossing ,$(CROSSING_PAIRS)) \
 	--inputs $(CHANNEL_MEASURE_VIEWS) $(TOP_MEASURE_VIEWS) \
 	$(foreach session,$(FLAT_SESSIONS),--session $(call flat_mode,$(session)):$(call flat_corner,$(session)):$(1)/$(session).txt)
 
 $(FLAT)/%.txt: $(CHANNEL_MEASURE_ESTIMATES) $(TOP_MEASURE_ESTIMATES) FORCE
 	@mkdir -p $(@D)
 	@$(call measure_inputs,$(CHANNEL_MEASURE_VIEWS) $(TOP_MEASURE_VIEWS))
-	@$(call measure_session,flat_timing.tcl,$(call flat_corner,$*),$@,MODE=$(call flat_mode,$*) SDC_FILE=$(FLAT_SDC_$(call flat_mode,$*)))
+	@$(call measure_session,flat_timing.tcl,$(call flat_corner,$*),$@,MODE=$(call flat_mode,$*) SDC_FILE=$(FLAT_SDC_$(call flat_mode,$*)) \
+		CROSSING_PAIRS="$(CROSSING_PAIRS)")
 
 measure-flat: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).txt)
-	rm -rf $(FLAT)/doctored $(FLAT)/truncated && mkdir -p $(FLAT)/doctored $(FLAT)/truncated
-	cp $(FLAT)/*.txt $(FLAT)/doctored/ && cp $(FLAT)/*.txt $(FLAT)/truncated/
+	rm -rf $(FLAT)/doctored $(FLAT)/truncated $(FLAT)/dropped && mkdir -p $(FLAT)/doctored $(FLAT)/truncated $(FLAT)/dropped
+	cp $(FLAT)/*.txt $(FLAT)/doctored/ && cp $(FLAT)/*.txt $(FLAT)/truncated/ && cp $(FLAT)/*.txt $(FLAT)/dropped/
+	sed -i '/^crossing clk_cfg clk_mc hold /d' $(FLAT)/dropped/func_fast.txt
+	! $(call flat_report,$(FLAT)/dropped) --report $(FLAT)/dropped/report.txt > $(FLAT)/dropped/report.log
+	grep -q '^func fast clk_cfg to clk_mc hold .*no crossing row *FAIL' $(FLAT)/dropped/report.log
 	sed -i 's/^slack clk_mc setup [^ ]*/slack clk_mc setup -5.00/' $(FLAT)/doctored/func_slow.txt
 	sed -i '$$d' $(FLAT)/truncated/shift_fast.txt
 	! $(call flat_report,$(FLAT)/doctored) --report $(FLAT)/doctored/report.txt > $(FLAT)/doctored/report.log

@@ -41,4 +41,21 @@ foreach check {setup hold} delay {max min} {
       [dict_value $total $group] [dict_value $count $group] [dict get $worst_end $group]]
   }
 }
+
+# SLACK BETWEEN RELATED CLOCKS
+# The worst path from each clock of CROSSING_PAIRS to the other, since the
+# slack by capture clock hides the crossings behind the paths inside a clock.
+foreach pair [split $::env(CROSSING_PAIRS)] {
+  lassign [split $pair :] from to
+  foreach check {setup hold} delay {max min} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      error "no timed path from $from to $to for $check"
+    }
+    set worst [lindex [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]] 0]
+    puts $result [format "crossing %s %s %s %.2f %s" $from $to $check [lindex $worst 0] \
+      [get_full_name [get_property [lindex $worst 1] endpoint]]]
+  }
+}
 close_result $result

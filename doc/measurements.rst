@@ -83,14 +83,18 @@ Each target also runs its report on a doctored copy of its results and on a
 copy with one line removed. Both must fail with the expected message before
 the real report runs.
 
-Results on layout L3
+Results on layout L4
 --------------------
 
-Run M3 is ``make measure`` on the final layouts of the clean-clone CI run C4
-(commit 1e276cf), which equal those of layout L3 byte for byte. It met every
-limit. On layout L2, run M2 met every limit as well. Run M1 on layout L1
-differed mainly in flat timing, where the partition's crossing bound still
-took the scan port into one first stage's SI pin.
+The figures below are from the own checks of make signoff run S1, which
+rebuilt both levels from a fresh clone at commit 5787bb3 (partition L3,
+top L4), and met every limit. The crossings between ``clk_mc`` and
+``clk_cfg`` are from run M5, ``make measure-flat`` at commit e532842 on the
+same layouts (the final netlists equal S1's byte for byte), since S1's
+flat timing did not yet report them. Run M3 on layout L3 (CI run C4) and
+M2 on L2 met every limit as well. Run M1 on layout L1 differed mainly in
+flat timing, where the partition's crossing bound still took the scan port
+into one first stage's SI pin.
 
 .. list-table::
    :header-rows: 1
@@ -101,15 +105,23 @@ took the scan port into one first stage's SI pin.
      - limit
    * - flat worst setup, func (``clk_mc``)
      - +11.0 ps
-     - +174.8 ps
+     - +172.2 ps
      - 0
    * - flat worst hold, func and shift (``clk_cfg``, into ``u_regs``)
-     - +19.8 ps
-     - +2.3 ps
+     - +34.5 ps
+     - +7.8 ps
      - 0
    * - flat worst hold, func and shift, ``clk_mc``
      - +23.1 ps
-     - +7.7 ps
+     - +7.9 ps
+     - 0
+   * - flat setup, ``clk_mc`` to ``clk_cfg`` and ``clk_cfg`` to ``clk_mc`` (M5)
+     - +324.3, +132.8 ps
+     - +470.9, +393.9 ps
+     - 0
+   * - flat hold, ``clk_mc`` to ``clk_cfg`` and ``clk_cfg`` to ``clk_mc`` (M5)
+     - +75.0, +122.6 ps
+     - +25.6, +41.7 ps
      - 0
    * - byte-group launch spread, groups 0 and 1
      - 6.4, 8.7 ps
@@ -124,23 +136,23 @@ took the scan port into one first stage's SI pin.
      - 57.9, 35.5, 26.9 ps
      - 400 ps
    * - ``clk_mc`` insertion from the top port
-     - 420.2 ps
-     - 276.3 ps
+     - 427.5 ps
+     - 285.7 ps
      - 640 ps
    * - ``clk_mc`` top trunk to ``u_channelN/clk_mc``
-     - 171.3 to 176.1 ps
-     - 117.9 to 122.7 ps
+     - 163.7 to 179.8 ps
+     - 113.0 to 128.2 ps
      - 330 ps
    * - ``clk_mc`` insertion, partition alone
      - 257.7 ps
      - 158.4 ps
      - 280 ps
    * - ``clk_mc`` skew across the block, within a partition
-     - 59.5, 55.0 ps
-     - 43.4, 40.9 ps
+     - 71.5, 55.0 ps
+     - 56.1, 40.9 ps
      - 120, 60 ps
    * - ``rclk`` insertion
-     - 134.5 ps
+     - 134.6 ps
      - 92.1 ps
      - 380 ps
 
@@ -155,10 +167,10 @@ took the scan port into one first stage's SI pin.
      - 8.5%, 11.9%
    * - ``dlc_top``
      - 15.9%, 18.3%
-     - 9.3%, 10.0%
+     - 7.8%, 10.9%
 
 The skew within a partition is the same for all four, since they are one
 layout, and the trunk to each differs. The partition's skew (55.0 of 60 ps)
 and its own insertion (257.7 of 280 ps) at SS leave the least room. The
-top's own ``clk_mc`` sinks have a mean arrival of 388.2 ps at SS (255.4 ps
-at FF), and those of the partitions 375.3 to 379.9 ps (247.6 to 250.1 ps).
+top's own ``clk_mc`` sinks have a mean arrival of 386.7 ps at SS (255.5 ps
+at FF), and those of the partitions 370.6 to 387.1 ps (244.2 to 259.5 ps).

@@ -16,16 +16,16 @@ dlc_channel,timed_endpoints,67526
 dlc_channel,wire_length_um,540184
 dlc_top,bench_bursts_per_kcycle,529
 dlc_top,bench_read_latency_cycles,9
-dlc_top,cell_area_um2,15487.6
-dlc_top,core_area_um2,193303
+dlc_top,cell_area_um2,15482
+dlc_top,core_area_um2,193086
 dlc_top,die_area_um2,193520
 dlc_top,excepted_endpoints,100
 dlc_top,exceptions,7
-dlc_top,hold_slack_ns,0.001312
+dlc_top,hold_slack_ns,0.007958
 dlc_top,max_delays_ns,1.68
 dlc_top,period_ns,0.66665
-dlc_top,power_mw,246.432
-dlc_top,setup_slack_ns,0.02227
+dlc_top,power_mw,246.323
+dlc_top,setup_slack_ns,0.019694
 dlc_top,synth_cells,49278
 dlc_top,timed_endpoints,112290
-dlc_top,wire_length_um,938203
+dlc_top,wire_length_um,949665

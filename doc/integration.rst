@@ -11,15 +11,11 @@ at 1.5 GHz and ``clk_cfg`` at half that rate, and takes one ``pclk`` and one
 *Gurnard-DLC interface*, and power and drop figures in *Gurnard-DLC power
 and supply drop*.
 
-The figures below are for layout L3 (partition at commit 05f48f6, top at
-3954f9a). They come from the partition's whole sign-off run R5 (SIGNOFF
-PASS), from the top's whole sign-off run T4 (commit afab731), from the
-measurements M3 and from the layout itself. The top's current layout is
-L4, which differs from L3's top only by its removed first row and the
-placement that follows from it. The top's slack, margins and power are
-those of L3's top in T4, and its static drop is that of L4 in run T5a.
-T4 passed every check but the static drop on VSS, which L4 fixes. Each
-table names its run.
+The figures below are for the partition's layout L3 and the top's layout
+L4, as run S2 rebuilt them: ``make signoff`` in a fresh clone at commit
+faad4a4, which ended in SIGNOFF PASS at both levels. They come from S2's
+whole sign-off runs, from its measurements and from the layout itself.
+Each table names its run.
 
 Outlines
 --------
@@ -40,20 +36,20 @@ Outlines
      - 74,045
      - 67.3%
      - M2 to M6
-     - R5
+     - S2
    * - ``dlc_top``
      - 803.52 x 240.84
-     - 803.52 x 240.57, the die less its north row
-     - 90,218
+     - rows over 803.52 x 240.30, the die less one row at its north and south edges
+     - 90,283
      - 18.3% of the core less the macros and halos
      - M2 to M7
-     - L3, M3
+     - S2
 
 M1 holds only the rails. The top uses every layer up to M7 across the whole
 die, the partitions included, so the chip can route over the block on M8
 and above only.
 
-The top places its macros as below (layout L3, coordinates from the die's
+The top places its macros as below (layout L4, coordinates from the die's
 lower left corner).
 
 .. list-table::
@@ -82,7 +78,7 @@ Signal pins stand on the north and south edges only, on M3 and M5 in turn.
 None stands on the east or west edge. Each is a small shape at the die edge
 (0.018 x 0.038 um on M3, 0.024 x 0.084 um on M5).
 
-.. list-table:: Top pins, layout L3
+.. list-table:: Top pins, layout L4
    :header-rows: 1
 
    * - edge
@@ -131,7 +127,7 @@ Supply
 VDD and VSS are fed from above over M7 straps, which are the top's supply
 pins. They run upright over the full height of the die.
 
-.. list-table:: Supply pins of the top, layout L3
+.. list-table:: Supply pins of the top, layout L4
    :header-rows: 1
 
    * - net
@@ -198,12 +194,12 @@ Clocks
 on rising edges of ``clk_mc`` at the block's ports. The block times every
 path between the two domains as synchronous. To line the ``clk_cfg``
 registers up with the top's ``clk_mc`` registers, the layout puts a chain of
-``BUFx4f`` buffers ahead of the ``clk_cfg`` tree. On layout L3 the chain
-holds 17 buffers and left the mean arrivals 6.3 ps apart at the clock tree
-stage (slow corner). A phase error between the two clocks at the ports
+``BUFx4f`` buffers ahead of the ``clk_cfg`` tree: 18 buffers on layout L4
+(17 on L3, where they left the mean arrivals 6.3 ps apart at the clock tree
+stage, slow corner). A phase error between the two clocks at the ports
 comes out of the margins of the crossing paths below. Going by the hold
-margins at FF, ``clk_cfg`` may reach its port at most 8 ps after ``clk_mc``
-and at most 42 ps before it.
+margins at FF in run S2, ``clk_cfg`` may reach its port at most 23 ps after
+``clk_mc`` and at most 38 ps before it.
 
 ``tclk_out[N]`` is ``pclk[N]`` taken from the root of the partition's
 ``pclk`` tree, through one output buffer in the partition and one at the top,
@@ -218,53 +214,53 @@ tree, which sets the window after ``tclk_out`` given in the next section.
      - FF
      - run
    * - ``clk_mc`` insertion from the port, latest sink
-     - 420.2 ps
-     - 276.3 ps
-     - M3
+     - 427.5 ps
+     - 285.7 ps
+     - S2
    * - ``clk_mc`` mean arrival at the top's own sinks
-     - 388.2 ps
-     - 255.4 ps
-     - M3
+     - 386.7 ps
+     - 255.5 ps
+     - S2
    * - ``clk_mc`` mean arrival in the partitions
-     - 375.3 to 379.9 ps
-     - 247.6 to 250.1 ps
-     - M3
+     - 370.6 to 387.1 ps
+     - 244.2 to 259.5 ps
+     - S2
    * - ``clk_mc`` skew across the block
-     - 59.5 ps
-     - 43.4 ps
-     - M3
+     - 71.5 ps
+     - 56.1 ps
+     - S2
    * - ``clk_mc`` top trunk to ``u_channelN/clk_mc``
-     - 171.3 to 176.1 ps
-     - 117.9 to 122.7 ps
-     - M3
+     - 163.7 to 179.8 ps
+     - 113.0 to 128.2 ps
+     - S2
    * - ``rclk`` insertion from the port, latest sink
-     - 134.5 ps
+     - 134.6 ps
      - 92.1 ps
-     - M3
+     - S2
    * - reference arrival of the core port budgets, ``clk_mc`` / ``clk_cfg``
-     - 362.0 / 389.4 ps
-     - 240.1 / 252.1 ps
-     - T4
+     - 359.9 / 401.3 ps
+     - 239.4 / 257.9 ps
+     - S2
    * - ``tclk_out[N]`` at its pin after ``pclk[N]`` at its port
      - 70.8 to 71.1 ps
-     - 44.0 to 44.3 ps
-     - T4
+     - 44.1 to 44.3 ps
+     - S2
    * - worst setup, ``clk_cfg`` to ``clk_mc``
-     - +218.2 ps
+     - +145.9 ps
      -
-     - T4
+     - S2
    * - worst setup, ``clk_mc`` to ``clk_cfg``
-     - +287.2 ps
+     - +325.4 ps
      -
-     - T4
+     - S2
    * - worst hold, ``clk_cfg`` to ``clk_mc``
      -
-     - +42.6 ps
-     - T4
+     - +38.1 ps
+     - S2
    * - worst hold, ``clk_mc`` to ``clk_cfg``
      -
-     - +8.3 ps
-     - T4
+     - +23.7 ps
+     - S2
 
 PHY timing at the pins
 ----------------------
@@ -286,7 +282,7 @@ its write data, since any mismatch comes out of the margins below.
 ``phyN_train_req`` and ``phyN_train_done`` are levels of the retraining
 handshake and are not timed against a clock.
 
-.. list-table:: Margins at the PHY pins, run T4
+.. list-table:: Margins at the PHY pins, run S2
    :header-rows: 1
 
    * - ports
@@ -295,28 +291,28 @@ handshake and are not timed against a clock.
      - worst hold, FF
    * - ``phyN_rx_data``
      - input 100 to 650 after ``rclk[N]``
-     - +234.0 ps
-     - +45.5 ps
+     - +234.1 ps
+     - +45.6 ps
    * - other ``phyN_rx_*``
      - input 100 to 650 after ``rclk[N]``
-     - +155.8 ps (``rx_ack_valid``)
+     - +155.0 ps (``rx_ack_valid``)
      - +49.8 ps (``rx_ack_err``)
    * - ``phyN_tx_data``
      - output -100 to 650 against ``tclk_out[N]``
-     - +23.8 ps
-     - +14.7 ps
+     - +27.3 ps
+     - +15.2 ps
    * - other ``phyN_tx_*``
      - output -100 to 650 against ``tclk_out[N]``
-     - +26.3 ps (``tx_cmd_addr``)
-     - +14.6 ps (``tx_cmd_addr``)
+     - +29.1 ps (``tx_cmd_addr``)
+     - +15.1 ps (``tx_cmd_addr``)
 
-In run T4 the transmit pins therefore changed between 123 and 296 ps after
+In run S2 the transmit pins therefore changed between 123 and 293 ps after
 ``tclk_out[N]``, the earliest at FF and the latest at SS.
 
 The partition is signed off alone against the budgets below, at its own
-pins. Its margins on layout L3 are from run R5.
+pins. Its margins on layout L3 are from run S2 (equal to those of R5).
 
-.. list-table:: Margins at the partition's PHY pins, run R5
+.. list-table:: Margins at the partition's PHY pins, run S2
    :header-rows: 1
 
    * - ports
@@ -341,7 +337,7 @@ pins. Its margins on layout L3 are from run R5.
      - +6.4 ps (``tx_cmd_addr``)
 
 The transmit hold of +3.1 ps at FF (``phy_tx_data[256]``) is the
-partition's worst hold in R5.
+partition's worst hold in S2.
 
 Resets
 ------
@@ -418,8 +414,8 @@ must synchronize it. ``phyN_train_done`` enters a two-flop synchronizer in
 ``clk_mc``, so the PHY should drive it from a flop, since a glitch would be
 taken as a phase. The top bounds ``phyN_train_req`` at 580 ps from the
 partition's clock pin, its clock tree included, and ``phyN_train_done`` at
-300 ps from the port to the first stage. T4 met them by +112.1 and
-+292.9 ps at SS.
+300 ps from the port to the first stage. S2 met them by +88.5 and
++293.8 ps at SS.
 
 Each wait on ``phyN_train_done`` (low before phase 1, high in phase 2, low
 in phase 4) is bounded by ``TRAIN_TIMEOUT``. Its reset value,
@@ -436,7 +432,7 @@ of one clock only. ``scan_en`` also enables every clock gate, so the gated
 clocks run while the chains shift. ``scan_en`` must be held low in
 functional operation.
 
-.. list-table:: Chains, layout L3
+.. list-table:: Chains, layouts L3 (partition) and L4 (top)
    :header-rows: 1
 
    * - chains
@@ -458,22 +454,22 @@ functional operation.
      - ``clk_cfg``
      - 532
 
-The lengths are from the chain reports of the partition's and the top's
-layout L3. The top's own chains are cut to no more than the partition's
+The lengths are from the chain reports of the partition's layout L3 and
+the top's layout L4. The top's own chains are cut to no more than the partition's
 longest (*Gurnard-DLC floorplan*, section Scan).
 
 The shift is timed with every clock port at 4 ns, 120 ps of setup
 uncertainty and ``scan_en`` high, and the scan ports get a quarter of the
 period (1000 ps) at each end. The scan shift check on the final netlists of
-layout L3 (CI run C4) shifted all 43 chains from X with all clock ports on
+run S2 shifted all 43 chains from X with all clock ports on
 one 4 ns clock. The longest chain is a partition's ``rclk`` chain of 2,347
-flops, which takes 9.4 us to load at that rate. In the partition's run R5
-the shift mode met setup by +83.3 ps (SS) and hold by +3.1 ps (FF). For the
-top, run T4 with its eleven own chains met setup by +112.1 ps (SS) and
-hold by +1.3 ps (FF) in the shift mode, both on paths that the shift mode
-shares with the functional one (``phyN_train_req`` and ``cfg_wdata[5]``).
-The scan ports had +2,484.3 ps (``scan_in``) and +2,261.5 ps
-(``scan_out``) of setup at SS.
+flops, which takes 9.4 us to load at that rate. In the partition's run in
+S2 the shift mode met setup by +83.3 ps (SS) and hold by +3.1 ps (FF). For
+the top, S2 with its eleven own chains met setup by +88.5 ps (SS) and hold
+by +8.0 ps (FF) in the shift mode, both on paths that the shift mode shares
+with the functional one (``phyN_train_req``, and a scan link between two
+``u_regs`` flops). The scan ports had +2,517.2 ps (``scan_in``) and
++2,271.4 ps (``scan_out``) of setup at SS.
 
 No capture mode is timed of its own. The paths between ``clk_mc``, ``pclk``
 and ``rclk`` have no hold check, since the clocks are asynchronous. A
@@ -531,24 +527,24 @@ capturing registers must be clocked at that arrival (the reference row in
 the clock table). A load above 5 fF or a weaker driver than ``BUFx4`` at a
 port needs a buffer next to the block's pin, within the chip's budget.
 
-.. list-table:: Worst margins at the core ports, run T4
+.. list-table:: Worst margins at the core ports, run S2
    :header-rows: 1
 
    * - ports
      - setup, SS
      - hold, FF
    * - ``schN_*`` inputs
-     - +22.3 ps (``req_wdata``)
-     - +10.3 ps (``req_wdata``)
+     - +34.8 ps (``req_wdata``)
+     - +10.9 ps (``req_wdata``)
    * - ``schN_*`` outputs
-     - +98.9 ps (``rsp_rdata``)
-     - +43.7 ps (``rsp_rdata``)
+     - +83.4 ps (``rsp_rdata``)
+     - +39.7 ps (``rsp_rdata``)
    * - ``cfg_*`` inputs
-     - +203.4 ps (``araddr``)
-     - +1.3 ps (``wdata``)
+     - +148.4 ps (``awvalid``)
+     - +10.1 ps (``awaddr``)
    * - ``cfg_*`` outputs
-     - +462.8 ps (``rdata``)
-     - +43.3 ps (``rdata``)
+     - +446.7 ps (``rdata``)
+     - +43.8 ps (``rdata``)
 
 The top reads each partition through Liberty views at SS, TT and FF,
 written one corner a session from the partition's routed layout with its
@@ -567,11 +563,12 @@ derate. The worst figures of each level are:
    * - ``dlc_channel``
      - +20.6 ps
      - +3.1 ps, at ``phy_tx_data[256]``
-     - R5
+     - S2
    * - ``dlc_top``
-     - +22.3 ps, from ``sch1_req_wdata[155]`` to ``u_port1.head_wdata[155]``
-     - +1.3 ps, from ``cfg_wdata[5]`` to ``u_regs.w_data[5]``
-     - T4
+     - +19.7 ps, from ``u_channel0/req_ready`` to ``u_port0.head_wdata[129]``
+     - +8.0 ps, the scan link from ``u_regs.cfg_rdata[16]`` to
+       ``u_regs.ctl_train_timeout[31]``
+     - S2
 
 Estimates on the SRAM's typical model
 -------------------------------------
@@ -580,14 +577,14 @@ The SRAM has only a typical model, for timing and power alike. These figures
 rest on it and are estimates:
 
 * Slack on every path that starts or ends at an SRAM, at SS and FF, where a
-  10% derate stands in for the missing corners. In T4 the thinnest are
-  +64.3 ps of setup at SS (into ``u_port0.u_replay_hi.u_ram/addr_in[7]``)
-  and +11.2 ps of hold at FF (into ``u_port2.u_replay_lo.u_ram/wd_in[16]``).
-  The top's worst setup and hold in T4 touch no SRAM, and neither does the
-  flat worst hold of M3 (+2.3 ps at FF, ``clk_cfg`` into the register
-  block).
-* The SRAMs' clock pin loads in the ``clk_mc`` insertion and skew (M3).
-* The power of each SRAM and the top's total power (T4), and the top's
-  static drop (T5a), given in *Gurnard-DLC power and supply drop*.
+  10% derate stands in for the missing corners. In S2 the thinnest are
+  +67.1 ps of setup at SS (into ``u_port3.u_replay_hi.u_ram/addr_in[7]``)
+  and +9.6 ps of hold at FF (into ``u_port2.u_reorder_lo.u_ram/wd_in[90]``).
+  The top's worst setup and hold in S2 touch no SRAM, and neither does the
+  flat worst hold of S2's measurements (+7.8 ps at FF, ``clk_cfg`` into the
+  register block).
+* The SRAMs' clock pin loads in the ``clk_mc`` insertion and skew (S2).
+* The power of each SRAM, the top's total power and the top's static drop
+  (S2), given in *Gurnard-DLC power and supply drop*.
 
-The partition holds no SRAM, so its figures (R5) do not rest on the model.
+The partition holds no SRAM, so its figures (S2) do not rest on the model.

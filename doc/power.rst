@@ -7,17 +7,17 @@ scheduler ports, the register block and 16 ``fakeram_256x128`` SRAMs, of
 which eight (the replay pairs) are written on every accepted write and eight
 (the reorder pairs) only when responses back up.
 
-We take power from the sign-off power check. It runs the testbench's
-workload (``test=workload``), with write, read and mixed phases on all four
-channels at full rate, on the final netlist with extracted wires, in the
-functional mode at the typical corner (TT) and with ``clk_mc`` at 0.667 ns. The
-activity comes from a simulation without cell delays, so glitches are not
-counted. The static drop of each supply net is then solved at that power,
-with the level's supply pins held at the ideal supply. The partition's
-figures are from run R5 on layout L3. The top's power is from its whole run
-T4 on layout L3 and its drop from run T5a on layout L4. L4's top differs
-from L3's only by its removed first row and the placement that follows
-from it. Every figure names its run.
+
+The power figures are those of the sign-off power check in run S2, ``make
+signoff`` at commit faad4a4 (partition layout L3, top layout L4). The check
+runs the testbench's workload (``test=workload``), with write, read and
+mixed phases on all four channels at full rate, on the final netlist with
+extracted wires, in the functional mode at the typical corner (TT) and with
+``clk_mc`` at 0.667 ns. The activity comes from a simulation without cell
+delays, so glitches are not counted. The static drop of each supply net is
+then solved at that power, with the level's supply pins held at the ideal
+supply. Every figure names its run; the partition's equal those of run R5
+on the same layout.
 
 Power by level
 --------------
@@ -26,69 +26,68 @@ Power by level
    :header-rows: 1
 
    * - figure (mW)
-     - ``dlc_channel``, R5
-     - ``dlc_top``, T4
+     - ``dlc_channel``, S2
+     - ``dlc_top``, S2, without the partitions
    * - total
      - 31.77
-     - 119.37
+     - 119.26
    * - internal
      - 20.12
-     - 41.60
+     - 41.26
    * - switching
      - 11.47
-     - 19.35
+     - 19.56
    * - leakage
      - 0.17
-     - 2.42
+     - 2.45
    * - clock network
      - 6.18
-     - 20.72
+     - 21.11
    * - sequential
      - 15.32
-     - 14.77
+     - 14.63
    * - combinational
      - 10.27
-     - 17.15
+     - 16.79
    * - macros
      - 0
      - 66.73
    * - workload energy (nJ over 3,654.8 ns)
      - 116.1
-     - 436.3
+     - 435.9
 
-The internal, switching and leakage rows leave out the 56.0 mW that the
-sign-off adds for the SRAMs (below), which the macro row and the total
-include. Every row of the top but the clock network, sequential and
-combinational rows holds the SRAMs' Liberty power, so those rows are
-estimates.
+The sign-off power check of the top counts each partition with the
+31.77 mW of its own run, so its total is 246.32 mW for the whole block.
+The top's column above leaves those 4 x 31.77 = 127.06 mW out of the
+total, the macro row and the energy. The internal, switching and leakage
+rows also leave out the 56.0 mW that the sign-off adds for the SRAMs
+(below), which the macro row and the total include. Every row of the top
+but the clock network, sequential and combinational rows holds the SRAMs'
+Liberty power, so those rows are estimates.
 
-The top's figures are those of the power check in T4, which annotated
-every pin from the workload. T2b gave 120.34 mW on layout L2. The top's
-total is made up as follows (T4):
+The block's 246.32 mW on the workload (S2) is made up as follows:
 
-* 52.64 mW for the top's own cells (clock network, sequential and
+* 52.53 mW for the top's own cells (clock network, sequential and
   combinational).
 * 10.73 mW for the 16 SRAMs, from their Liberty model.
 * 56.0 mW that the sign-off adds for the SRAMs, the specification's 3.5 mW
   for each of the 16 on top of its Liberty power.
-* Nothing for the four partitions, which enter the top as macros whose
-  views carry no power.
+* 127.06 mW for the four partitions, 31.77 mW each from the partition's run.
 
-The block as a whole has not been run. Adding the four partitions of R5 to
-the top's own cells and the SRAMs' modelled power of T4 gives about
-190.4 mW on the workload (52.6 + 10.7 + 4 x 31.77). With each SRAM at its
-3.5 mW budget instead, it gives about 235.7 mW. Both are estimates, and the
-top's share is from layout L3.
+With the SRAMs at their modelled power alone, the block draws about
+190.3 mW on the workload. Both totals rest on the SRAM's typical-only
+model and are estimates. Run T4 gave 119.37 mW for the top without the
+partitions on layout L3.
 
 SRAMs
 -----
 
 Each SRAM's clock is gated on its chip enable. The per-instance report of
-the power check in T4 gives the SRAMs below, against the specification's
+the power check in S2 gives the SRAMs below, against the specification's
 3.5 mW a macro. They rest on the SRAM's typical-only model and are
-estimates. T2b on layout L2 gave the same figures to within 0.004 mW.
+estimates. T4 on layout L3 gave the same figures to within 0.005 mW.
 
-.. list-table:: SRAM power on the workload, TT, run T4 (estimates)
+.. list-table:: SRAM power on the workload, TT, run S2 (estimates)
    :header-rows: 1
 
    * - instance
@@ -101,13 +100,13 @@ estimates. T2b on layout L2 gave the same figures to within 0.004 mW.
      - 1.054
      - 0.027
      - 0.129
-     - 1.209
+     - 1.210
      - met
    * - ``u_port0.u_replay_hi.u_ram``
      - 1.054
-     - 0.027
+     - 0.025
      - 0.129
-     - 1.210
+     - 1.208
      - met
    * - ``u_port0.u_reorder_lo.u_ram``
      - 0
@@ -123,9 +122,9 @@ estimates. T2b on layout L2 gave the same figures to within 0.004 mW.
      - met
    * - ``u_port1.u_replay_lo.u_ram``
      - 1.062
-     - 0.025
+     - 0.026
      - 0.129
-     - 1.215
+     - 1.217
      - met
    * - ``u_port1.u_replay_hi.u_ram``
      - 1.062
@@ -147,15 +146,15 @@ estimates. T2b on layout L2 gave the same figures to within 0.004 mW.
      - met
    * - ``u_port2.u_replay_lo.u_ram``
      - 1.052
-     - 0.028
+     - 0.026
      - 0.129
-     - 1.209
+     - 1.207
      - met
    * - ``u_port2.u_replay_hi.u_ram``
      - 1.052
-     - 0.022
+     - 0.027
      - 0.129
-     - 1.203
+     - 1.208
      - met
    * - ``u_port2.u_reorder_lo.u_ram``
      - 0
@@ -171,15 +170,15 @@ estimates. T2b on layout L2 gave the same figures to within 0.004 mW.
      - met
    * - ``u_port3.u_replay_lo.u_ram``
      - 1.064
-     - 0.024
-     - 0.129
-     - 1.217
-     - met
-   * - ``u_port3.u_replay_hi.u_ram``
-     - 1.064
      - 0.026
      - 0.129
      - 1.219
+     - met
+   * - ``u_port3.u_replay_hi.u_ram``
+     - 1.064
+     - 0.024
+     - 0.129
+     - 1.217
      - met
    * - ``u_port3.u_reorder_lo.u_ram``
      - 0
@@ -203,7 +202,11 @@ Static drop
 The specification allows 3% of the supply on each rail. The drops of the two
 levels add, so the partition is held to 1% and the top to 2%. The partition
 is fed over its M6 supply pins (54 shapes for each net). The top is fed over
-its M7 straps, 75 for each net on layouts L3 and L4.
+its M7 straps, 75 for each net on layouts L3 and L4. The top's drop check
+draws each partition's 31.77 mW and each SRAM's power with the 3.5 mW
+that the sign-off adds (3.63 to 4.72 mW a macro) from the top's grid,
+besides the top's own cells: its script in run S2 lists 246.32 mW in all
+for each net.
 
 .. list-table::
    :header-rows: 1
@@ -219,40 +222,41 @@ its M7 straps, 75 for each net on layouts L3 and L4.
      - 0.640% (4.48 mV)
      - ``clkbuf_1_0__f_clk_mc`` (122.094, 59.13)
      - 1%, met
-     - R5
+     - S2
    * - ``dlc_channel``
      - VSS
      - 0.668% (4.67 mV)
      - ``clkbuf_1_0__f_clk_mc`` (122.094, 59.4)
      - 1%, met
-     - R5
+     - S2
    * - ``dlc_top``
      - VDD
      - 1.29% (9.06 mV)
      - ``clkbuf_10_0__f_clk_mc`` (64.368, 150.39)
      - 2%, met
-     - T5a
+     - S2
    * - ``dlc_top``
      - VSS
      - 1.28% (8.99 mV)
      - ``clkbuf_9_0__f_clk_mc`` (64.368, 167.94)
      - 2%, met
-     - T5a
+     - S2
 
 The partition's worst point on both rails is the same ``clk_mc`` tree
-buffer. The top's worst points in T5a lie near the west SRAM pair, where
-rows end at an SRAM's halo. Its south and north edges have no row, since a
-VSS rail on either die edge is fed only between the pins: on layout L3, with
-the first row still in, run T4 read 2.89% on VSS at a hold buffer on that
-row (*Gurnard-DLC floorplan*, section Power grid). The top's drops rest on the
-SRAM power above and are estimates.
+buffer. The top's worst points lie near the west SRAM pair, where rows end
+at an SRAM's halo. Its south and north edges have no row, since a VSS rail
+on either die edge is fed only between the pins: on layout L3, with the
+first row still in, run T4 read 2.89% on VSS at a hold buffer on that row
+(*Gurnard-DLC floorplan*, section Power grid). The top's drops rest on the
+SRAM power above and are estimates. Run T5a on L4 gave the same figures as
+S2.
 
-.. list-table:: Drop against the specification, R5 and T5a
+.. list-table:: Drop against the specification, run S2
    :header-rows: 1
 
    * - rail
-     - partition (R5)
-     - top (T5a)
+     - partition
+     - top
      - sum
      - against 3% (21 mV)
    * - VDD
@@ -267,17 +271,15 @@ SRAM power above and are estimates.
      - 1.05% in hand
 
 Each sum adds the worst points of the two levels, which lie in different
-places. The top's share is from layout L4 (run T5a). No share of the 3% is
-left for the chip's grid, which must hold the 75 straps of each net at the
-supply (*Gurnard-DLC integration notes*,
+places. No share of the 3% is left for the chip's grid, which must hold the
+75 straps of each net at the supply (*Gurnard-DLC integration notes*,
 section Supply).
 
 Not measured
 ------------
 
-* The partitions' current in the top's drop. The partitions carry no power
-  in the top's analysis, so the top's grid over them carries none of their
-  4 x 31.77 mW in T5a, and the top's drop there is understated.
+* How the top's drop check spreads a partition's current over the top's
+  grid above it. The partition's own drop is solved alone and added.
 * Power and leakage at SS and FF. Every figure is at TT, so the leakage of
   the slow corner at 100 C is not known.
 * Power in the scan shift mode.
@@ -286,4 +288,3 @@ Not measured
 * Dynamic drop, and current density in the grid, which the drop check does
   not judge.
 * The drop of the chip's grid down to the top's M7 straps.
-* The top's power on layout L4, for which T4's power on L3 stands in.

@@ -86,15 +86,16 @@ the real report runs.
 Results on layout L4
 --------------------
 
-The figures below are from the own checks of make signoff run S1, which
-rebuilt both levels from a fresh clone at commit 5787bb3 (partition L3,
-top L4), and met every limit. The crossings between ``clk_mc`` and
-``clk_cfg`` are from run M5, ``make measure-flat`` at commit e532842 on the
-same layouts (the final netlists equal S1's byte for byte), since S1's
-flat timing did not yet report them. Run M3 on layout L3 (CI run C4) and
-M2 on L2 met every limit as well. Run M1 on layout L1 differed mainly in
-flat timing, where the partition's crossing bound still took the scan port
-into one first stage's SI pin.
+The figures below are from the own checks of make signoff run S2, which
+rebuilt both levels from a fresh clone at commit faad4a4 (partition L3, top
+L4), and met every limit. Its final DEFs equal those of CI run C8 at the
+same commit byte for byte, and every figure below equals that of run S1 at
+commit 5787bb3, whose final netlists equalled L3's and L4's. S2's flat
+timing also reports the crossings between ``clk_mc`` and ``clk_cfg``, which
+run M5 first read on the same layouts, with the same figures. Run M3 on
+layout L3 (CI run C4) and M2 on L2 met every limit as well. Run M1 on layout
+L1 differed mainly in flat timing, where the partition's crossing bound
+still took the scan port into one first stage's SI pin.
 
 .. list-table::
    :header-rows: 1
@@ -115,11 +116,11 @@ into one first stage's SI pin.
      - +23.1 ps
      - +7.9 ps
      - 0
-   * - flat setup, ``clk_mc`` to ``clk_cfg`` and ``clk_cfg`` to ``clk_mc`` (M5)
+   * - flat setup, ``clk_mc`` to ``clk_cfg`` and ``clk_cfg`` to ``clk_mc``
      - +324.3, +132.8 ps
      - +470.9, +393.9 ps
      - 0
-   * - flat hold, ``clk_mc`` to ``clk_cfg`` and ``clk_cfg`` to ``clk_mc`` (M5)
+   * - flat hold, ``clk_mc`` to ``clk_cfg`` and ``clk_cfg`` to ``clk_mc``
      - +75.0, +122.6 ps
      - +25.6, +41.7 ps
      - 0

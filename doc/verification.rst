@@ -119,7 +119,12 @@ arm of its compare cannot be reached.
 From the RTL freeze on, CI runs the coverage check at both levels with the
 function sign-off. Run F1 read the same figures at the top, and 99.7% of
 lines and 98.7% of branches at the partition, which counts its own modules
-alone.
+alone. The whole runs of make signoff S2 read the same at the top, and at
+the partition, whose bench now holds the ring run too (commit c697e68),
+99.7% of lines (647 of 649) and 99.2% of branches (235 of 237). The
+partition's two open branches are the counter saturation in
+``dlc_retry_ctrl`` and the gearbox's else arm that the top's configuration
+excludes; the partition's configuration does not exclude it.
 
 Mutants
 -------

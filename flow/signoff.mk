@@ -48,7 +48,7 @@ signoff_part = $(if $(filter $(1),$(SIGNOFF_PARTS)),$(2))
 .NOTPARALLEL: signoff release-check
 
 signoff:
-	rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
+	rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/summary.txt && mkdir -p $(SIGNOFF_STEPS)
 
 # layouts
 	$(call signoff_part,layout,$(call signoff_step,$(SIGNOFF_STEPS),layout-dlc_channel,\
@@ -86,7 +86,7 @@ signoff:
 # The sign-off command's release bars at each level, on the layouts as they
 # are, each run in a folder of its own.
 release-check:
-	rm -rf $(RELEASE_STEPS) && mkdir -p $(RELEASE_STEPS)
+	rm -rf $(RELEASE_STEPS) $(SIGNOFF_OUT)/release_summary.txt && mkdir -p $(RELEASE_STEPS)
 	for level in $(RELEASE_LEVELS); do \
 		$(call signoff_step,$(RELEASE_STEPS),release-$$level,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) \
 			--release --out $(SIGNOFF_OUT)/$$level.release); \

@@ -15,50 +15,53 @@ with 16 SRAMs of 256x128 at the top.
 
 Both levels are laid out to GDS: the partition as layout L3 (188.352 x 95.58
 um, its 2:1 outline at 68% of its routed cells) and the top as layout L4
-(commit 3c2ca81, 803.52 x 240.84 um). The RTL is frozen at commit 7db325d
-(see `doc/spec.rst`, RTL freeze). The partition is signed off: its whole run
-R5 on L3 ended in SIGNOFF PASS. The top is not signed off. Its whole run T4
-on layout L3 passed every check but one: the static drop on VSS read 2.89%
-(limit 2%) at a hold buffer on the first row, whose VSS rail on the die's
-south edge the grid feeds only between the pins. Its timing audit, DRC (405
-of 2,025 windows), LVS, levels and goals passed. Layout L4 removes the top's
-first row, which caused that drop, and its drop check T5a passed; no whole
-run of L4 has been made. No `make signoff` run has been made yet, so no
-single run has signed off both levels at one commit. Figures below name the
-run that made them, and `runs/` holds the records. `signoff/pending` is
-empty: no miss is known on L4, whose whole run is still to come.
+(803.52 x 240.84 um). The RTL is frozen at commit 7db325d (see
+`doc/spec.rst`, RTL freeze). Both levels are signed off from one run: `make
+signoff` run S2, in a fresh clone of commit faad4a4, rebuilt both layouts
+from synthesis to GDS and ended in SIGNOFF PASS at both levels, and every
+one of the project's own checks passed (`runs/s2_signoff.rst`).
+`signoff/pending` is empty. This is release 1.0, cut from commit faad4a4:
+in the same clone, `make release-check` ran `signoff run --release` at each
+level on S2's layouts (runs S2r), and both ended in SIGNOFF PASS with every
+figure equal to S2's record. The commits after faad4a4 add these runs'
+records and notes and make the sign-off targets remove an old summary when
+they start; they change no RTL, constraint or layout file. Nothing is open; the limits of what was
+judged stand in the rows below and in `runs/s2_signoff.rst` (DRC on a fifth
+of the windows in each run, the SRAM figures on its typical-only model, one
+control mutant survivor at the top). Figures below are from S2 unless
+a row names another run, and `runs/` holds the records.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | R5 | met in RTL simulation |
-| read latency without retry | at most 18 cycles | 9 | R5 | met in RTL simulation |
-| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 98.7% (partition) | F1 | met |
-| mutants caught | sign-off's bars | passed at both levels | R5 / T4 | met; survivors listed in `doc/verification.rst` |
-| setup, both modes, all corners, partition / top | no negative slack | +20.6 / +22.3 ps | R5 / T4 (L3) | met; L4 by the flow's timing +18.8 ps; flat +11.0 ps `clk_mc` at SS (M4) |
-| hold, both modes, all corners, partition / top | no negative slack | +3.1 / +1.3 ps | R5 / T4 (L3) | met; L4 by the flow's timing +5.7 ps; flat +7.8 ps at FF (M4); the top's margin is read in `runs/l3_signoff.rst` |
-| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +23.1 ps SS, +149.3 ps FF, hold +81.1 ps SS, +3.1 ps FF | R5 | met (DR12) |
-| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +23.8 ps SS, +151.3 ps FF, hold +104.0 ps SS, +14.6 ps FF | T4 (L3) | met (DR12) |
-| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | setup +155.1 ps SS, +245.0 ps FF, hold +19.7 ps SS, +21.7 ps FF | R5 | met |
-| `clk_mc` insertion from the top port | at most 640 ps | 427.5 ps SS, 285.7 ps FF | M4 | met |
-| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 179.8 / 257.7 ps SS | M4 | met |
-| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 71.5 / 55.0 ps SS | M4 | met |
-| `rclk` insertion | at most 380 ps | 134.5 ps SS | M4 | met |
-| byte-group launch / capture spread | at most 60 ps | 8.7 / 10.9 ps | M4, skew report | met (`runs/skew_report.rst`) |
-| Gray pointer bus skew | at most 400 ps | 103.3 ps | M4, skew report | met |
-| SLVT share, partition / top | at most 32% | 11.9% / 10.9% routed | M4 | met |
-| partition utilization | 68% | 64.1% placed, 67.3% routed | M3 | met |
-| die area, partition / top | at most 18,200 / 194,000 um2 | 18,003 / 193,520 um2 | R5 / T4 | met |
+| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | S2 | met in RTL simulation |
+| read latency without retry | at most 18 cycles | 9 | S2 | met in RTL simulation |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 99.2% (partition) | S2 | met |
+| mutants caught | sign-off's bars | partition 30 of 30 and control 20 of 20; top 30 of 30 and control 19 of 20 | S2 | met; survivors listed in `doc/verification.rst` |
+| setup, both modes, all corners, partition / top | no negative slack | +20.6 / +19.7 ps | S2 | met; flat +11.0 ps `clk_mc` at SS (S2's measurements) |
+| hold, both modes, all corners, partition / top | no negative slack | +3.1 / +8.0 ps | S2 | met; flat +7.8 ps at FF (S2's measurements); the top's worst is a scan link in `u_regs`, and into an SRAM write-data pin +9.6 ps at FF (`doc/integration.rst`) |
+| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +23.1 ps SS, +149.3 ps FF, hold +81.1 ps SS, +3.1 ps FF | S2 | met (DR12) |
+| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +27.3 ps SS, +153.3 ps FF, hold +106.8 ps SS, +15.1 ps FF | S2 | met (DR12) |
+| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | setup +155.1 ps SS, +245.0 ps FF, hold +19.7 ps SS, +21.7 ps FF | S2 | met |
+| `clk_mc` insertion from the top port | at most 640 ps | 427.5 ps SS, 285.7 ps FF | S2 | met |
+| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 179.8 / 257.7 ps SS | S2 | met |
+| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 71.5 / 55.0 ps SS | S2 | met |
+| `rclk` insertion | at most 380 ps | 134.6 ps SS | S2 | met |
+| byte-group launch / capture spread | at most 60 ps | 8.7 / 10.9 ps | S2, skew report | met (`runs/skew_report.rst`) |
+| Gray pointer bus skew | at most 400 ps | 103.3 ps | S2, skew report | met |
+| SLVT share, partition / top | at most 32% | 11.9% / 10.9% routed | S2 | met |
+| partition utilization | 68% | 64.1% placed, 67.3% routed | S2 | met |
+| die area, partition / top | at most 18,200 / 194,000 um2 | 18,003 / 193,520 um2 | S2 | met (sign-off goals) |
 | channels between partitions | at most 12 um | 10 um | L4 | met |
-| partition cells | 66,000 planned | 63,846 synthesized | R5 | planned size corrected to 64,000 |
-| top's own cells | 26,000 planned | 49,278 synthesized | T4 | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
-| final netlists equal to RTL, scan held off | proved | proved at both levels | C4 (L3), M4 (L4's top) | met |
-| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | C4, M4 | met |
-| no control output unknown after reset | four-state RTL | met | C4, M4 | met |
-| router DRC, unrouted nets | none | 0 / 0 at both levels | L3, L4 | met |
-| DRC and LVS (sign-off checks) | clean | clean at both levels (partition 38 of 190 windows, top 405 of 2,025 windows) | R5 / T4 (L3) | met; L4's top not yet judged |
-| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition VDD 0.64% / VSS 0.67%, top VDD 1.29% / VSS 1.28% | R5 / T5a (L4) | met at each level; the sums, VDD 1.93% and VSS 1.95%, are within 3% (T4 on L3 read 2.89% on VSS at the top, the cause of L4) |
-| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most | T4 (L3) | met (DR13), an estimate on the typical-only SRAM view |
-| timing audit of the top (sdc, exceptions, constrained, clocks) | run | every check passed in both modes, about 2 h 05 min into the run | T4 (L3) | met (`patience = 4`) |
+| partition cells | 66,000 planned | 63,846 synthesized | S2 | planned size corrected to 64,000 |
+| top's own cells | 26,000 planned | 49,278 synthesized | S2 | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
+| final netlists equal to RTL, scan held off | proved | proved at both levels | C8 (final DEFs equal to S2's) | met; S2's sign-off also proved each final netlist equal to its synthesized netlist |
+| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | S2 | met |
+| no control output unknown after reset | four-state RTL | met | S2 | met |
+| router DRC, unrouted nets | none | 0 / 0 at both levels | S2 | met |
+| DRC and LVS (sign-off checks) | clean | clean at both levels (partition 38 of 190 windows, top 405 of 2,025 windows) | S2 | met; the deck runs on a fifth of the windows in each run, and a second draw of 405 top windows (`--seed 2`, `runs/s2_signoff.rst`) also passed |
+| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition VDD 0.64% / VSS 0.67%, top VDD 1.29% / VSS 1.28% | S2 | met at each level; the sums, VDD 1.93% and VSS 1.95%, are within 3% |
+| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most | S2 | met (DR13), an estimate on the typical-only SRAM view |
+| timing audit of the top (sdc, exceptions, constrained, clocks) | run | every check passed in both modes, 86 minutes into the run | S2 | met (`patience = 4`) |
 
 ## Hand-off views
 

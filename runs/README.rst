@@ -313,6 +313,10 @@ Measurements and function
   passed in 29 minutes (RTL group 28 min 42 s, layout group 25 min 2 s),
   beside the layouts and the partition run of make signoff S2. Its final
   DEFs equal S2's byte for byte at both levels.
+* C9: a clean clone at 13f804c (the release records and notes on top of
+  faad4a4) ran ``.ci/run`` with an empty HOME and passed in 23 minutes
+  (RTL group 23 min 11 s, layout group 18 min 26 s) on an otherwise idle
+  machine.
 * M3: the measurements of C4's layouts, which equal L3's (the routed
   timing reports of both levels are the same byte for byte). Every figure
   is within its limit; the README gives them.

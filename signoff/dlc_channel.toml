@@ -59,6 +59,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the ports and ties the outputs low"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "dlc_tx_gearbox"
+text = ["end else if (waited != 3'd4) begin"]
+reason = "a head write outside a run that has waited four cycles makes need true and starts in that cycle, which clears waited, so waited never holds at 4 and the else arm cannot be reached"
+
 # CROSSINGS
 # clk_mc, pclk and rclk are asynchronous. Every signal that crosses enters a
 # two-flop dlc_sync, and FIFO storage is read only behind a synchronized Gray

@@ -570,6 +570,149 @@ derate. The worst figures of each level are:
        ``u_regs.ctl_train_timeout[31]``
      - S2
 
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Our own constraints (``constraints/dlc_top.sdc``) take the reference of the
+core and scan budgets from ``at_mean_arrival``, a procedure of the sign-off
+command that chip integration does not have. ``make handoff`` therefore
+writes ``dlc_top.sdc`` afresh (``flow/handoff_sdc.tcl``). A session of the
+router reads the hand-off netlist and SPEF, with the LEF views linked and
+the Liberty views of SS, TT and FF loaded together. It reads our
+constraints with the clocks ideal, propagates the clocks and then calls the
+procedure once for each clock that the constraints pass to it. The hand-off
+file is our file with the procedures' source line replaced by the answers
+and each call replaced by its clock's entry. It sets every clock
+propagated, since a reference pin has no meaning on an ideal clock, and it
+sources no other file. ``dlc_top_shift.sdc`` is our own file, which sets the
+shift mode and reads ``dlc_top.sdc`` beside it. The shift mode has the same
+clock trees, because ``scan_en`` reaches only the scan inputs and the clock
+gates' enables.
+
+For each clock the procedure picks the register clock pin whose arrival,
+midway between early and late, lies nearest the clock's mean arrival at all
+the corners loaded. The registers inside the partitions sit behind their
+Liberty views, and the macros' clock pins are left out. No register of the
+top's own runs on a PHY clock, so for ``rclk_N`` and ``pclk_N`` the
+procedure gives the clock alone, and the scan budgets of chains 8N+6 and
+8N+7 count from the clock at the port, as they do at sign-off. The
+sign-off command loads one corner a session and picks a pin for each corner
+on its own extraction. On the layout of release 1.0 the references are:
+
+.. list-table:: Budget references of the hand-off ``dlc_top.sdc``
+   :header-rows: 1
+
+   * - clock
+     - pin of ``dlc_top.v``
+     - arrival SS / TT / FF, hand-off SPEF
+     - sign-off's own pick, SS / FF
+   * - ``clk_mc``
+     - ``u_port1.fifo_mem[3][82]$_DFFE_PP_/CLK``
+     - 358.7 / 279.0 / 238.1 ps
+     - 359.9 / 239.4 ps (``u_port2.rsp_in[181]``, ``u_port3.head_wdata[225]``)
+   * - ``clk_cfg``
+     - ``u_regs.ctl_retry_limit[13]$_DFFE_PP_/CLK``
+     - 400.0 / 305.9 / 256.5 ps
+     - 401.3 / 257.9 ps (``u_regs.ctl_train_timeout[69]``, ``u_regs.retrains[36]``)
+   * - ``rclk_N``, ``pclk_N``
+     - none, the clock at the port
+     -
+     -
+
+The file gives each pin's arrival in a comment, for a chip flow that would
+rather set the budgets as numbers against the clocks. The pins are named
+from the block's top, so a chip session that reads the file for an instance
+of the block must scope it to that instance.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+A plain OpenSTA session reads the views of one corner, as sign-off does
+(``flow/handoff_timing.tcl``):
+
+* the kit's cells of the corner (the slow files for SS, the fast ones for
+  FF), ``fakeram_256x128.lib``, which the constraints derate by 10%, and
+  ``dlc_channel_slow.lib`` or ``dlc_channel_fast.lib``,
+* ``dlc_top.v``, linked as ``dlc_top``, and ``dlc_top.spef``,
+* ``dlc_top.sdc`` for func or ``dlc_top_shift.sdc`` for shift,
+* on-chip variation, with recovery, removal and clock gating checks.
+
+No file of the sign-off command is read. One hazard of OpenSTA with the
+kit's Liberty must be known, though. Each clock gate (``ICGx*``) has a fall
+arc from CLK to GCLK with the condition ``(ENA) + (!ENA * SE)`` beside an
+unconditional arc between the same pins. OpenSTA drops the unconditional
+arc while case analysis holds the condition true, and in the shift mode
+``scan_en`` holds SE high, so every gated clock loses its rising edge. In
+our shift session at FF the block's worst hold path, the scan link into
+``u_regs.ctl_train_timeout[31]``, went untimed, and the worst hold moved to
++8.5 ps at another register. The sessions therefore read copies of the
+kit's sequential files with that condition removed, 10 arcs a file
+(``flow/handoff_liberty.py``). The sign-off command's timing reads copies
+without it as well. A chip flow in OpenSTA needs the same copies.
+
+Comparison with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-timing SIGNOFF_TOP_OUT=FOLDER`` reads the views in both modes
+at SS and FF, four sessions side by side, after ``make handoff``. Each
+session's worst setup and hold slack is compared with the slack lines of
+``FOLDER/timing/MODE/CORNER/sta.tsv`` from a sign-off run of the top, whose
+``report.json`` figures must equal the worst lines. The figures are taken
+over all ends, over the paths from the input ports and over the paths to
+the output ports. The target writes
+``build/handoff_work/timing/comparison.txt`` and fails on a missing session,
+an unreadable line or figure, or a difference beyond its tolerance. Against
+the sign-off run of the layout of release 1.0 (``--only slack``, with the
+worst setup and hold of S2) it gave:
+
+.. list-table:: Worst slack over all ends, hand-off session and sign-off
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, hand-off / sign-off
+     - hold, hand-off / sign-off
+   * - func, SS
+     - +19.005 / +19.694 ps
+     - +23.508 / +23.210 ps
+   * - func, FF
+     - +153.264 / +153.315 ps
+     - +7.821 / +7.958 ps
+   * - shift, SS
+     - +88.224 / +88.517 ps
+     - +23.508 / +23.210 ps
+   * - shift, FF
+     - +319.569 / +319.642 ps
+     - +7.821 / +7.958 ps
+
+Over all ends the sessions agree within 0.69 ps. With the sign-off run's
+own SPEF in place of ``dlc_top.spef``, the same sessions gave the sign-off
+figures exactly (func at SS, +19.694 ps of setup and +23.210 ps of hold), so
+the whole gap comes from the parasitics. ``dlc_top.spef`` is the flow's
+extraction, which holds 138.3 pF of wire capacitance where the sign-off
+command's own extraction holds 127.1 pF, 8.8% more, with 1.4% less
+resistance. The tolerance over all ends is 2 ps, about three times the
+largest difference.
+
+Paths from and to the ports differ by up to 13.3 ps, from two causes:
+
+* The heavier wires of ``dlc_top.spef`` slow the long port nets, most of
+  all the 800 ps bound from ``rst_n`` across the block, which came out
+  13.3 ps shorter of slack in the shift mode at SS. On the sign-off's SPEF
+  it agreed to the femtosecond.
+* The reference pin differs. The sign-off picks a pin for each corner and
+  the hand-off one pin for all three, and the clock reconvergence credit
+  between the reference pin and the capturing register changes with the
+  pin. On the sign-off's SPEF the ``schN_*`` input setup at SS still came
+  out 4.05 ps lower and the ``schN_*`` output hold 3.53 ps higher.
+
+The tolerance on port paths is 20 ps. That is well below the 240 to 400 ps
+by which a port path moves when a budget loses its reference pin. The
+target fails, as it must, on three bad inputs made in its own run: the
+hand-off ``dlc_top.sdc`` with the ``clk_mc`` entry cut back to the clock
+alone, as the procedure gives it before the tree (func setup at SS
+-298.4 ps, 318.1 ps from sign-off), a session whose setup slack was raised
+by 10 ps, and a session without its hold line.
+
 Estimates on the SRAM's typical model
 -------------------------------------
 

@@ -87,9 +87,12 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
 0.77 V and 0 C. The kit has one set of extraction rules, so one SPEF for
 each level serves all three corners. The SRAM `fakeram_256x128` is an empty
 cell in the GDS, because the kit gives it an abstract (LEF and typical
-Liberty) and no layout. `dlc_top.sdc` sources the port-budget procedures of
-the sign-off command from its installation, which are not part of the
-views.
+Liberty) and no layout. `dlc_top.sdc` reads in a plain STA session. Its
+core and scan budgets count from register clock pins of `dlc_top.v`, which
+`make handoff` resolves from the procedure of the sign-off command that our
+own constraints call. `make handoff-timing SIGNOFF_TOP_OUT=...` reads the
+views back at SS and FF in both modes and compares the slack with a sign-off
+run of the top (`doc/integration.rst`, section Timing views).
 
 ## Layout of the repository
 

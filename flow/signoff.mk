@@ -37,10 +37,11 @@ signoff_summary = $(PYTHON) flow/signoff_summary.py --title "$(1)" --steps $(2) 
 # PARTS
 # SIGNOFF_PARTS=own runs only the project's own checks and the views on the
 # layouts as they are.
-SIGNOFF_PARTS ?= layout signoff own
+SIGNOFF_PARTS ?= layout signoff own views
 SIGNOFF_PART_layout := layout-dlc_channel layout-dlc_top
 SIGNOFF_PART_signoff := signoff-dlc_channel signoff-dlc_top
 SIGNOFF_PART_own := measure scan-sim reset-check route-check skew-report handoff
+SIGNOFF_PART_views := handoff-timing
 SIGNOFF_STEP_NAMES = $(foreach part,$(SIGNOFF_PARTS),$(SIGNOFF_PART_$(part)))
 signoff_part = $(if $(filter $(1),$(SIGNOFF_PARTS)),$(2))
 
@@ -68,6 +69,12 @@ signoff:
 			RUN=$(SIGNOFF_RUN) $(call signoff_part,layout,LAYOUT_COMMIT=$(SIGNOFF_COMMIT))); \
 	done) ) & \
 	wait
+
+# hand-off views against the top's run
+# The views that the own checks wrote are timed without the sign-off
+# command's files and compared with the run that has just ended.
+	$(call signoff_part,views,$(call signoff_step,$(SIGNOFF_STEPS),handoff-timing,\
+		$(SIGNOFF_MAKE) $(LAYOUT_SETTLED) handoff-timing SIGNOFF_TOP_OUT=$(SIGNOFF_OUT)/dlc_top))
 
 # bad input
 # The summary must fail a level whose run ended in SIGNOFF OPEN with exit 0.

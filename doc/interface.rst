@@ -259,7 +259,10 @@ Retraining handshake, four phases:
    then raises ``phyN_train_done``. It sends nothing while ``phyN_train_req``
    is high.
 3. The block lowers ``phyN_train_req`` after it has discarded its capture
-   FIFO.
+   FIFO, no earlier than nine ``clk_mc`` cycles (6.0 ns) after
+   ``phyN_train_done`` rose. Only a reset of the channel or the training
+   time-out lowers it sooner. The nine cycles are derived in *Gurnard-DLC
+   specification*, section Retry rules.
 4. The PHY lowers ``phyN_train_done`` after ``phyN_train_req`` has fallen.
    The block issues nothing and raises no new request until it has seen
    ``phyN_train_done`` low.

@@ -92,7 +92,7 @@ ci:
 	exit $$failed
 
 .PHONY: ci-rtl ci-layout ci-measure
-ci-rtl: tables refmodel codec lint reset-check signoff-function
+ci-rtl: tables refmodel codec lint bench bench-bad-copies reset-check signoff-function
 
 # REFERENCE MODEL
 refmodel:
@@ -155,6 +155,10 @@ $(LINT)/passed: $(LINT)/inputs.sha
 # TESTBENCH
 BENCH := build/bench
 
+# The project's own runs of the bench add checkers bound into the RTL. The
+# sign-off bench leaves them out, since it must not reach inside the design.
+BENCH_CHECKERS := tb/dlc_tx_fifo_check.sv
+
 # The kit's SRAM model ORs each write into the old word. The bench uses a
 # copy made at build time with a plain write, and the kit's own model of the
 # clock gate cell.
@@ -174,11 +178,11 @@ ci: $(KIT_MODELS)/fakeram_256x128.v
 bench: $(BENCH)/passed
 
 $(BENCH)/inputs.sha: $(KIT_MODELS)/fakeram_256x128.v FORCE
-	$(call stamp,$(BENCH_MODELS) $(TOP_FILES) $(BENCH_FILES) tools/tools.mk,$(SIM_VERSION) $(BENCH_PERIOD))
+	$(call stamp,$(BENCH_MODELS) $(TOP_FILES) $(BENCH_FILES) $(BENCH_CHECKERS) tools/tools.mk,$(SIM_VERSION) $(BENCH_PERIOD))
 
 $(BENCH)/$(BENCH_TOP): $(BENCH)/inputs.sha $(KIT_MODELS)/fakeram_256x128.v
 	rm -rf $(BENCH)/build
-	$(call bench_build,$(BENCH_TOP),$(BENCH)/build,$(BENCH_MODELS) $(TOP_FILES) $(BENCH_FILES),$(BENCH_INCLUDES)) > $(BENCH)/build.log 2>&1
+	$(call bench_build,$(BENCH_TOP),$(BENCH)/build,$(BENCH_MODELS) $(TOP_FILES) $(BENCH_FILES) $(BENCH_CHECKERS),$(BENCH_INCLUDES)) > $(BENCH)/build.log 2>&1
 	cp $(BENCH)/build/$(BENCH_TOP) $@
 
 # Each entry of the bench's plusargs is one run. A run passes when its last
@@ -190,9 +194,49 @@ $(BENCH)/passed: $(BENCH)/$(BENCH_TOP)
 		name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
 		echo "run $$name"; \
 		$(BENCH)/$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD) > "$(BENCH)/$$name.log" 2>&1 || true; \
-		if ! grep -v '^- ' "$(BENCH)/$$name.log" | tail -n 1 | grep -qx 'BENCH PASS'; then exit 1; fi; \
-		if grep -q 'BENCH FAIL\|%Error' "$(BENCH)/$$name.log"; then exit 1; fi; \
+		if ! grep -v '^- ' "$(BENCH)/$$name.log" | tail -n 1 | grep -qx 'BENCH PASS' || \
+			grep -q 'BENCH FAIL\|%Error' "$(BENCH)/$$name.log"; then \
+			grep -m 5 'BENCH FAIL\|%Error' "$(BENCH)/$$name.log"; echo "run $$name failed"; exit 1; \
+		fi; \
 	done
+	touch $@
+
+# BAD COPIES
+# Two checks of the bench are run on copies of the RTL that they must fail:
+# flush: the transmit FIFO reports its flush done without the pointer
+# compare, which only the FIFO's bound checker sees. The sign-off's mutant
+# runs leave bound checkers out, so this mutant of its draw is run here.
+# settle: the retry controller discards the capture without its six settle
+# cycles, which the PHY model's bound on the fall of phy_train_req sees.
+# Each copy runs the retrain run, whose late bursts meet the flush.
+BAD_COPIES := build/bench_bad
+BAD_COPY_NAMES := flush settle
+BAD_COPY_RUN := +test=retrain
+BAD_FILE_flush := rtl/dlc_tx_fifo.sv
+BAD_EDIT_flush := s/assign flush_done = done_mc \&\& write_gray == read_gray_mc;/assign flush_done = done_mc \&\& 1'b1;/
+BAD_MESSAGE_flush := flush_done high before the read side has taken or dropped every entry
+BAD_FILE_settle := rtl/dlc_retry_ctrl.sv
+BAD_EDIT_settle := s/state_next = S_SETTLE;/state_next = S_DISCARD;/
+BAD_MESSAGE_settle := after phy_train_done rose, sooner than 9 clk_mc cycles
+
+.PHONY: bench-bad-copies
+bench-bad-copies: $(foreach name,$(BAD_COPY_NAMES),$(BAD_COPIES)/$(name)/passed)
+
+$(BAD_COPIES)/%/inputs.sha: $(KIT_MODELS)/fakeram_256x128.v FORCE
+	$(call stamp,$(BENCH_MODELS) $(TOP_FILES) $(BENCH_FILES) $(BENCH_CHECKERS) tools/tools.mk Makefile,$(SIM_VERSION) $(BENCH_PERIOD) $*)
+
+# The copy must differ from the RTL, the run must print the check's message
+# and must not end in BENCH PASS.
+$(BAD_COPIES)/%/passed: $(BAD_COPIES)/%/inputs.sha
+	rm -rf $(@D)/build $(@D)/rtl && mkdir -p $(@D)/rtl
+	sed "$(BAD_EDIT_$*)" $(BAD_FILE_$*) > $(@D)/rtl/$(notdir $(BAD_FILE_$*))
+	! cmp -s $(BAD_FILE_$*) $(@D)/rtl/$(notdir $(BAD_FILE_$*))
+	$(call bench_build,$(BENCH_TOP),$(@D)/build,$(BENCH_MODELS) \
+		$(patsubst $(BAD_FILE_$*),$(@D)/rtl/$(notdir $(BAD_FILE_$*)),$(TOP_FILES)) \
+		$(BENCH_FILES) $(BENCH_CHECKERS),$(BENCH_INCLUDES)) > $(@D)/build.log 2>&1
+	$(@D)/build/$(BENCH_TOP) $(BAD_COPY_RUN) +period_ns=$(BENCH_PERIOD) > $(@D)/run.log 2>&1 || true
+	grep -m 3 '$(BAD_MESSAGE_$*)' $(@D)/run.log
+	! grep -v '^- ' $(@D)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
 	touch $@
 
 # SYNTHESIS

@@ -313,6 +313,37 @@ Retry rules
    failed. ``rst_n`` clears the failed state. Reads outstanding at ``rst_n``
    get no response, since the scheduler is reset with the block.
 
+The six-cycle wait of rule 4 is margin in a simulation without delays. The
+returned stop already orders the discard after the last capture write,
+because the last write pointer has reached ``clk_mc`` when the stop that
+followed it comes back. On a chip the write pointer's Gray bits and the
+returned stop cross by separate two-flop synchronizers, and each of them can
+resolve a cycle later than in simulation. Six cycles cover that with margin,
+so the wait stays and its effect at the ports is checked.
+
+With the wait, ``phy_train_req`` falls no earlier than nine ``clk_mc``
+cycles (6.0 ns) after ``phy_train_done`` rises. The count starts at the
+first edge that samples the rise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - second stage of the ``train_done`` synchronizer
+     - 1
+   * - controller sees ``train_done`` and the returned stop
+     - 1
+   * - settle wait
+     - 6
+   * - discard, after which the request register falls
+     - 1
+   * - total
+     - 9
+
+A returned stop that arrives after ``train_done`` only adds to this. A reset
+of the channel or the training time-out can lower the request sooner.
+
 The time-out counts ``clk_mc`` cycles while the oldest unverified entry is
 issued, restarts when that entry changes, and fires when the count reaches
 ``TIMEOUT``. Verified reads waiting for delivery are not timed (DR11). A
@@ -353,6 +384,15 @@ Crossing FIFOs and resets
 A reset of either side of ``dlc_tx_fifo`` or ``dlc_rx_capture`` resets both
 sides, the far side through a synchronized copy, and each side leaves reset
 only after both synchronized resets have ended (DR6).
+
+A flush of ``dlc_tx_fifo`` is a four-phase handshake in ``clk_mc``. The
+controller raises ``flush`` and holds it until ``flush_done`` rises, and
+raises it again only after ``flush_done`` has fallen. The read side drops
+every entry that it sees while the synchronized flush is high.
+``flush_done`` may be high only while the read side has taken or dropped
+every entry written before that cycle. This includes the burst that the
+coder can still write one ``clk_mc`` cycle after the flush rises, because
+the flush clears the coder only at the next edge.
 
 Throughput and read latency
 ---------------------------

@@ -26,7 +26,7 @@ Runs
    * - ``test=retrain``
      - a status in the last ``rclk`` cycle before ``train_done`` (DR5), a
        stale ``train_done`` after short ``rst_n`` and ``prst_n`` pulses, the
-       answer time-out
+       answer time-out, bursts written just after a transmit flush rises
    * - ``test=linkfail``
      - the retry limit, the training time-out in phases 2 and 4, requests in
        the link-failed state, a ``pclk`` and an ``rclk`` reset in that state,
@@ -150,10 +150,91 @@ fails at the retraining after ``rst_n``, because the request rises again
 while the PHY model still holds ``train_done`` high. The model lowers it
 6 ns after the request falls. With the rise check taken out of a copy of
 the bench, the ring run, whose PHY model lowers ``train_done`` within
-0.9 ns, fails on the fall check instead. The bench still sets no lower bound on the time from
-``train_done`` to the fall of the request, so the six-cycle wait stays a
-miss. On the real RTL every run passes, and so do the partition's lock,
-design and bench checks.
+0.9 ns, fails on the fall check instead. On the real RTL every run passes,
+and so do the partition's lock, design and bench checks.
+
+The PHY model now also bounds the fall from below. Once ``train_done`` has
+risen, the request must stay high for nine ``clk_mc`` cycles, as
+*Gurnard-DLC interface* gives under the retraining handshake, with the
+exceptions of the fall check. We ran the bound on two copies of the RTL
+and on the design itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - result of the twelve runs
+   * - ``S_REQUEST`` goes straight to ``S_DISCARD``
+     - each fails at the retraining after ``rst_n``, request down 2.347 ns
+       (3.5 cycles) after ``train_done``
+   * - ``SETTLE_CYCLES`` at 5
+     - each fails there, request down 5.682 ns (8.5 cycles) after
+       ``train_done``
+   * - real RTL
+     - each passes; 942 falls checked, the shortest 9.001 cycles after
+       ``train_done``
+   * - synthesized and final netlists
+     - each passes at both levels, from the four start states of the
+       sign-off's netlist simulation
+
+Both copies fail all twelve runs of the sign-off's bench check at the top.
+
+With the bound in the bench, the top's mutant run (``--only mutants``,
+default seed, the same 51 mutants that an unchanged copy drew) caught 30 of
+the 30 mutants over all modules (one more was proved equivalent) and 19 of
+the 20 in control logic. The survivor is still the ``flush_done`` compare
+(mutant 93). The partition's mutant run caught 30 of 30 and 20 of 20, four
+of them by hanging. There the ``S_SETTLE`` term of ``train_req`` held at 0
+(mutant 95) now fails the first run on the new bound, 1.680 ns after
+``train_done``. Coverage did not move: 842 of 844 lines and 337 of 338
+branches at the top, 645 of 647 lines and 234 of 235 branches at the
+partition.
+
+Flush done
+----------
+
+The specification (section Crossing FIFOs and resets) lets ``flush_done``
+be high only while the read side has taken or dropped every entry written
+before that cycle. After a failure the coder can still write one burst into
+the transmit FIFO, one ``clk_mc`` cycle after the flush rises, because the
+flush clears the coder only at the next edge. With the FIFO's pointer
+compare held true, ``flush_done`` can then rise up to one ``pclk`` cycle
+before that burst has been dropped. Nothing differs at the ports. The read
+side is still in its flush when the late pointer arrives, since its flush
+ends only after the done has crossed into ``clk_mc`` and the falling flush
+has crossed back, so the late burst is dropped anyway and the request
+merely rises one or two ``clk_mc`` cycles sooner.
+
+The rule is therefore checked inside the block. ``tb/dlc_tx_fifo_check.sv``
+is bound into every ``dlc_tx_fifo`` and compares the write and read
+pointers while ``flush_done`` is high, on the edges of both clocks, since
+the early done lasts less than a ``pclk`` cycle. It stays quiet until
+``rst_mc`` has been high for eight cycles and while either side is in
+reset. The retrain run lands the late burst in an empty FIFO: on each
+channel a lone read is dropped and times out while a second read reaches
+the coder at offsets around the time-out, ten passes of five offsets.
+
+The sign-off's bench may not reach inside the design, and its design check
+fails a ``bind`` (``bench/inside``). Its mutant runs build the bench on a
+flattened netlist of the RTL without assertions, in which no
+``dlc_tx_fifo`` is left to bind to. The checker is therefore part of the
+project's own runs of the bench (``make bench``, ``BENCH_CHECKERS`` in the
+Makefile), which hold all four instances of the FIFO, and the late-burst
+pass is part of both benches. Three runs show it working:
+
+* ``make bench-bad-copies`` builds the bench on a copy of the RTL with the
+  compare held true. Its retrain run fails on the checker
+  (``a_flush_done_p`` in ``u_channel3.u_tx_fifo`` at 5,759.5 ns), and the
+  target fails when it does not.
+* The top's sign-off configuration plants the same change as a fault
+  (``[[fault]] flush_done_compare``, ``tests/faults/flush_done_compare.patch``)
+  and requires ``make bench`` to fail on it with the checker's message. A
+  faults run (``--only faults``) passed.
+* On the real RTL all twelve runs of ``make bench`` pass with the checker in.
+
+A top mutant run on a copy that had the checker in its bench compiled it,
+bound nothing and left mutant 93 a survivor, as the sign-off's mutant runs
+still do (see Known misses).
 
 Netlist simulation
 ------------------
@@ -189,28 +270,34 @@ sequence of its own, then zeros. From the chain's length on, every bit at
 ``scan_out`` must equal the bit applied that many cycles earlier, inverted
 when the chain inverts, and an X counts as a miss.
 
-.. list-table::
+.. list-table:: Scan shift of the final netlists, run S3
    :header-rows: 1
 
    * - level
      - chains
+     - flops
      - lengths
      - result
    * - ``dlc_channel``, routed
      - 8
-     - 2246 or 2245 (chains 0 to 5, ``clk_mc``), 2347 (``rclk``), 644 (``pclk``)
+     - 16,465
+     - 2,246 or 2,245 (chains 0 to 5, ``clk_mc``), 2,347 (``rclk``), 644
+       (``pclk``)
      - pass
    * - ``dlc_top``, routed, with the partition in its four instances
-     - 36
-     - the partition's in each ``u_channelN``, 7393, 7394 and 7393 (``clk_mc``),
-       532 (``clk_cfg``)
+     - 43
+     - 22,712 of its own
+     - the partition's in each ``u_channelN`` (chains 8N to 8N+7), 2,218 each
+       (chains 32 to 41, ``clk_mc``), 532 (chain 42, ``clk_cfg``)
      - pass
 
-No link holds an inverter, so every chain inverts exactly when its length is
-odd. A copy of the partition with the SI of two neighbouring flops of chain 3
-swapped fails the reading (one flop on no chain, 2245 flops against 2246)
-and the shift (chain 3 alone, 5,946 of 7,142 bits wrong). A like swap in
-chain 34 of the top fails the reading; the shift of that copy is not run.
+The longest chain holds 2,347 flops, so a load takes 9,388 shift cycles of
+4 ns at both levels. No link holds an inverter, so every chain inverts
+exactly when its length is odd. A copy of the partition with the SI of two
+neighbouring flops of chain 3 swapped fails the reading (one flop on no
+chain, 2,245 flops against 2,246) and the shift (chain 3 alone, 5,946 of
+7,142 bits wrong). A like swap in chain 42 of the top fails the reading
+(531 flops against 532); the shift of that copy is not run.
 
 The kit models its RVT cells only, so the LVT and SLVT cells run as copies.
 Each flop output gets 20 ps so that no result depends on the order of events
@@ -264,22 +351,17 @@ Known misses
 * Counter saturation at ``0xFFFF`` is not tested, since it takes 65,535
   events. The fastest counter, ``LOST_WRITES`` in the link-failed state,
   would need about 44 us of simulation.
-* The early ``flush_done`` of the transmit FIFO (its pointer compare held
-  true) is a mutant that no run catches, and we find no way to observe it.
-  After a failure the coder can still write one burst into the FIFO, one
-  ``clk_mc`` cycle after the flush rises, because the flush clears the coder
-  only at the next edge. Its write pointer therefore reaches ``pclk`` at most
-  one ``pclk`` edge after the flush does. With the compare held true,
-  ``flush_done`` can rise one ``pclk`` cycle early and ``phy_train_req`` one
-  or two ``clk_mc`` cycles early. The read side is still in its flush when
-  that pointer arrives, because its flush ends only after the done has
-  crossed into ``clk_mc`` and the falling flush has crossed back, so the late
-  entry is dropped anyway. The PHY sees the same words and commands, and the
-  interface sets no bound that the earlier request breaks. This is an
-  argument, not a proof.
-* Removing the six-cycle wait before the capture discard is not caught. The
-  returned stop of the capture already orders the discard after the last
-  write, so the wait is margin only.
+* The sign-off's mutant check still counts the early ``flush_done`` (mutant
+  93 of the top's draw) as a survivor, since its runs leave bound checkers
+  out (section Flush done). The project's own bench catches it. The item
+  stands in ``signoff/pending`` as a row of the sign-off command's.
+* The nine-cycle bound pins the length of the settle wait, not its purpose.
+  A simulation without delays never resolves a synchronizer late, so no run
+  shows that six cycles are enough on a chip.
+* The training time-out is excused from both fall checks only while the PHY
+  model never raises ``train_done``. No run times a training out within nine
+  cycles of ``train_done`` rising, so such a fall is neither produced nor
+  judged.
 * A wrong symbol on the DBI pin at UI 8 that moves level 1 to 2 changes only
   the unused ``info[16]`` and is not reported. Data and flags stay correct.
 * From a random start state, the assertion on the response FIFO's

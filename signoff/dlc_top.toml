@@ -117,3 +117,13 @@ reason = "every access to the register block completes with OKAY, as the interfa
 what = "unread_input"
 names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wstrb", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "accesses are whole 32-bit words without byte strobes, and no register is wider than 20 bits, as the interface gives"
+
+# FAULTS
+# The mutant runs leave bound checkers out, and the early flush_done of the
+# transmit FIFO shows nowhere else, so the project's bench, which binds the
+# FIFO's checker, must catch that mutant.
+[[fault]]
+name = "flush_done_compare"
+patch = "tests/faults/flush_done_compare.patch"
+command = "make bench"
+says = "flush_done high before the read side has taken or dropped every entry"

@@ -278,10 +278,11 @@ load of the top took 7,393 shift cycles against the partition's 2,347.
      - 32 to 41 ``clk_mc``, 42 ``clk_cfg``
 
 At the top, bits ``8N`` to ``8N+7`` carry the chains of channel N, each as
-long as in the partition. The lengths below are from the stitch reports of
-layout L2 (partition) and run T3 (top).
+long as in the partition. The lengths below are from the chain reading of
+the final netlists in run S3, which equals the stitch reports of layouts L3
+(partition) and L4 (top).
 
-.. list-table::
+.. list-table:: Chain lengths, run S3
    :header-rows: 1
 
    * - level

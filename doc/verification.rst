@@ -82,56 +82,47 @@ Coverage
 --------
 
 The sign-off coverage check runs all twelve runs at the top, which holds
-every module, and counts the instances of a module as one. The figures
-below are from run V1 (``signoff run --only coverage`` on commit 5108e81).
-The partition's whole run R2, which counts the partition's modules alone,
-measured 99.7% of lines and 98.7% of branches.
+every module, and counts the instances of a module as one. At the
+partition it counts the partition's own modules alone. The figures below
+are from the whole runs of make signoff S3 (commit 92e7807).
 
-.. list-table::
+.. list-table:: Coverage, run S3
    :header-rows: 1
 
-   * - measure
-     - covered
-     - counted
-     - result
+   * - level
+     - lines covered of counted
+     - branches covered of counted
      - bar
-   * - lines
-     - 842
-     - 844
-     - 99.8 %
-     - 90 %
-   * - branches
-     - 337
-     - 338
-     - 99.7 %
-     - 90 %
+   * - ``dlc_top``
+     - 842 of 844 (99.8%)
+     - 337 of 338 (99.7%)
+     - 90%
+   * - ``dlc_channel``
+     - 645 of 647 (99.7%)
+     - 234 of 235 (99.6%)
+     - 90%
 
-A first coverage run, with the eleven runs from before the ring run and
-the additions to the link-failed, stall and register runs, gave 99.3 % of
-lines and 97.9 % of branches. The line and branch still open are the
-saturation of the channel counters in ``dlc_retry_ctrl`` (see below).
+The line and branch still open at both levels are the saturation of the
+channel counters in ``dlc_retry_ctrl`` (see Known misses). A first coverage
+run, with the eleven runs from before the ring run, gave 99.3% of lines and
+97.9% of branches at the top.
 
-One branch is excluded in the sign-off configuration. The wait count of the
-gearbox never holds at four, because a head write outside a run that has
-waited four cycles starts in that cycle and clears the count, so the else
-arm of its compare cannot be reached.
-
-From the RTL freeze on, CI runs the coverage check at both levels with the
-function sign-off. Run F1 read the same figures at the top, and 99.7% of
-lines and 98.7% of branches at the partition, which counts its own modules
-alone. The whole runs of make signoff S2 read the same at the top, and at
-the partition, whose bench now holds the ring run too (commit c697e68),
-99.7% of lines (647 of 649) and 99.2% of branches (235 of 237). The
-partition's two open branches are the counter saturation in
-``dlc_retry_ctrl`` and the gearbox's else arm that the top's configuration
-excludes; the partition's configuration does not exclude it.
+One branch is excluded in both sign-off configurations. The wait count of
+the gearbox never holds at four, because a head write outside a run that
+has waited four cycles starts in that cycle and clears the count, so the
+else arm of its compare cannot be reached. Up to run S2 only the top's
+configuration excluded it, and the partition read 235 of 237 branches
+(99.2%).
 
 Mutants
 -------
 
-Run V1 (``--only mutants``) caught 30 of the 30 mutants drawn over all modules
-(one more was proved equivalent) and 19 of the 20 in control logic, against
-bars of 26 and 14. The window mutant that never marks entry 143 of channel 0
+The whole runs of make signoff S3 caught 30 of the 30 mutants drawn over
+all modules and 19 of the 20 in control logic at the top (one more was
+proved equivalent), and 30 of 30 and 20 of 20 at the partition, against
+bars of 26 and 14. The top's survivor is the ``flush_done`` compare, which
+the sign-off's mutant runs cannot reach (section Flush done). Run V1
+(``--only mutants``) first read the top's figures. The window mutant that never marks entry 143 of channel 0
 live is now caught. The stall run happens to reach it first, and the ring
 run alone catches it through the PHY model's order check. The one survivor
 is the ``flush_done`` compare below.

@@ -226,7 +226,7 @@ layout L2). With the last row in, the clock roots and the ``clk_cfg``
 alignment chain read 3.10% of static drop on VSS (run T2a). With only the
 last row removed, a hold buffer on the first row read 2.89% (run T4, layout
 L3). With both removed, the outer rails are VDD, fed at every strap, and
-runs T5a and S2 on layout L4 read 1.29% on VDD and 1.28% on VSS.
+runs T5a and S3 on layout L4 read 1.29% on VDD and 1.28% on VSS.
 
 Scan
 ----

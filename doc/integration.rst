@@ -12,8 +12,8 @@ at 1.5 GHz and ``clk_cfg`` at half that rate, and takes one ``pclk`` and one
 and supply drop*.
 
 The figures below are for the partition's layout L3 and the top's layout
-L4, as run S2 rebuilt them: ``make signoff`` in a fresh clone at commit
-faad4a4, which ended in SIGNOFF PASS at both levels. They come from S2's
+L4, as run S3 rebuilt them: ``make signoff`` in a fresh clone at commit
+92e7807, which ended in SIGNOFF PASS at both levels. They come from S3's
 whole sign-off runs, from its measurements and from the layout itself.
 Each table names its run.
 
@@ -36,14 +36,14 @@ Outlines
      - 74,045
      - 67.3%
      - M2 to M6
-     - S2
+     - S3
    * - ``dlc_top``
      - 803.52 x 240.84
      - rows over 803.52 x 240.30, the die less one row at its north and south edges
      - 90,283
      - 18.3% of the core less the macros and halos
      - M2 to M7
-     - S2
+     - S3
 
 M1 holds only the rails. The top uses every layer up to M7 across the whole
 die, the partitions included, so the chip can route over the block on M8
@@ -198,7 +198,7 @@ registers up with the top's ``clk_mc`` registers, the layout puts a chain of
 (17 on L3, where they left the mean arrivals 6.3 ps apart at the clock tree
 stage, slow corner). A phase error between the two clocks at the ports
 comes out of the margins of the crossing paths below. Going by the hold
-margins at FF in run S2, ``clk_cfg`` may reach its port at most 23 ps after
+margins at FF in run S3, ``clk_cfg`` may reach its port at most 23 ps after
 ``clk_mc`` and at most 38 ps before it.
 
 ``tclk_out[N]`` is ``pclk[N]`` taken from the root of the partition's
@@ -216,51 +216,51 @@ tree, which sets the window after ``tclk_out`` given in the next section.
    * - ``clk_mc`` insertion from the port, latest sink
      - 427.5 ps
      - 285.7 ps
-     - S2
+     - S3
    * - ``clk_mc`` mean arrival at the top's own sinks
      - 386.7 ps
      - 255.5 ps
-     - S2
+     - S3
    * - ``clk_mc`` mean arrival in the partitions
      - 370.6 to 387.1 ps
      - 244.2 to 259.5 ps
-     - S2
+     - S3
    * - ``clk_mc`` skew across the block
      - 71.5 ps
      - 56.1 ps
-     - S2
+     - S3
    * - ``clk_mc`` top trunk to ``u_channelN/clk_mc``
      - 163.7 to 179.8 ps
      - 113.0 to 128.2 ps
-     - S2
+     - S3
    * - ``rclk`` insertion from the port, latest sink
      - 134.6 ps
      - 92.1 ps
-     - S2
+     - S3
    * - reference arrival of the core port budgets, ``clk_mc`` / ``clk_cfg``
      - 359.9 / 401.3 ps
      - 239.4 / 257.9 ps
-     - S2
+     - S3
    * - ``tclk_out[N]`` at its pin after ``pclk[N]`` at its port
      - 70.8 to 71.1 ps
      - 44.1 to 44.3 ps
-     - S2
+     - S3
    * - worst setup, ``clk_cfg`` to ``clk_mc``
      - +145.9 ps
      -
-     - S2
+     - S3
    * - worst setup, ``clk_mc`` to ``clk_cfg``
      - +325.4 ps
      -
-     - S2
+     - S3
    * - worst hold, ``clk_cfg`` to ``clk_mc``
      -
      - +38.1 ps
-     - S2
+     - S3
    * - worst hold, ``clk_mc`` to ``clk_cfg``
      -
      - +23.7 ps
-     - S2
+     - S3
 
 PHY timing at the pins
 ----------------------
@@ -282,7 +282,7 @@ its write data, since any mismatch comes out of the margins below.
 ``phyN_train_req`` and ``phyN_train_done`` are levels of the retraining
 handshake and are not timed against a clock.
 
-.. list-table:: Margins at the PHY pins, run S2
+.. list-table:: Margins at the PHY pins, run S3
    :header-rows: 1
 
    * - ports
@@ -306,13 +306,13 @@ handshake and are not timed against a clock.
      - +29.1 ps (``tx_cmd_addr``)
      - +15.1 ps (``tx_cmd_addr``)
 
-In run S2 the transmit pins therefore changed between 123 and 293 ps after
+In run S3 the transmit pins therefore changed between 123 and 293 ps after
 ``tclk_out[N]``, the earliest at FF and the latest at SS.
 
 The partition is signed off alone against the budgets below, at its own
-pins. Its margins on layout L3 are from run S2 (equal to those of R5).
+pins. Its margins on layout L3 are from run S3 (equal to those of R5).
 
-.. list-table:: Margins at the partition's PHY pins, run S2
+.. list-table:: Margins at the partition's PHY pins, run S3
    :header-rows: 1
 
    * - ports
@@ -337,7 +337,7 @@ pins. Its margins on layout L3 are from run S2 (equal to those of R5).
      - +6.4 ps (``tx_cmd_addr``)
 
 The transmit hold of +3.1 ps at FF (``phy_tx_data[256]``) is the
-partition's worst hold in S2.
+partition's worst hold in S3.
 
 Resets
 ------
@@ -414,7 +414,7 @@ must synchronize it. ``phyN_train_done`` enters a two-flop synchronizer in
 ``clk_mc``, so the PHY should drive it from a flop, since a glitch would be
 taken as a phase. The top bounds ``phyN_train_req`` at 580 ps from the
 partition's clock pin, its clock tree included, and ``phyN_train_done`` at
-300 ps from the port to the first stage. S2 met them by +88.5 and
+300 ps from the port to the first stage. S3 met them by +88.5 and
 +293.8 ps at SS.
 
 Each wait on ``phyN_train_done`` (low before phase 1, high in phase 2, low
@@ -461,11 +461,11 @@ longest (*Gurnard-DLC floorplan*, section Scan).
 The shift is timed with every clock port at 4 ns, 120 ps of setup
 uncertainty and ``scan_en`` high, and the scan ports get a quarter of the
 period (1000 ps) at each end. The scan shift check on the final netlists of
-run S2 shifted all 43 chains from X with all clock ports on
+run S3 shifted all 43 chains from X with all clock ports on
 one 4 ns clock. The longest chain is a partition's ``rclk`` chain of 2,347
 flops, which takes 9.4 us to load at that rate. In the partition's run in
-S2 the shift mode met setup by +83.3 ps (SS) and hold by +3.1 ps (FF). For
-the top, S2 with its eleven own chains met setup by +88.5 ps (SS) and hold
+S3 the shift mode met setup by +83.3 ps (SS) and hold by +3.1 ps (FF). For
+the top, S3 with its eleven own chains met setup by +88.5 ps (SS) and hold
 by +8.0 ps (FF) in the shift mode, both on paths that the shift mode shares
 with the functional one (``phyN_train_req``, and a scan link between two
 ``u_regs`` flops). The scan ports had +2,517.2 ps (``scan_in``) and
@@ -527,7 +527,7 @@ capturing registers must be clocked at that arrival (the reference row in
 the clock table). A load above 5 fF or a weaker driver than ``BUFx4`` at a
 port needs a buffer next to the block's pin, within the chip's budget.
 
-.. list-table:: Worst margins at the core ports, run S2
+.. list-table:: Worst margins at the core ports, run S3
    :header-rows: 1
 
    * - ports
@@ -563,12 +563,12 @@ derate. The worst figures of each level are:
    * - ``dlc_channel``
      - +20.6 ps
      - +3.1 ps, at ``phy_tx_data[256]``
-     - S2
+     - S3
    * - ``dlc_top``
      - +19.7 ps, from ``u_channel0/req_ready`` to ``u_port0.head_wdata[129]``
      - +8.0 ps, the scan link from ``u_regs.cfg_rdata[16]`` to
        ``u_regs.ctl_train_timeout[31]``
-     - S2
+     - S3
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -661,9 +661,8 @@ session's worst setup and hold slack is compared with the slack lines of
 over all ends, over the paths from the input ports and over the paths to
 the output ports. The target writes
 ``build/handoff_work/timing/comparison.txt`` and fails on a missing session,
-an unreadable line or figure, or a difference beyond its tolerance. Against
-the sign-off run of the layout of release 1.0 (``--only slack``, with the
-worst setup and hold of S2) it gave:
+an unreadable line or figure, or a difference beyond its tolerance. Run S3
+ran it at its end, against its own sign-off run of the top, and it gave:
 
 .. list-table:: Worst slack over all ends, hand-off session and sign-off
    :header-rows: 1
@@ -684,10 +683,11 @@ worst setup and hold of S2) it gave:
      - +319.569 / +319.642 ps
      - +7.821 / +7.958 ps
 
-Over all ends the sessions agree within 0.69 ps. With the sign-off run's
-own SPEF in place of ``dlc_top.spef``, the same sessions gave the sign-off
-figures exactly (func at SS, +19.694 ps of setup and +23.210 ps of hold), so
-the whole gap comes from the parasitics. ``dlc_top.spef`` is the flow's
+Over all ends the sessions agree within 0.69 ps. Against the sign-off run
+of the layout of release 1.0 (``--only slack``), with that run's own SPEF in
+place of ``dlc_top.spef``, the same sessions gave the sign-off figures
+exactly (func at SS, +19.694 ps of setup and +23.210 ps of hold), so the
+whole gap comes from the parasitics. ``dlc_top.spef`` is the flow's
 extraction, which holds 138.3 pF of wire capacitance where the sign-off
 command's own extraction holds 127.1 pF, 8.8% more, with 1.4% less
 resistance. The tolerance over all ends is 2 ps, about three times the
@@ -720,14 +720,14 @@ The SRAM has only a typical model, for timing and power alike. These figures
 rest on it and are estimates:
 
 * Slack on every path that starts or ends at an SRAM, at SS and FF, where a
-  10% derate stands in for the missing corners. In S2 the thinnest are
+  10% derate stands in for the missing corners. In S3 the thinnest are
   +67.1 ps of setup at SS (into ``u_port3.u_replay_hi.u_ram/addr_in[7]``)
   and +9.6 ps of hold at FF (into ``u_port2.u_reorder_lo.u_ram/wd_in[90]``).
-  The top's worst setup and hold in S2 touch no SRAM, and neither does the
-  flat worst hold of S2's measurements (+7.8 ps at FF, ``clk_cfg`` into the
+  The top's worst setup and hold in S3 touch no SRAM, and neither does the
+  flat worst hold of S3's measurements (+7.8 ps at FF, ``clk_cfg`` into the
   register block).
-* The SRAMs' clock pin loads in the ``clk_mc`` insertion and skew (S2).
+* The SRAMs' clock pin loads in the ``clk_mc`` insertion and skew (S3).
 * The power of each SRAM, the top's total power and the top's static drop
-  (S2), given in *Gurnard-DLC power and supply drop*.
+  (S3), given in *Gurnard-DLC power and supply drop*.
 
-The partition holds no SRAM, so its figures (S2) do not rest on the model.
+The partition holds no SRAM, so its figures (S3) do not rest on the model.

@@ -86,16 +86,17 @@ the real report runs.
 Results on layout L4
 --------------------
 
-The figures below are from the own checks of make signoff run S2, which
-rebuilt both levels from a fresh clone at commit faad4a4 (partition L3, top
-L4), and met every limit. Its final DEFs equal those of CI run C8 at the
-same commit byte for byte, and every figure below equals that of run S1 at
-commit 5787bb3, whose final netlists equalled L3's and L4's. S2's flat
-timing also reports the crossings between ``clk_mc`` and ``clk_cfg``, which
-run M5 first read on the same layouts, with the same figures. Run M3 on
-layout L3 (CI run C4) and M2 on L2 met every limit as well. Run M1 on layout
-L1 differed mainly in flat timing, where the partition's crossing bound
-still took the scan port into one first stage's SI pin.
+The figures below are from the own checks of make signoff run S3, which
+rebuilt both levels from a fresh clone at commit 92e7807 (partition L3, top
+L4), and met every limit. Every figure below equals that of run S2 at commit
+faad4a4, whose final DEFs equal those of CI run C8 byte for byte, and that
+of run S1 at commit 5787bb3, whose final netlists equalled L3's and L4's.
+S3's flat timing also reports the crossings between ``clk_mc`` and
+``clk_cfg``, which run M5 first read on the same layouts, with the same
+figures. Run M3 on layout L3 (CI run C4) and M2 on L2 met every limit as
+well. Run M1 on layout L1 differed mainly in flat timing, where the
+partition's crossing bound still took the scan port into one first stage's
+SI pin.
 
 .. list-table::
    :header-rows: 1

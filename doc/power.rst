@@ -8,8 +8,9 @@ which eight (the replay pairs) are written on every accepted write and eight
 (the reorder pairs) only when responses back up.
 
 
-The power figures are those of the sign-off power check in run S2, ``make
-signoff`` at commit faad4a4 (partition layout L3, top layout L4). The check
+The power figures are those of the sign-off power check in run S3, ``make
+signoff`` in a fresh clone at commit 92e7807 (partition layout L3, top
+layout L4), which ended in SIGNOFF PASS at both levels. The check
 runs the testbench's workload (``test=workload``), with write, read and
 mixed phases on all four channels at full rate, on the final netlist with
 extracted wires, in the functional mode at the typical corner (TT) and with
@@ -26,8 +27,8 @@ Power by level
    :header-rows: 1
 
    * - figure (mW)
-     - ``dlc_channel``, S2
-     - ``dlc_top``, S2, without the partitions
+     - ``dlc_channel``, S3
+     - ``dlc_top``, S3, without the partitions
    * - total
      - 31.77
      - 119.26
@@ -65,7 +66,7 @@ rows also leave out the 56.0 mW that the sign-off adds for the SRAMs
 but the clock network, sequential and combinational rows holds the SRAMs'
 Liberty power, so those rows are estimates.
 
-The block's 246.32 mW on the workload (S2) is made up as follows:
+The block's 246.32 mW on the workload (S3) is made up as follows:
 
 * 52.53 mW for the top's own cells (clock network, sequential and
   combinational).
@@ -83,11 +84,11 @@ SRAMs
 -----
 
 Each SRAM's clock is gated on its chip enable. The per-instance report of
-the power check in S2 gives the SRAMs below, against the specification's
+the power check in S3 gives the SRAMs below, against the specification's
 3.5 mW a macro. They rest on the SRAM's typical-only model and are
 estimates. T4 on layout L3 gave the same figures to within 0.005 mW.
 
-.. list-table:: SRAM power on the workload, TT, run S2 (estimates)
+.. list-table:: SRAM power on the workload, TT, run S3 (estimates)
    :header-rows: 1
 
    * - instance
@@ -205,7 +206,7 @@ is fed over its M6 supply pins (54 shapes for each net). The top is fed over
 its M7 straps, 75 for each net on layouts L3 and L4. The top's drop check
 draws each partition's 31.77 mW and each SRAM's power with the 3.5 mW
 that the sign-off adds (3.63 to 4.72 mW a macro) from the top's grid,
-besides the top's own cells: its script in run S2 lists 246.32 mW in all
+besides the top's own cells: its script in run S3 lists 246.32 mW in all
 for each net.
 
 .. list-table::
@@ -222,25 +223,25 @@ for each net.
      - 0.640% (4.48 mV)
      - ``clkbuf_1_0__f_clk_mc`` (122.094, 59.13)
      - 1%, met
-     - S2
+     - S3
    * - ``dlc_channel``
      - VSS
      - 0.668% (4.67 mV)
      - ``clkbuf_1_0__f_clk_mc`` (122.094, 59.4)
      - 1%, met
-     - S2
+     - S3
    * - ``dlc_top``
      - VDD
      - 1.29% (9.06 mV)
      - ``clkbuf_10_0__f_clk_mc`` (64.368, 150.39)
      - 2%, met
-     - S2
+     - S3
    * - ``dlc_top``
      - VSS
      - 1.28% (8.99 mV)
      - ``clkbuf_9_0__f_clk_mc`` (64.368, 167.94)
      - 2%, met
-     - S2
+     - S3
 
 The partition's worst point on both rails is the same ``clk_mc`` tree
 buffer. The top's worst points lie near the west SRAM pair, where rows end
@@ -251,7 +252,7 @@ first row still in, run T4 read 2.89% on VSS at a hold buffer on that row
 SRAM power above and are estimates. Run T5a on L4 gave the same figures as
 S2.
 
-.. list-table:: Drop against the specification, run S2
+.. list-table:: Drop against the specification, run S3
    :header-rows: 1
 
    * - rail

@@ -16,52 +16,85 @@ with 16 SRAMs of 256x128 at the top.
 Both levels are laid out to GDS: the partition as layout L3 (188.352 x 95.58
 um, its 2:1 outline at 68% of its routed cells) and the top as layout L4
 (803.52 x 240.84 um). The RTL is frozen at commit 7db325d (see
-`doc/spec.rst`, RTL freeze). Both levels are signed off from one run: `make
-signoff` run S2, in a fresh clone of commit faad4a4, rebuilt both layouts
-from synthesis to GDS and ended in SIGNOFF PASS at both levels, and every
-one of the project's own checks passed (`runs/s2_signoff.rst`).
-`signoff/pending` is empty. This is release 1.0, cut from commit faad4a4:
-in the same clone, `make release-check` ran `signoff run --release` at each
-level on S2's layouts (runs S2r), and both ended in SIGNOFF PASS with every
-figure equal to S2's record. The commits after faad4a4 add these runs'
-records and notes and make the sign-off targets remove an old summary when
-they start; they change no RTL, constraint or layout file. Nothing is open; the limits of what was
-judged stand in the rows below and in `runs/s2_signoff.rst` (DRC on a fifth
-of the windows in each run, the SRAM figures on its typical-only model, one
-control mutant survivor at the top). Figures below are from S2 unless
-a row names another run, and `runs/` holds the records.
+`doc/spec.rst`, RTL freeze).
+
+This is release 1.0.1, cut from commit 92e7807. Both levels are signed off
+from one run: `make signoff` run S3, in a fresh clone of that commit,
+rebuilt both layouts from synthesis to GDS, byte for byte those of release
+1.0, and ended in SIGNOFF PASS at both levels, and every one of the
+project's own checks passed (`runs/s3_signoff.rst`). The release bars (`make release-check`, runs S3r) passed at the partition
+with every recorded figure equal to the record. The top's release run did
+not end in this session: two starts beside the record runs were ended by
+the out-of-memory killer, and the third was stopped so that S3 could end
+in time. The top's release check of 1.0.1 is therefore still open; release
+1.0's (S2r) passed on the same layouts.
+The commits after 92e7807 add the runs' records and bring the notes to
+S3; they change no RTL, testbench, constraint, flow or layout file.
+
+Since release 1.0 (commit faad4a4):
+
+- The specification states when the transmit FIFO may report its flush
+  done, and a checker bound into every `dlc_tx_fifo` checks it in the
+  project's own runs of the testbench, whose retrain run now writes a burst
+  just after a flush rises. A copy of the RTL with the FIFO's pointer
+  compare held true, the top's surviving control mutant, fails on it
+  (`make bench-bad-copies`), and the top's sign-off configuration plants
+  the same change as a fault that the testbench must catch.
+- The PHY model bounds the fall of `phyN_train_req` from below, nine
+  `clk_mc` cycles after `phyN_train_done` rises, as the interface now
+  gives. A copy of the RTL without the six-cycle settle wait fails it, and
+  the specification says why the wait is margin in simulation.
+- The hand-off `dlc_top.sdc` reads in a plain STA session without any file
+  of the sign-off command, its port budgets counting from register clock
+  pins of the hand-off netlist. `make handoff-timing` reads the views back
+  and compares them with the top's sign-off run (`doc/integration.rst`).
+- The partition's sign-off configuration excludes the gearbox's
+  unreachable else arm, as the top's does, and the notes' tables name S3.
+
+Open: the sign-off command's mutant check still counts that FIFO mutant as
+a survivor at the top (19 of 20 control mutants), because its bench may
+not bind a checker into the design and its mutant runs leave assertions
+out; the item stands in `signoff/pending` as a limit of the command, and
+the project's testbench catches the mutant. The limits of what was judged
+stand in the rows below and in `runs/s3_signoff.rst` (DRC on a fifth of
+the windows in each run, the SRAM figures on its typical-only model).
+Figures below are from S3 unless a row names another run, and `runs/`
+holds the records.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | S2 | met in RTL simulation |
-| read latency without retry | at most 18 cycles | 9 | S2 | met in RTL simulation |
-| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 99.2% (partition) | S2 | met |
-| mutants caught | sign-off's bars | partition 30 of 30 and control 20 of 20; top 30 of 30 and control 19 of 20 | S2 | met; survivors listed in `doc/verification.rst` |
-| setup, both modes, all corners, partition / top | no negative slack | +20.6 / +19.7 ps | S2 | met; flat +11.0 ps `clk_mc` at SS (S2's measurements) |
-| hold, both modes, all corners, partition / top | no negative slack | +3.1 / +8.0 ps | S2 | met; flat +7.8 ps at FF (S2's measurements); the top's worst is a scan link in `u_regs`, and into an SRAM write-data pin +9.6 ps at FF (`doc/integration.rst`) |
-| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +23.1 ps SS, +149.3 ps FF, hold +81.1 ps SS, +3.1 ps FF | S2 | met (DR12) |
-| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +27.3 ps SS, +153.3 ps FF, hold +106.8 ps SS, +15.1 ps FF | S2 | met (DR12) |
-| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | setup +155.1 ps SS, +245.0 ps FF, hold +19.7 ps SS, +21.7 ps FF | S2 | met |
-| `clk_mc` insertion from the top port | at most 640 ps | 427.5 ps SS, 285.7 ps FF | S2 | met |
-| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 179.8 / 257.7 ps SS | S2 | met |
-| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 71.5 / 55.0 ps SS | S2 | met |
-| `rclk` insertion | at most 380 ps | 134.6 ps SS | S2 | met |
-| byte-group launch / capture spread | at most 60 ps | 8.7 / 10.9 ps | S2, skew report | met (`runs/skew_report.rst`) |
-| Gray pointer bus skew | at most 400 ps | 103.3 ps | S2, skew report | met |
-| SLVT share, partition / top | at most 32% | 11.9% / 10.9% routed | S2 | met |
-| partition utilization | 68% | 64.1% placed, 67.3% routed | S2 | met |
-| die area, partition / top | at most 18,200 / 194,000 um2 | 18,003 / 193,520 um2 | S2 | met (sign-off goals) |
+| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | S3 | met in RTL simulation |
+| read latency without retry | at most 18 cycles | 9 | S3 | met in RTL simulation |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 99.6% (partition) | S3 | met |
+| mutants caught | sign-off's bars | partition 30 of 30 and control 20 of 20; top 30 of 30 and control 19 of 20 | S3 | met; the top's survivor, the transmit FIFO's `flush_done` compare, is caught by the project's testbench (`doc/verification.rst`, Flush done) and stands open in `signoff/pending` as a limit of the sign-off command |
+| setup, both modes, all corners, partition / top | no negative slack | +20.6 / +19.7 ps | S3 | met; flat +11.0 ps `clk_mc` at SS (S3's measurements) |
+| hold, both modes, all corners, partition / top | no negative slack | +3.1 / +8.0 ps | S3 | met; flat +7.8 ps at FF (S3's measurements); the top's worst is a scan link in `u_regs`, and into an SRAM write-data pin +9.6 ps at FF (`doc/integration.rst`) |
+| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +23.1 ps SS, +149.3 ps FF, hold +81.1 ps SS, +3.1 ps FF | S3 | met (DR12) |
+| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +27.3 ps SS, +153.3 ps FF, hold +106.8 ps SS, +15.1 ps FF | S3 | met (DR12) |
+| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | setup +155.1 ps SS, +245.0 ps FF, hold +19.7 ps SS, +21.7 ps FF | S3 | met |
+| `clk_mc` insertion from the top port | at most 640 ps | 427.5 ps SS, 285.7 ps FF | S3 | met |
+| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 179.8 / 257.7 ps SS | S3 | met |
+| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 71.5 / 55.0 ps SS | S3 | met |
+| `rclk` insertion | at most 380 ps | 134.6 ps SS | S3 | met |
+| byte-group launch / capture spread | at most 60 ps | 8.7 / 10.9 ps | S3, skew report | met (`runs/skew_report.rst`) |
+| Gray pointer bus skew | at most 400 ps | 103.3 ps | S3, skew report | met |
+| SLVT share, partition / top | at most 32% | 11.9% / 10.9% routed | S3 | met |
+| partition utilization | 68% | 64.1% placed, 67.3% routed | S3 | met |
+| die area, partition / top | at most 18,200 / 194,000 um2 | 18,003 / 193,520 um2 | S3 | met (sign-off goals) |
 | channels between partitions | at most 12 um | 10 um | L4 | met |
-| partition cells | 66,000 planned | 63,846 synthesized | S2 | planned size corrected to 64,000 |
-| top's own cells | 26,000 planned | 49,278 synthesized | S2 | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
-| final netlists equal to RTL, scan held off | proved | proved at both levels | C8 (final DEFs equal to S2's) | met; S2's sign-off also proved each final netlist equal to its synthesized netlist |
-| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | S2 | met |
-| no control output unknown after reset | four-state RTL | met | S2 | met |
-| router DRC, unrouted nets | none | 0 / 0 at both levels | S2 | met |
-| DRC and LVS (sign-off checks) | clean | clean at both levels (partition 38 of 190 windows, top 405 of 2,025 windows) | S2 | met; the deck runs on a fifth of the windows in each run, and a second draw of 405 top windows (`--seed 2`, `runs/s2_signoff.rst`) also passed |
-| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition VDD 0.64% / VSS 0.67%, top VDD 1.29% / VSS 1.28% | S2 | met at each level; the sums, VDD 1.93% and VSS 1.95%, are within 3% |
-| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most | S2 | met (DR13), an estimate on the typical-only SRAM view |
-| timing audit of the top (sdc, exceptions, constrained, clocks) | run | every check passed in both modes, 86 minutes into the run | S2 | met (`patience = 4`) |
+| partition cells | 66,000 planned | 63,846 synthesized | S3 | planned size corrected to 64,000 |
+| top's own cells | 26,000 planned | 49,278 synthesized | S3 | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
+| final netlists equal to RTL, scan held off | proved | proved at both levels | C8 (final DEFs equal to S3's) | met; S3's sign-off also proved each final netlist equal to its synthesized netlist |
+| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | S3 | met |
+| no control output unknown after reset | four-state RTL | met | S3 | met |
+| router DRC, unrouted nets | none | 0 / 0 at both levels | S3 | met |
+| DRC and LVS (sign-off checks) | clean | clean at both levels (partition 38 of 190 windows, top 405 of 2,025 windows) | S3 | met; the deck runs on a fifth of the windows in each run, and a second draw of 405 top windows (`--seed 2`, `runs/s2_signoff.rst`) also passed |
+| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition VDD 0.64% / VSS 0.67%, top VDD 1.29% / VSS 1.28% | S3 | met at each level; the sums, VDD 1.93% and VSS 1.95%, are within 3% |
+| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most | S3 | met (DR13), an estimate on the typical-only SRAM view |
+| timing audit of the top (sdc, exceptions, constrained, clocks) | run | every check passed in both modes, 111 minutes into the run | S3 | met (`patience = 4`) |
+| `flush_done` of the transmit FIFO only once the read side has taken or dropped every entry written before it | specification, Crossing FIFOs and resets | checked in all 12 runs by a checker bound into every `dlc_tx_fifo`; the copy with the pointer compare held true fails | S3 | met in the project's testbench (`make bench`, `make bench-bad-copies`) |
+| `phyN_train_req` falls at least nine `clk_mc` cycles after `phyN_train_done` rises | interface, retraining handshake | checked by the PHY model in every run; the copy without the settle wait fails at 2.347 ns | S3 | met |
+| hand-off constraints read and timed without the sign-off command's files | worst setup and hold at SS and FF in both modes as in the sign-off run | within 0.69 ps over all ends and 13.3 ps on port paths (tolerances 2 and 20 ps); fails on three bad inputs | S3 | met (`make handoff-timing`, `doc/integration.rst`) |
 
 ## Hand-off views
 
@@ -116,7 +149,10 @@ The test command, which CI runs, is
     make ci
 
 It regenerates and compares the code tables, runs the reference model's
-tests and the coder unit bench, lints the RTL, runs `signoff run --only
+tests and the coder unit bench, lints the RTL, runs the testbench with the
+checkers that are bound into the RTL (`make bench`) and on two bad copies
+of the RTL that it must fail (`make bench-bad-copies`,
+`doc/verification.rst`), runs `signoff run --only
 lock,design,bench,coverage` at both levels (with the mutants at the top),
 and takes both levels at full size from synthesis through placement, clock
 trees, routing and the routed hold repair to GDS. It then checks the placed design
@@ -138,9 +174,11 @@ prints the time of each group and the whole log of a group that fails.
 included. It then runs the whole `signoff run --record` of the partition and
 after it that of the top, which reads the partition's report, 8 threads
 each. Beside them it runs the project's own checks one after another: the
-measurements (flat timing, clocks and skew, utilization, SLVT share), the
-scan shift simulation, the reset check, the route check, the skew report
-(`runs/skew_report.rst`) and the hand-off views. It keeps going after a
+testbench and its bad copies, the measurements (flat timing, clocks and
+skew, utilization, SLVT share), the scan shift simulation, the reset check,
+the route check, the skew report (`runs/skew_report.rst`) and the hand-off
+views. At the end it times the hand-off views in plain STA sessions and
+compares them with the top's run (`make handoff-timing`). It keeps going after a
 failure, writes `build/signoff/summary.txt`, and fails unless every level
 ends in SIGNOFF PASS and every own check passes. `make release-check`
 runs `signoff run --release` at each level (or at those that

@@ -327,6 +327,10 @@ Measurements and function
   faad4a4) ran ``.ci/run`` with an empty HOME and passed in 23 minutes
   (RTL group 23 min 11 s, layout group 18 min 26 s) on an otherwise idle
   machine.
+* C10: a clean clone at 92e7807 (release 1.0.1) ran ``.ci/run`` with an
+  empty HOME and passed in 28 minutes (RTL group 27 min 54 s, layout group
+  27 min 10 s), after make signoff S3 had ended. Its RTL group now runs the
+  testbench with its bound checkers and its bad copies.
 * V2: the sign-off's function checks (``--only`` design and bench,
   coverage, mutants, gatesim) at both levels on the bench with the lower
   bound on the fall of ``phy_train_req`` and the late-burst pass, on the

@@ -20,8 +20,8 @@ um, its 2:1 outline at 68% of its routed cells) and the top as layout L4
 
 This is release 1.0.1, cut from commit 92e7807. Both levels are signed off
 from one run: `make signoff` run S3, in a fresh clone of that commit,
-rebuilt both layouts from synthesis to GDS, byte for byte those of release
-1.0, and ended in SIGNOFF PASS at both levels, and every one of the
+rebuilt both layouts from synthesis to GDS, with every recorded figure
+equal to release 1.0's, and ended in SIGNOFF PASS at both levels, and every one of the
 project's own checks passed (`runs/s3_signoff.rst`). The release bars (`make release-check`, runs S3r) passed at the partition
 with every recorded figure equal to the record. The top's release run did
 not end in this session: two starts beside the record runs were ended by

@@ -298,3 +298,39 @@ hold-sources: $(CR)/6_final.v $(TR)/6_final.v
 	$(PYTHON) $(MEASURE_FLOW)/hold_sources.py $(CR)/6_final.v --top dlc_channel > $(HOLD_SOURCES)/dlc_channel.txt
 	$(PYTHON) $(MEASURE_FLOW)/hold_sources.py $(TR)/6_final.v --top dlc_top > $(HOLD_SOURCES)/dlc_top.txt
 	head -n 12 $(HOLD_SOURCES)/dlc_channel.txt $(HOLD_SOURCES)/dlc_top.txt
+
+# HOLD BUFFER COST
+# Cell area and power of each level's hold buffers by cause row, against the
+# level's cell area and power in the record of its sign-off run. The power is
+# the sign-off's own per instance, at its corner and with the activity of its
+# workload. A report with no limit; it fails on an instances file that lacks
+# one hold buffer.
+HOLD_COST := $(MEASURE)/hold_cost
+HOLD_COST_SIGNOFF ?= $(SIGNOFF_OUT)
+CHANNEL_POWER_INSTANCES ?= $(HOLD_COST_SIGNOFF)/dlc_channel/power/instances.tsv
+TOP_POWER_INSTANCES ?= $(HOLD_COST_SIGNOFF)/dlc_top/power/instances.tsv
+CHANNEL_SIGNOFF_RECORD ?= $(HOLD_COST_SIGNOFF)/dlc_channel/report.json
+TOP_SIGNOFF_RECORD ?= $(HOLD_COST_SIGNOFF)/dlc_top/report.json
+
+hold_cost = $(PYTHON) $(MEASURE_FLOW)/hold_cost.py $(addprefix --lef ,$(LAYOUT_CELL_LEFS)) \
+	--macro dlc_channel --macro $(LAYOUT_SRAM)
+hold_cost_channel = dlc_channel:$(HOLD_COST)/dlc_channel_buffers.tsv:$(1):$(CHANNEL_SIGNOFF_RECORD)
+
+.PHONY: hold-cost
+hold-cost:
+	rm -rf $(HOLD_COST) && mkdir -p $(HOLD_COST)/bad_input
+	@$(call measure_inputs,$(CR)/6_final.v $(TR)/6_final.v $(CHANNEL_POWER_INSTANCES) $(TOP_POWER_INSTANCES) \
+		$(CHANNEL_SIGNOFF_RECORD) $(TOP_SIGNOFF_RECORD))
+	$(PYTHON) $(MEASURE_FLOW)/hold_sources.py $(CR)/6_final.v --top dlc_channel \
+		--buffers $(HOLD_COST)/dlc_channel_buffers.tsv > $(HOLD_COST)/dlc_channel_sources.txt
+	$(PYTHON) $(MEASURE_FLOW)/hold_sources.py $(TR)/6_final.v --top dlc_top \
+		--buffers $(HOLD_COST)/dlc_top_buffers.tsv > $(HOLD_COST)/dlc_top_sources.txt
+	awk '!dropped && $$1 ~ /^hold[0-9]+$$/ { dropped = 1; next } { print }' $(CHANNEL_POWER_INSTANCES) \
+		> $(HOLD_COST)/bad_input/instances.tsv
+	! $(hold_cost) --level $(call hold_cost_channel,$(HOLD_COST)/bad_input/instances.tsv) \
+		> $(HOLD_COST)/bad_input/report.txt 2>&1
+	grep -q 'cannot measure: dlc_channel: hold buffer hold[0-9]* has no line in' $(HOLD_COST)/bad_input/report.txt
+	$(hold_cost) --level $(call hold_cost_channel,$(CHANNEL_POWER_INSTANCES)) \
+		--level dlc_top:$(HOLD_COST)/dlc_top_buffers.tsv:$(TOP_POWER_INSTANCES):$(TOP_SIGNOFF_RECORD) \
+		> $(HOLD_COST)/report.txt
+	cat $(HOLD_COST)/report.txt

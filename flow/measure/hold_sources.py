@@ -18,6 +18,25 @@ CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 PARTITION_OUTPUTS = ("phy_tx", "phy_train_req", "req_ready", "replay_", "rsp_", "sts_", "scan_out", "tclk_out")
 HOLD = re.compile(r"hold\d+$")
 
+# CAUSE ROWS
+# A chain takes the first row whose rule its source and the pins it reaches
+# meet. The scan_in port's chains into a partition's scan input count with
+# the SI pins. Chains into output ports have a row of their own in the
+# partition only, and at the top they stay in the last row, as the S2 run
+# record counts them.
+ROWS = (
+    ("scheduler", lambda origin, reached, partition: re.match(r"port (schN_)?req_", origin)),
+    ("sram_write", lambda origin, reached, partition: "SRAM wd_in" in reached),
+    ("scan_in", lambda origin, reached, partition: reached == ["SI"]
+        or origin == "port scan_in" and reached == ["partition input"]),
+    ("output_port", lambda origin, reached, partition: partition and all(pin.startswith("port ") for pin in reached)),
+    ("other", lambda origin, reached, partition: True),
+)
+
+
+def cause_row(origin, reached, partition):
+    return next(name for name, rule in ROWS if rule(origin, reached, partition))
+
 
 def read(path, top, partition, sram):
     text = open(path).read()
@@ -61,6 +80,7 @@ def main():
     parser.add_argument("--top", default="dlc_top")
     parser.add_argument("--partition", default="dlc_channel")
     parser.add_argument("--sram", default="fakeram_256x128")
+    parser.add_argument("--buffers", help="writes each hold buffer's cell, cause row and chain to this file")
     args = parser.parse_args()
 
     cells, driver, loads = read(args.netlist, args.top, args.partition, args.sram)
@@ -121,17 +141,22 @@ def main():
             return pin
         return "gate input"
 
-    def chain_size(inst, depth=0):
-        return 1 + sum(chain_size(load, depth + 1) for load, _ in loads.get(output_net.get(inst), [])
-                       if load in holds and depth < 200)
+    def chain(inst, depth=0):
+        return [inst] + [member for load, _ in loads.get(output_net.get(inst), []) if load in holds and depth < 200
+                         for member in chain(load, depth + 1)]
 
     firsts = [inst for inst in holds if driver.get(input_net.get(inst), ("", ""))[0] not in holds]
-    counts = collections.Counter()
+    counts, rows, members = collections.Counter(), collections.Counter(), []
     for first in firsts:
         if first not in input_net or first not in output_net:
             sys.exit(f"hold_sources: {first} is not a buffer with pins A and Y")
+        origin = source(input_net[first])
         reached = sorted({pin_kind(inst, pin) for inst, pin in sinks(output_net[first])})
-        counts[(source(input_net[first]), ", ".join(reached))] += chain_size(first)
+        row = cause_row(origin, reached, args.top == args.partition)
+        buffers = chain(first)
+        counts[(origin, ", ".join(reached))] += len(buffers)
+        rows[row] += len(buffers)
+        members += [(inst, row, f"{origin} -> {', '.join(reached)}") for inst in buffers]
 
     counted = sum(counts.values())
     if counted != len(holds):
@@ -140,6 +165,15 @@ def main():
     print(f"{'buffers':>8}  {'share':>6}  source -> pins reached")
     for (origin, reached), number in counts.most_common():
         print(f"{number:8d}  {100.0 * number / len(holds):5.1f}%  {origin} -> {reached}")
+    print(f"{'buffers':>8}  {'share':>6}  cause row")
+    for name, _ in ROWS:
+        print(f"{rows[name]:8d}  {100.0 * rows[name] / len(holds):5.1f}%  {name}")
+
+    if args.buffers:
+        with open(args.buffers, "w") as table:
+            table.write("instance\tcell\trow\tchain\n")
+            for inst, row, group in sorted(members, key=lambda member: int(member[0][4:])):
+                table.write(f"{inst}\t{cells[inst]}\t{row}\t{group}\n")
 
 
 if __name__ == "__main__":

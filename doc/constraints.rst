@@ -141,15 +141,46 @@ three buffer stages at SS (about 130 ps).
   18 ps of setup, 130 ps of wire and about 40 ps for one level of response or
   SRAM address select, 248 ps in all. We give 300 ps, and 320 ps for
   ``sts_*``.
-* Input, hold: the earliest top flop (60 ps early) with 23 ps to its output and
-  one 19 ps buffer reaches the pin 18 ps before the mean edge. We give
-  -20 ps.
-* Output, hold: the top's capture flop can be clocked 60 ps late and needs
-  9 ps of hold, less at least one 19 ps buffer on the way. The data must hold
-  for 50 ps after the edge, which is an output delay of -50 ps.
+The hold budgets of release 1.0.1 took a top sink anywhere within 60 ps of
+the mean: inputs may change 20 ps before the partition's reference edge, and
+outputs must hold for 50 ps after it. They cost the partition 2,387 hold
+buffers on its inputs and 762 on its outputs. From release 1.1 they are
+derived from the top's clock tree plan (*Gurnard-DLC floorplan*, section
+Clock tree plan) and its measured tree, and the top's flat timing remains the
+check that the two levels agree.
 
-The hold budgets call for delay cells on the north ports inside the
-partition, so the top needs none on these buses.
+Offsets below are mid arrivals at FF, as the plan gives them, against the
+mean of the top's ``clk_mc`` registers. A register's late arrival lies
+18.1 ps above its mid arrival at the top (239.4 ps of tree), the partition's
+reference register's early arrival 13.1 ps below its mid arrival within the
+partition (122.0 ps), and the trunk to a partition's clock pin (about 115 ps)
+adds about 9 ps each way. A path across the boundary thus carries
+18.1 + 9 - 13.1 = 14 ps of derate that the partition's own run does not see.
+The flop's clock-to-output at FF is at least 22 ps and its hold at most 8 ps.
+
+* Input, hold: the top's launch registers lie at -10 ps or later and the
+  partitions' means at +5 ps or earlier, so data leave the top 15 ps before a
+  partition's mean at worst and reach its pin no earlier than
+  -15 + 22 - 14 = -7 ps against its reference. With 5 ps for the timing of
+  the partition inside the top, which reads a few ps worse than alone, we
+  give -12 ps.
+* Input, hold, ``replay_rdata``: the read data leave an SRAM at least
+  196 ps after its clock (218 ps less the SRAM's 10% derate). Its clock lies
+  at most 60 ps before the mean, so the data reach the pin at
+  -60 - 14 + 196 = 122 ps or later. We give +50 ps.
+* Output, hold: the top's capture registers lie at +11 ps or earlier and the
+  partitions' means at -5 ps or later. Data must hold until
+  11 + 5 + 14 + 8 = 38 ps after a partition's reference edge at the top's
+  capture register. With 5 ps as above we give -43 ps, and the same for
+  ``sts_*``, whose ``clk_cfg`` capture registers the plan clocks no later than
+  their ``clk_mc`` launch.
+* Setup is as before. The plan moves the top's capture registers of partition
+  outputs and its launch registers into partition inputs by none of the 60 ps
+  that the setup budgets allow.
+
+The partition also clocks its core input capture registers 5 to 15 ps early
+and its core output launch registers 5 to 15 ps late, within its own clocks
+check, so that its remaining hold delay is small.
 
 The PHY ports pass one buffer at the top, and the PHY clock passes one buffer
 on its way to the partition pin. On the receive side we allow 20 ps between
@@ -168,21 +199,24 @@ SS).
      - clock
      - input min, max
      - output min, max
-   * - ``req_valid``, ``req_cmd``, ``req_wdata``, ``replay_rdata``,
-       ``rsp_hold``, ``ctl_*``
+   * - ``req_valid``, ``req_cmd``, ``req_wdata``, ``rsp_hold``, ``ctl_*``
      - ``clk_mc``, mean arrival
-     - -20, 300
+     - -12, 300
+     -
+   * - ``replay_rdata``
+     - ``clk_mc``, mean arrival
+     - 50, 300
      -
    * - ``req_ready``, ``replay_wr_addr``, ``replay_rd_en``,
        ``replay_rd_addr``, ``rsp_valid``, ``rsp_rdata``, ``rsp_err``,
        ``rsp_tag``
      - ``clk_mc``, mean arrival
      -
-     - -50, 300
+     - -43, 300
    * - ``sts_*``
      - ``clk_mc``, mean arrival
      -
-     - -50, 320
+     - -43, 320
    * - ``phy_rx_*``
      - ``rclk`` at the pin
      - 80, 670

@@ -276,6 +276,124 @@ places. No share of the 3% is left for the chip's grid, which must hold the
 75 straps of each net at the supply (*Gurnard-DLC integration notes*,
 section Supply).
 
+Hold buffers
+------------
+
+The hold repair of both levels inserts buffers named ``holdN``. On the final
+netlists of release 1.0.1 (run S3) there are 10,156 at the top and 3,402 in
+each partition, 23,764 over the block. ``make hold-cost`` sorts them into the
+cause rows of ``make hold-sources`` and sums their cell area (LEF sizes) and
+their power, which it takes per instance from the sign-off power check of the
+same run (TT, workload activity, as above). Its cell area of each level
+equals the recorded ``cell_area_um2``.
+
+.. list-table:: Hold buffers of release 1.0.1, run S3
+   :header-rows: 1
+
+   * - level, cause row
+     - buffers
+     - area (um2)
+     - share of cell area
+     - power (mW)
+     - share of level power
+   * - ``dlc_channel``, scheduler inputs
+     - 1,475
+     - 115.14
+     - 0.97%
+     - 0.409
+     - 1.29%
+   * - ``dlc_channel``, scan inputs alone
+     - 252
+     - 18.90
+     - 0.16%
+     - 0.008
+     - 0.03%
+   * - ``dlc_channel``, output ports
+     - 762
+     - 65.16
+     - 0.55%
+     - 0.181
+     - 0.57%
+   * - ``dlc_channel``, all others
+     - 913
+     - 77.42
+     - 0.65%
+     - 0.008
+     - 0.03%
+   * - ``dlc_channel``, all
+     - 3,402
+     - 276.61
+     - 2.33%
+     - 0.606
+     - 1.91%
+   * - ``dlc_top``, scheduler inputs
+     - 5,494
+     - 480.44
+     - 3.10%
+     - 2.446
+     - 0.99% (4.66% of its cells)
+   * - ``dlc_top``, SRAM write data
+     - 1,148
+     - 90.10
+     - 0.58%
+     - 0.456
+     - 0.19%
+   * - ``dlc_top``, scan inputs alone
+     - 780
+     - 62.11
+     - 0.40%
+     - 0.050
+     - 0.02%
+   * - ``dlc_top``, all others
+     - 2,734
+     - 223.83
+     - 1.45%
+     - 0.557
+     - 0.23%
+   * - ``dlc_top``, all
+     - 10,156
+     - 856.49
+     - 5.53%
+     - 3.510
+     - 1.43% (6.68% of its cells)
+
+The levels' cell areas are 11,871.2 um2 and 15,482.0 um2. The top's share of
+power is given against the block's 246.32 mW and against the 52.53 mW of its
+own cells. The partition's last row costs almost nothing, because its inputs
+(``replay_rdata``, ``ctl_*``) hardly toggle in the workload. The cells are
+``BUFx2`` and ``BUFx4`` in the R flavour, since the layouts bar the kit's
+delay cells.
+
+We read 22 paths of the partition's last row and 27 of the top's at FF, in a
+timing session of our own on the S3 netlists with the flow's extraction, and
+gave every chain of the row the cause of its worst path. The slack without
+the buffers is the path's slack less the buffers' stage delays, an estimate.
+
+* Partition: the row is the core input budget too. The inputs may change
+  20 ps before the reference register's clock, and their capture registers
+  are clocked 15 to 28 ps after it. The returning SRAM read data
+  (``replay_rdata``, 724 buffers), ``ctl_*`` (159) and the scheduler inputs
+  behind the input logic (29) make it up.
+* Top, scheduler inputs behind the input mux (1,170 buffers, 43%): the
+  source trace stops at the mux in front of ``head_wdata``, so these chains
+  are counted here. With them the scheduler inputs hold 6,664 of the top's
+  10,156 buffers.
+* Top, ``clk_mc`` to ``clk_cfg`` status registers (811, 30%): the capture
+  registers in ``u_regs`` sit behind ``clk_cfg`` clock gates, 39 to 62 ps
+  after their ``clk_mc`` launch at FF.
+* Top, partition transmit outputs to ``phyN_tx_*`` (292), same-clock
+  register pairs in ``u_portN`` (176), ``clk_cfg`` to ``clk_mc`` control
+  registers (166), ``cfg_*`` inputs (87) and receive data into the partition
+  (32).
+
+Of the top's last row, 748 buffers (27%) sit on paths that meet hold without
+them by more than the repair's 5 ps margin, every transmit and receive chain
+among them. The global-route repair put in 3,783 of the top's buffers after
+it found 77 ends short of hold, by at most 2.9 ps. Its setup repair had just
+resized 8,716 cells, 3,260 of them to a faster flavour, and the hold repair
+then padded every end that had fallen under the 5 ps margin. In the partition
+the same stage added 70.
+
 Not measured
 ------------
 

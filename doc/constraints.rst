@@ -149,38 +149,34 @@ derived from the top's clock tree plan (*Gurnard-DLC floorplan*, section
 Clock tree plan) and its measured tree, and the top's flat timing remains the
 check that the two levels agree.
 
-Offsets below are mid arrivals at FF, as the plan gives them, against the
-mean of the top's ``clk_mc`` registers. A register's late arrival lies
-18.1 ps above its mid arrival at the top (239.4 ps of tree), the partition's
-reference register's early arrival 13.1 ps below its mid arrival within the
-partition (122.0 ps), and the trunk to a partition's clock pin (about 115 ps)
-adds about 9 ps each way. A path across the boundary thus carries
-18.1 + 9 - 13.1 = 14 ps of derate that the partition's own run does not see.
-The flop's clock-to-output at FF is at least 22 ps and its hold at most 8 ps.
+Offsets below are mid arrivals against the mean of the top's ``clk_mc``
+registers. At FF a top register's late arrival lies 18.1 ps above its mid
+arrival (239.4 ps of tree), a partition register's 8.1 to 11.6 ps (122.0 ps
+within the partition, 9.6 ps at the reference register of S3), and the trunk
+to a partition's clock pin (about 115 ps) adds about 9 ps each way. A path
+across the boundary thus carries up to 18.1 + 9 - 8.1 = 19 ps of derate that
+the partition's own run does not see. The flop's clock-to-output is at least
+22 ps at FF and about 48 ps at SS, and its hold at most 8 ps.
 
-* Input, hold: the top's launch registers lie at -10 ps or later and the
-  partitions' means at +5 ps or earlier, so data leave the top 15 ps before a
-  partition's mean at worst and reach its pin no earlier than
-  -15 + 22 - 14 = -7 ps against its reference. With 5 ps for the timing of
-  the partition inside the top, which reads a few ps worse than alone, we
-  give -12 ps.
-* Input, hold, ``replay_rdata``: the read data leave an SRAM at least
-  196 ps after its clock (218 ps less the SRAM's 10% derate). Its clock lies
-  at most 60 ps before the mean, so the data reach the pin at
-  -60 - 14 + 196 = 122 ps or later. We give +50 ps.
-* Output, hold: the top's capture registers lie at +11 ps or earlier and the
-  partitions' means at -5 ps or later. Data must hold until
-  11 + 5 + 14 + 8 = 38 ps after a partition's reference edge at the top's
-  capture register. With 5 ps as above we give -43 ps, and the same for
-  ``sts_*``, whose ``clk_cfg`` capture registers the plan clocks no later than
-  their ``clk_mc`` launch.
-* Setup is as before. The plan moves the top's capture registers of partition
-  outputs and its launch registers into partition inputs by none of the 60 ps
-  that the setup budgets allow.
-
-The partition also clocks its core input capture registers 5 to 15 ps early
-and its core output launch registers 5 to 15 ps late, within its own clocks
-check, so that its remaining hold delay is small.
+* Input, hold: the top's registers that launch into the partition
+  (``head_*``, ``replay_data``, ``ctl_*``, ``rsp_hold``) stay as built, at
+  -8.8 ps or later at FF (S3), and the partitions' register means lie at
+  +4.0 ps or earlier. Data thus leave the top 12.8 ps before a partition's
+  mean at worst and reach its pin no earlier than -12.8 + 22 - 19 = -9.8 ps
+  against its reference. With 4 ps for the timing of the partition inside
+  the top, which reads a few ps worse than alone, we give -14 ps. At SS the
+  larger clock-to-output covers the larger derates. ``replay_rdata`` leaves
+  the ``replay_data`` register, not the SRAM, and takes the same budget.
+* Output, hold: the top's capture registers of partition outputs lie at
+  +10.5 ps or earlier at FF and +10.5 ps at SS, and the partitions' means at
+  -11.3 ps or later. Summed as above with zero wire, the data must hold for
+  up to 49 ps at FF and 58 ps at SS. The wire from the partition's pin to
+  those registers, at least one buffer, brings that within the -50 ps of
+  release 1.0.1, which the flat timing of S3 met with 23.1 ps to spare at SS.
+  We keep -50 ps.
+* Setup is as before. The plan moves no register that launches into or
+  captures from a partition, so none of the 60 ps that the setup budgets
+  allow is spent.
 
 The PHY ports pass one buffer at the top, and the PHY clock passes one buffer
 on its way to the partition pin. On the receive side we allow 20 ps between
@@ -199,24 +195,21 @@ SS).
      - clock
      - input min, max
      - output min, max
-   * - ``req_valid``, ``req_cmd``, ``req_wdata``, ``rsp_hold``, ``ctl_*``
+   * - ``req_valid``, ``req_cmd``, ``req_wdata``, ``replay_rdata``,
+       ``rsp_hold``, ``ctl_*``
      - ``clk_mc``, mean arrival
-     - -12, 300
-     -
-   * - ``replay_rdata``
-     - ``clk_mc``, mean arrival
-     - 50, 300
+     - -14, 300
      -
    * - ``req_ready``, ``replay_wr_addr``, ``replay_rd_en``,
        ``replay_rd_addr``, ``rsp_valid``, ``rsp_rdata``, ``rsp_err``,
        ``rsp_tag``
      - ``clk_mc``, mean arrival
      -
-     - -43, 300
+     - -50, 300
    * - ``sts_*``
      - ``clk_mc``, mean arrival
      -
-     - -43, 320
+     - -50, 320
    * - ``phy_rx_*``
      - ``rclk`` at the pin
      - 80, 670

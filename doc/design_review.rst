@@ -166,3 +166,133 @@ as the testbench's plusargs (``test=...``).
      - An 8-burst response FIFO ahead of the reorder pair absorbs short
        stalls.
      - ``test=stall`` (8-cycle stall at half rate)
+
+
+A third round reviewed the clock tree plan of release 1.1 (*Gurnard-DLC
+floorplan*, section Clock tree plan) and the partition budgets derived from
+it (*Gurnard-DLC timing constraints*, section Partition budgets), working
+hold at FF and setup at SS on every interface, the shift mode, the clocks
+check's window and the skew targets on S3's measured trees. Its findings
+were fixed in the plan before the flow changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR20
+     - The plan gave ``replay_rdata`` a minimum input delay of +50 ps from the
+       SRAM's 196 ps clock-to-output, but the pin is driven by the
+       ``replay_data`` register (22 ps clock-to-output at FF), so the data can
+       reach it at about -7 ps and flat hold at FF would miss by about 50 ps.
+     - serious
+     - ``replay_rdata`` takes the same budget as the other north inputs (-14
+       ps).
+     - partition constraints; flat timing (``make measure-flat``), FF hold into
+       ``u_channelN/replay_rdata``
+   * - DR21
+     - The top's ``head_*`` registers capture the scheduler inputs, launch the
+       partition's ``req_*`` and capture its ``req_ready`` (19.7 ps of setup at
+       SS). Moving them 16 ps early would leave that path at -4.3 ps and push
+       the partition's input budget back to -18 ps.
+     - serious
+     - Only the skid registers move. ``head_*`` stay as built, and the
+       partition's input budget counts on it.
+     - clock tree plan report; top SS setup through ``u_channelN/req_ready``;
+       flat FF hold into ``u_channelN/req_*``
+   * - DR22
+     - The worst SRAM input (``addr_in``, 67.1 ps at SS) is launched inside the
+       partition, and the plan's 30 to 45 ps SRAM lead against the write-data
+       registers alone, with the other moves on the same path, leaves -3 to -41
+       ps. The slack script behind the figure had also ignored its pin
+       patterns.
+     - serious
+     - Each SRAM leads the mean of all registers that launch its inputs,
+       partition outputs included, by 20 to 35 ps, capped by the measured setup
+       of each input kind.
+     - clock tree plan report; top SS setup on SRAM pins and SRAM clock gate
+       enables
+   * - DR23
+     - The project's clock measure counts SRAM clock pins as sinks. A 68 ps
+       SRAM lead at SS puts the block's skew at 125 ps against the 120 ps
+       target.
+     - serious
+     - The SRAM's late arrival at SS stays within 110 ps of the latest sink.
+     - ``make measure-clocks``, slow ``clk_mc`` skew across the block
+   * - DR24
+     - Moving the partition's core input capture 15 ps early (about -24 ps at
+       SS) while its latest registers stay at +37.1 ps takes the partition's
+       skew at SS to about 66 ps against 60. The plan also gave the partition's
+       SS mean as 182 ps; it is 198.3 ps.
+     - serious
+     - The group moves to -10 to -3 ps at FF and no earlier than -12 ps at SS,
+       with the partition's late skew at SS within 55 ps. The mean is
+       corrected.
+     - ``make measure-clocks``, skew within the partition at SS
+   * - DR25
+     - The output hold budget was derived at FF only. At SS the same sum with
+       zero wire needs 53 to 58 ps, more than the planned -43 ps.
+     - serious
+     - The output budget stays at -50 ps, which the flat timing of S3 met with
+       the measured wire. The derivation gives both corners.
+     - flat timing, SS and FF hold through ``u_channelN`` outputs
+   * - DR26
+     - The derate across the boundary used 13.1 ps for the partition's
+       reference, its offset from the mean, where the register's own spread is
+       about 10 ps. Each budget loses 2.3 to 3.5 ps of its allowance.
+     - minor
+     - The derivation takes the smallest partition spread (8.1 ps).
+     - flat timing, FF hold through the north pins
+   * - DR27
+     - ``u_window.req_ready`` captures ``req_valid`` and launches the
+       ``req_ready`` port, so it fell in two partition groups with disjoint
+       windows and the step would fail on every run.
+     - serious
+     - The partition moves only input capture registers that launch no output,
+       and the step reports registers that fall in two groups.
+     - clock tree plan report
+   * - DR28
+     - The flow reads the port budgets before the step moves any register, and
+       S3's reference registers lie in moved groups (``head_wdata`` for
+       ``clk_mc``, ``u_regs.retrains`` for ``clk_cfg``). The repair would then
+       pad against a reference that sign-off no longer picks, up to 16 ps off.
+     - serious
+     - The step reads the constraints again after its moves, before the scan
+       reorder and the repair.
+     - sign-off FF output hold on ``sch*`` and ``cfg_*``
+   * - DR29
+     - The status crossing's 39 to 62 ps was late capture against early launch;
+       mid to mid it is about 5 ps, and the status registers hang on a
+       ``clk_cfg`` leaf with no clock gate, so clocking them no later than the
+       launch saves almost nothing. ``sts_*`` is captured by ``clk_mc``
+       registers at the top.
+     - minor
+     - The status registers move to 10 to 20 ps before their launch registers'
+       mean, by a tap higher in the ``clk_cfg`` tree; ``sts_*`` keeps the
+       ``clk_mc`` budget.
+     - top FF hold from ``clk_mc`` to ``clk_cfg``; ``make hold-cost``
+   * - DR30
+     - Ordering each chain latest leaf first would put a chain's first flop, a
+       port register, at +37 ps at SS, over the 33.3 ps window; with the
+       chain's ends kept, the head feeds the latest group early to late.
+     - serious
+     - Each chain keeps its first flop and then walks its leaf groups from the
+       latest to the earliest, so only its first link runs early to late.
+     - sign-off clocks ``port_skew/func/SS``; ``make layout-scan-hold``
+   * - DR31
+     - The setup cost of moving the partition's input capture was not counted;
+       its worst path has 20.6 ps at SS.
+     - minor
+     - The step keeps each register within its own setup slack, and the list of
+       setup costs names the group.
+     - partition SS setup on ``req_*``, ``replay_rdata`` and ``rsp_hold`` ends
+   * - DR32
+     - A scheduler capture window of -16 to -4 ps leaves padding on most bits:
+       the shortest paths need the register about 20 ps early.
+     - minor
+     - The plan says that padding stays, in delay cells, on the direct paths.
+     - ``make hold-cost`` after the run

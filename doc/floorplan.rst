@@ -233,21 +233,31 @@ Clock tree plan
 
 The ``clk_mc`` tree is built by the tree builder at each level and then
 shaped by a post-tree step, ahead of the scan reorder and the timing repair,
-so that the registers that meet a port budget or an SRAM are clocked where
-their hold needs no padding. Release 1.0.1 left every group where the tree
-builder put it (figures below from S3), and its hold repair then padded the
-difference (*Gurnard-DLC power and supply drop*, section Hold buffers).
+so that a few register groups are clocked where their hold needs little
+padding. Release 1.0.1 left every group where the tree builder put it
+(figures below from S3), and its hold repair padded the difference
+(*Gurnard-DLC power and supply drop*, section Hold buffers).
 
 Arrivals here are taken midway between the early and the late arrival with
 the 5% derates, as the port budgets take them, and given as offsets from the
 mean over the level's ``clk_mc`` registers. SRAMs, partitions and clock gates
 are not in that mean. At FF the top's mean is 239.4 ps and the partition's,
-alone, 122.0 ps; at SS 359.9 ps and 182 ps. A register's late arrival lies
-about 18 ps above its mid arrival at the top at FF and 13 ps in the
-partition, and an input delay with a reference register gets no credit for
-the tree that the two share. The sign-off's clocks check holds every register
-on a port path within 33.3 ps of the mean (5% of the period) at every corner,
-and ``clk_cfg``'s within 66.7 ps of its own.
+alone, 122.0 ps; at SS 359.9 ps and 198.3 ps. At SS the groups spread about
+as far from the mean as at FF (top -16.0 to +19.3 ps, partition -13.0 to
++37.1 ps in S3). A top register's late arrival lies about 18 ps above its mid
+arrival at FF, a partition register's about 10 ps, and an input delay with a
+reference register gets no credit for the tree that the two share. The
+sign-off's clocks check holds every register on a port path within 33.3 ps of
+the mean (5% of the period) at every corner, and ``clk_cfg``'s within 66.7 ps
+of its own. The chains' first flops count as port registers too.
+
+A register moved early gains hold on the paths into it and loses as much on
+the paths out of it, so a group is moved only where its outgoing paths have
+hold to spare or where no padding sits on them. The top's ``head_*``
+registers capture the scheduler inputs but also launch the partition's
+``req_*`` inputs over a short path and capture its ``req_ready`` with 19.7 ps
+of setup at SS, so they stay where they are, and the partition budgets count
+on it.
 
 .. list-table:: Top, ``clk_mc`` and ``clk_cfg``
    :header-rows: 1
@@ -257,40 +267,32 @@ and ``clk_cfg``'s within 66.7 ps of its own.
      - S3 at FF (ps)
      - plan at FF (ps)
      - plan at SS (ps)
-   * - scheduler capture: endpoints of ``schN_req_*`` and ``schN_rsp_ready``
-     - 2,392
+   * - scheduler skid registers: endpoints of ``schN_req_*`` that neither
+       launch into nor capture from a partition
+     - 1,184
      - -10.1 to +9.0
-     - -16 to -4
+     - -16 to -6
      - within 28 of the mean
    * - SRAM clock pins, through each SRAM's clock gate
      - 16
      - -9.8 to -0.8
-     - 30 to 45 before the mean of their write-data launch registers
-     - setup into the SRAM met
+     - 20 to 35 before the mean of the registers that launch its inputs
+     - setup into the SRAM met, late arrival at most 110 below the latest
+       sink
    * - status capture: ``clk_cfg`` registers fed from ``clk_mc``
-     - 265 chains
-     - 39 to 62 after their launch
-     - at most 5 after the mean of their launch registers
+     - 268
+     - about +5 against their launch
+     - 10 to 20 before the mean of their launch registers
      - ``clk_cfg`` port registers within 61 of its mean
-   * - partition clock pins: each partition's register mean
-     - 4
-     - -11.3 to +4.0
-     - -5 to +5
-     - -8 to +8
-   * - launch into partition inputs
-     - 2,396
+   * - ``head_*`` and the other registers at the partition pins
+     - 4,900
      - -8.8 to +16.6
-     - -10 to +20, as built
-     - as built
-   * - capture of partition outputs
-     - 2,532
-     - -7.3 to +10.5
-     - -10 to +11, as built
+     - as built, -10 to +11
      - as built
    * - all other registers
-     - 17,000
+     - the rest of 22,180
      - -10 to +17
-     - within 20
+     - as built, within 20
      - within 28
 
 .. list-table:: Partition, ``clk_mc``
@@ -301,49 +303,45 @@ and ``clk_cfg``'s within 66.7 ps of its own.
      - S3 at FF (ps)
      - plan at FF (ps)
      - plan at SS (ps)
-   * - core input capture: endpoints of ``req_*``, ``replay_rdata``,
-       ``rsp_hold``, ``ctl_*``
-     - 1,004
+   * - core input capture that launches no output: endpoints of ``req_*``,
+       ``replay_rdata``, ``rsp_hold``, ``ctl_*``
+     - about 1,000
      - -8.8 to +6.1
-     - -15 to -5
-     - within 28
-   * - core output launch: startpoints of ``req_ready``, ``replay_*``,
-       ``rsp_*``, ``sts_*``
-     - 350
-     - -8.8 to -0.3
-     - +5 to +15
-     - within 28
+     - -10 to -3
+     - -12 or later, late skew within 55
    * - all other registers
-     - 12,100
+     - the rest of 13,474
      - -13.5 to +24.3
-     - within 30
-     - within 45
+     - as built
+     - as built
 
 A group is made early by taking its registers off their leaf net onto a
-buffer driven from a net higher in the tree, or, for an SRAM and a status
-register, by moving its clock gate's clock pin higher. It is made late by a
-buffer ahead of its registers on their own leaf. A partition's clock pin is
-delayed by buffers on its net. The step measures each group after each move
-with both corners loaded and fails when a window cannot be met. The scan
-reorder that follows orders each chain's leaf groups by clock arrival,
-latest first, so that a shift path crosses from a later to an earlier leaf
-and needs no hold delay.
+buffer driven from a net higher in the tree, or, for an SRAM, by moving its
+clock gate's clock pin higher. The step measures each group after each move
+with both corners loaded, reports registers that fall in more than one group,
+and fails when a window cannot be met. It then reads the constraints again,
+so that the port budgets count from the reference register as it now lies.
+The scan reorder that follows keeps each chain's first flop, then walks the
+chain's leaf groups from the latest to the earliest, so that only the first
+link of a chain runs from an earlier to a later leaf.
 
 Setup pays for each move. Figures below are S3's worst setup slack at SS on
 the paths concerned; the repair after the moves keeps them met.
 
-* Scheduler capture: the scheduler inputs have 34.7 ps, and the
-  ``head_wdata`` registers also take the partitions' ``req_ready`` through
-  the input mux, with 19.7 ps, the top's worst path. Clocking them 12 to
-  24 ps earlier at SS leaves that path short, to be mended by sizing.
-* SRAM clocks: the SRAM inputs have 67.1 ps. With the SRAM clocked 45 to
-  68 ps earlier at SS, about 0 to 22 ps remain, and the read path from the
-  SRAMs gains the same.
+* Scheduler skid registers: the scheduler inputs have 34.7 ps (into a
+  ``head_*`` register), and the skid registers gain on their way to
+  ``head_*``. The shortest scheduler paths would need the register about
+  20 ps early, so some padding stays, in delay cells.
+* SRAM clocks: the worst SRAM input, an address that the partition launches,
+  has 67.1 ps. The lead is capped by that slack per SRAM and by the block's
+  120 ps skew, over which the project's clock measure counts the SRAM clock
+  pins; the read path gains what the inputs lose.
 * Status capture: ``clk_mc`` to ``clk_cfg`` paths have 325 ps, and the
   reverse paths 146 ps of setup and 29 to 44 ps of hold at FF without
   padding.
-* Partition core outputs: 60.6 ps at SS inside the partition; the launch
-  moves 7 to 22 ps later at SS.
+* Partition core input capture: 20.6 ps at SS on the worst of them, so the
+  step keeps each register within its own slack and the repair mends the
+  rest.
 
 The hold repair of both levels then uses the kit's delay cells
 ``HB1xp67`` to ``HB4xp67`` in the R flavour, which the layouts barred until
@@ -352,10 +350,9 @@ area and 2.1 to 4.4 times less power at the workload's activity than the
 ``BUFx2`` and ``BUFx4`` used so far, and ``HB1xp67_R`` costs no more setup
 at SS per ps than ``BUFx2_R``. The larger ones cost 12 to 29% more, which the
 repair weighs per end. The routed hold fix keeps to buffers, because a delay
-cell there once broke the transmit outputs' setup by 147 ps (layout L1).
-The global-route repair keeps no hold margin of its own: the routed hold fix
-mends the few ends that extraction then shows short, each corner in its own
-session.
+cell there once broke the transmit outputs' setup by 147 ps (layout L1). At
+the top, the global-route repair keeps no hold margin of its own and the
+routed hold fix, each corner in its own session, keeps 2 ps.
 
 Scan
 ----

@@ -469,13 +469,11 @@ The ``clk_mc`` budget is 640 ps of insertion from the top port: at most
 330 ps of top trunk and 280 ps inside a partition, with 120 ps of skew across
 the block and 60 ps inside a partition. The top's own sinks (SRAM clock pins
 and registers) are delayed to the partitions' leaf arrival (DR8). Within
-that tree, groups of registers are clocked on purpose before or after the
-mean, so that the port budgets and the SRAMs need little hold delay: the top's
-scheduler capture registers 4 to 16 ps early at FF, each SRAM 30 to 45 ps
-before its write-data registers, the ``clk_cfg`` status registers no later
-than their ``clk_mc`` sources, each partition's registers within 5 ps of the
-top's, and in the partition its core input registers 5 to 15 ps early and its
-core output registers 5 to 15 ps late (*Gurnard-DLC floorplan*, section Clock
+that tree a few groups are clocked on purpose before the mean, so that the
+port budgets and the SRAMs need little hold delay: the top's scheduler skid
+registers, each SRAM 20 to 35 ps before the registers that launch its
+inputs, the ``clk_cfg`` status registers before their ``clk_mc`` sources, and
+the partition's core input registers (*Gurnard-DLC floorplan*, section Clock
 tree plan). ``rclk`` is kept
 short (about 150 ps at the slow corner, limit 380 ps), because 100 ps of
 minimum input delay leaves little room for hold at the fast corner.

@@ -92,8 +92,15 @@ signoff:
 # RELEASE
 # The sign-off command's release bars at each level, on the layouts as they
 # are, each run in a folder of its own.
+# The top's run counts the partition as judged, and with its power, only
+# from the partition's own whole run in build/signoff (run S3r1 failed
+# levels and record without it), so the check stops at once when that run
+# is missing or did not pass. The guard must also fail on a missing report.
+PARTITION_RUN_REPORT := build/signoff/dlc_channel/report.json
 release-check:
 	rm -rf $(RELEASE_STEPS) $(SIGNOFF_OUT)/release_summary.txt && mkdir -p $(RELEASE_STEPS)
+	! $(PYTHON) flow/check_partition_run.py $(RELEASE_STEPS)/no_such_report.json 2> /dev/null
+	$(if $(filter dlc_top,$(RELEASE_LEVELS)),$(PYTHON) flow/check_partition_run.py $(PARTITION_RUN_REPORT))
 	for level in $(RELEASE_LEVELS); do \
 		$(call signoff_step,$(RELEASE_STEPS),release-$$level,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) \
 			--release --out $(SIGNOFF_OUT)/$$level.release); \

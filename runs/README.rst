@@ -268,6 +268,11 @@ Sign-off runs
      - whole, ``--release``, each level in a run of its own
      - ``dlc_channel`` SIGNOFF PASS; ``dlc_top`` none (two starts ended by the out-of-memory killer, one stopped 73 minutes in)
      - the top's release check of release 1.0.1
+   * - S3r1, S3r2
+     - ``dlc_top``, layouts equal to S3's (S3r2 rebuilt them from commit 4590bad)
+     - whole, ``--release``, alone, after the partition's whole run
+     - S3r1: SIGNOFF FAIL on ``levels`` and ``record`` only, since its clone held no partition run; S3r2: SIGNOFF PASS, 31 passed (``runs/s3r_top_release.rst``)
+     - nothing; release 1.0.1's release check has passed at both levels
 
 Measurements and function
 -------------------------

@@ -23,11 +23,12 @@ from one run: `make signoff` run S3, in a fresh clone of that commit,
 rebuilt both layouts from synthesis to GDS, with every recorded figure
 equal to release 1.0's, and ended in SIGNOFF PASS at both levels, and every one of the
 project's own checks passed (`runs/s3_signoff.rst`). The release bars (`make release-check`, runs S3r) passed at the partition
-with every recorded figure equal to the record. The top's release run did
-not end in this session: two starts beside the record runs were ended by
-the out-of-memory killer, and the third was stopped so that S3 could end
-in time. The top's release check of 1.0.1 is therefore still open; release
-1.0's (S2r) passed on the same layouts.
+with every recorded figure equal to the record. The top's release run of S3r
+did not end then; it ran later, alone, on the same layouts rebuilt from
+commit 4590bad after the partition's whole run, and ended in SIGNOFF PASS
+with every recorded figure equal to the record (S3r2, `runs/s3r_top_release.rst`).
+An earlier start (S3r1) failed `levels` and `record` only, because its
+clone held no partition run; `make release-check` now stops at once in that case.
 The commits after 92e7807 add the runs' records and bring the notes to
 S3; they change no RTL, testbench, constraint, flow or layout file.
 

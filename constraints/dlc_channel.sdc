@@ -55,7 +55,7 @@ set status_outputs [get_ports sts_*]
 set core_clock [at_mean_arrival clk_mc]
 
 set_input_delay {*}$core_clock -max 300.0 $core_inputs
-set_input_delay {*}$core_clock -min -20.0 $core_inputs
+set_input_delay {*}$core_clock -min -14.0 $core_inputs
 set_output_delay {*}$core_clock -max 300.0 $core_outputs
 set_output_delay {*}$core_clock -min -50.0 $core_outputs
 

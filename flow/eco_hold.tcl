@@ -29,6 +29,11 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Delay cells stay out of the routed fix, where a chain of them once cost the
+# transmit outputs 147 ps of setup.
+set_dont_use [get_lib_cells HB*]
+
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

@@ -103,7 +103,7 @@ FINISH_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(CB)/cts.stamp: layout-force
 	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:CTS flow/post_cts.tcl flow/scan_reorder.tcl \
-		flow/layer_rc.tcl $(PNR_TREE_HOOK)
+		flow/layer_rc.tcl flow/clock_plan.tcl $(PNR_TREE_HOOK)
 
 $(CB)/cts.done: $(CB)/cts.stamp $(CB)/place.done
 	$(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) $(CTS_STEPS)
@@ -111,7 +111,7 @@ $(CB)/cts.done: $(CB)/cts.stamp $(CB)/place.done
 	touch $@
 
 $(CB)/grt.stamp: layout-force
-	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:GLOBAL_ROUTE
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_channel/config.mk:GLOBAL_ROUTE flow/pre_grt.tcl
 
 $(CB)/grt.done: $(CB)/grt.stamp $(CB)/cts.done
 	$(call layout_orfs_corners,dlc_channel,$(CHANNEL_SDC)) $(GRT_STEPS)
@@ -189,7 +189,7 @@ $(TB)/place.done: $(TB)/place.stamp $(TB)/floorplan.done
 # TOP CLOCK TREE, ROUTING AND FINISH
 $(TB)/cts.stamp: layout-force
 	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:CTS flow/post_cts.tcl flow/scan_reorder.tcl \
-		flow/layer_rc.tcl
+		flow/layer_rc.tcl flow/clock_plan.tcl
 
 $(TB)/cts.done: $(TB)/cts.stamp $(TB)/place.done
 	$(call layout_orfs_corners,dlc_top,$(TOP_SDC)) $(CTS_STEPS)
@@ -197,7 +197,7 @@ $(TB)/cts.done: $(TB)/cts.stamp $(TB)/place.done
 	touch $@
 
 $(TB)/grt.stamp: layout-force
-	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:GLOBAL_ROUTE
+	@$(PYTHON) flow/stamp.py $@ flow/dlc_top/config.mk:GLOBAL_ROUTE flow/pre_grt.tcl
 
 $(TB)/grt.done: $(TB)/grt.stamp $(TB)/cts.done
 	$(call layout_orfs_corners,dlc_top,$(TOP_SDC)) $(GRT_STEPS)

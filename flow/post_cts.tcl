@@ -72,6 +72,18 @@ if {[info exists ::env(TREE_BALANCE_TCL)]} {
   source $::env(TREE_BALANCE_TCL)
 }
 
+# CLOCK PLAN
+# Register groups move to their planned arrivals on the built tree. The
+# constraints are then read again, so that the port budgets take the register
+# nearest the new mean as their reference.
+if {[info exists ::env(CLOCK_PLAN_SRAM)] || [info exists ::env(CLOCK_PLAN_LATE_PORTS)]
+    || [info exists ::env(CLOCK_PLAN_STATUS)]} {
+  source [file join [file dirname [info script]] clock_plan.tcl]
+  source $::env(LAYOUT_SDC)
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set_propagated_clock [all_clocks]
+}
+
 # SCAN ORDER
 # The chains were stitched by location before the tree existed. Each is now
 # walked leaf net by leaf net, so that a shift path rarely crosses between
@@ -79,8 +91,17 @@ if {[info exists ::env(TREE_BALANCE_TCL)]} {
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # REPAIR
+# Setup first, with the delay cells barred, then hold with them free, so that
+# no delay cell serves as a plain buffer on a data or clock path.
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  repair_timing_helper -setup
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  repair_timing_helper -hold
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+} else {
+  repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -118,39 +118,86 @@ proc nearest_walk {insts x y} {
   return $order
 }
 
+# CLOCK ARRIVAL
+# Each register's clock arrival at one corner, midway between early and late,
+# keyed by instance. The timer's Tcl gives no arrival at a pin for a named
+# corner, so its report is read.
+proc clock_arrivals {clock corner} {
+  set found [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[catch {with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}} message]} {
+      utl::error FLW 954 "Scan reorder: no clock arrival at corner $corner ($message)."
+    }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      dict set found [[sta::sta_to_db_inst [$pin instance]] getName] [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $found
+}
+
+proc leaf_arrivals {groups arrivals} {
+  set found [dict create]
+  dict for {name members} $groups {
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr {$sum + [dict get $arrivals [$inst getName]]}]
+    }
+    dict set found $name [expr {$sum / [llength $members]}]
+  }
+  return $found
+}
+
+proc distance_to {inst x y} {
+  lassign [centre $inst] px py
+  return [expr {abs($px - $x) + abs($py - $y)}]
+}
+
 # ORDER
 # A chain keeps its flops and its ends. Its flops are grouped by the clock net
-# at their CLK pin, and the groups are walked in the order of their mean
-# position along the placement's serpentine, nearest neighbour inside each,
-# so that a shift path crosses leaf nets only between groups.
-proc reorder {chain} {
+# at their CLK pin, and the groups are walked from the latest clock arrival to
+# the earliest, so that a shift path crosses leaf nets only between groups and
+# then towards an earlier leaf, which needs no hold delay. A strict sort sends
+# the chain back and forth across its strip, so the leaves are taken in bands
+# of SCAN_ORDER_BAND ps, and inside a band the nearest group comes next. A step
+# to a later leaf stays under one band.
+proc reorder {chain arrivals} {
   set first [lindex $chain 0]
   set last [lindex $chain end]
   set groups [dict create]
-  set sum [dict create]
-  set index 0
-  foreach inst $chain {
-    if {$inst ne $first && $inst ne $last} {
-      set name [leaf $inst]
-      dict lappend groups $name $inst
-      dict incr sum $name $index
-    }
-    incr index
+  foreach inst [lrange $chain 1 end-1] {
+    dict lappend groups [leaf $inst] $inst
   }
-  set keyed {}
-  dict for {name members} $groups {
-    set position [expr {double([dict get $sum $name]) / [llength $members]}]
-    if {$name eq [leaf $first]} {
-      set position -1
-    } elseif {$name eq [leaf $last]} {
-      set position [llength $chain]
-    }
-    lappend keyed [list $position $name]
+  if {![dict size $groups]} {
+    return $chain
   }
+  set leaf_arrival [leaf_arrivals $groups $arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $leaf_arrival]]
+  set bands [dict create]
+  dict for {name arrival} $leaf_arrival {
+    dict lappend bands [expr {int(($latest - $arrival) / $::env(SCAN_ORDER_BAND))}] $name
+  }
+
   set order [list $first]
-  foreach item [lsort -real -index 0 $keyed] {
-    lassign [centre [lindex $order end]] x y
-    lappend order {*}[nearest_walk [dict get $groups [lindex $item 1]] $x $y]
+  foreach band [lsort -integer [dict keys $bands]] {
+    set left [dict get $bands $band]
+    while {[llength $left]} {
+      lassign [centre [lindex $order end]] x y
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach name $left {
+        foreach inst [dict get $groups $name] {
+          set distance [distance_to $inst $x $y]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+      lappend order {*}[nearest_walk [dict get $groups [lindex $left $best]] $x $y]
+      set left [lreplace $left $best $best]
+    }
   }
   if {$last ne $first} {
     lappend order $last
@@ -166,6 +213,31 @@ proc crossings {chain} {
     }
   }
   return $count
+}
+
+# Crossings whose capture leaf is clocked later than the launch leaf
+proc later_crossings {chain arrivals} {
+  set count 0
+  for {set index 1} {$index < [llength $chain]} {incr index} {
+    set launch [lindex $chain [expr {$index - 1}]]
+    set capture [lindex $chain $index]
+    if {[leaf $capture] ne [leaf $launch] &&
+        [dict get $arrivals [$capture getName]] > [dict get $arrivals [$launch getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Manhattan hops between neighbours, in microns
+proc hop_length {chain} {
+  set length 0
+  lassign [centre [lindex $chain 0]] x y
+  foreach inst [lrange $chain 1 end] {
+    set length [expr {$length + [distance_to $inst $x $y]}]
+    lassign [centre $inst] x y
+  }
+  return [ord::dbu_to_microns $length]
 }
 
 # CONNECT
@@ -232,13 +304,24 @@ if {$on_chain != $scan_flops} {
   utl::error FLW 948 "Scan reorder: $on_chain flops on chains, $scan_flops scan flops."
 }
 
+# ARRIVALS
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach clock [lsort -unique $::env(SCAN_CHAINS)] {
+  dict set arrivals $clock [clock_arrivals $clock $::env(SCAN_ORDER_CORNER)]
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set moved 0
-set before_total 0
-set after_total 0
+set totals [dict create crossings_before 0 crossings_after 0 later_before 0 later_after 0 wire_before 0 wire_after 0]
 foreach item $chains {
   lassign $item bit clock chain
-  set order [reorder $chain]
+  foreach inst $chain {
+    if {![dict exists $arrivals $clock [$inst getName]]} {
+      utl::error FLW 955 "Scan reorder: [$inst getName] on chain $bit has no rising clock arrival at $::env(SCAN_ORDER_CORNER)."
+    }
+  }
+  set order [reorder $chain [dict get $arrivals $clock]]
   if {[llength $order] != [llength $chain] || [llength [lsort -unique $order]] != [llength $chain]} {
     utl::error FLW 949 "Scan reorder: chain $bit lost flops in the new order."
   }
@@ -259,14 +342,23 @@ foreach item $chains {
   if {$traced ne $order} {
     utl::error FLW 950 "Scan reorder: chain $bit does not trace in its new order."
   }
-  set before [crossings $chain]
-  set after [crossings $order]
-  incr before_total $before
-  incr after_total $after
-  puts $report [format "chain %d clock %s flops %d first %s last %s crossings %d" $bit $clock \
-    [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] $after]
-  puts [format "Scan chain %d (%s): %d flops, leaf net crossings %d before, %d after." \
-    $bit $clock [llength $order] $before $after]
+  set times [dict get $arrivals $clock]
+  set figures [list crossings_before [crossings $chain] crossings_after [crossings $order] \
+    later_before [later_crossings $chain $times] later_after [later_crossings $order $times] \
+    wire_before [hop_length $chain] wire_after [hop_length $order]]
+  dict for {key value} $figures {
+    dict set totals $key [expr {[dict get $totals $key] + $value}]
+  }
+  dict with figures {
+    puts $report [format "chain %d clock %s flops %d first %s last %s crossings %d later %d wire %.0f" $bit $clock \
+      [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] $crossings_after $later_after \
+      $wire_after]
+    puts [format "Scan chain %d (%s): %d flops, leaf net crossings %d before, %d after (%d and %d to a later leaf), hops %.0f um before, %.0f um after." \
+      $bit $clock [llength $order] $crossings_before $crossings_after $later_before $later_after $wire_before $wire_after]
+  }
 }
 close $report
-utl::info FLW 951 "Scan reorder: $moved SI pins moved, leaf net crossings $before_total before, $after_total after."
+dict with totals {
+  utl::info FLW 951 [format "Scan reorder: %d SI pins moved, leaf net crossings %d before, %d after (%d and %d to a later leaf), hops %.0f um before, %.0f um after." \
+    $moved $crossings_before $crossings_after $later_before $later_after $wire_before $wire_after]
+}

@@ -11,6 +11,13 @@ export SKIP_REPORT_METRICS = 1
 # Flops and clock buffers stay LVT, and DFFHQx4 has no scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* \
 	*DF*_ASAP7_75t_R *DF*_ASAP7_75t_SL
+# The R flavour's delay cells give a ps of hold for about half the area and
+# power of a buffer. They are freed for the hold repair after the tree
+# alone: free from the start, the resizer made one the output buffer of
+# each forwarded clock at the top (33 ps in place of 11 ps in layout L8),
+# and every transmit bit then needed hold delay behind it.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+	HB4xp67_ASAP7_75t_R
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -74,6 +81,19 @@ export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASA
 	-root_buf BUFx24_ASAP7_75t_SL -max_skew 30 -max_sink_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# The scan chains are walked by their leaves' clock arrival at the fast
+# corner, where shift hold binds, in bands of 2 ps.
+export SCAN_ORDER_CORNER = BC
+export SCAN_ORDER_BAND = 2
+# The registers that launch the core outputs and take no core input data are
+# clocked late (window at FF, and the limit at SS, in ps from the mean), so
+# that the outputs hold longer after the edge. rsp_hold, which stalls them,
+# then needs a little more hold delay on its one input.
+export CLOCK_PLAN_LATE_PORTS = req_ready replay_wr_addr* replay_rd_en replay_rd_addr* rsp_valid rsp_rdata* \
+	rsp_err rsp_tag* sts_*
+export CLOCK_PLAN_LATE_AVOID = req_valid req_cmd* req_wdata* replay_rdata* ctl_*
+export CLOCK_PLAN_LATE_BUFFER = BUFx4f_ASAP7_75t_SL
+export CLOCK_PLAN_LATE_WINDOW = 3 22 28
 # At the 68% outline one gated branch came out 25 ps late, so the tree is
 # evened out once before repair.
 export TREE_BALANCE_TCL = $(LAYOUT_TREE_HOOK)
@@ -87,14 +107,25 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# The repair here sees both corners in one session, where the forwarded
+# clocks' latency mixes them, and its hold fixes piled up far beyond the ends
+# that missed (884 cells for 40 ends in the partition, 3,783 for 77 at the
+# top). It mends setup only, and the routed fix, one corner in each session,
+# mends hold.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export GRT_HOLD_SLACK_MARGIN = -1000
+
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # The last hold misses are mended on the routed database, each corner in a
 # session of its own, since with both corners loaded the forwarded clocks'
 # latency mixes them.
+# A margin of 0 or more also pads every end that meets hold narrowly (3,418
+# cells at the top's global route in layout L5), so the fix mends misses
+# only.
 export ECO_CORNERS = BC WC
-export ECO_HOLD_MARGIN = 0
+export ECO_HOLD_MARGIN = -0.01
 
 # FINISH
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -11,6 +11,13 @@ export SKIP_REPORT_METRICS = 1
 # Flops and clock buffers stay LVT, and DFFHQx4 has no scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* \
 	*DF*_ASAP7_75t_R *DF*_ASAP7_75t_SL
+# The R flavour's delay cells give a ps of hold for about half the area and
+# power of a buffer. They are freed for the hold repair after the tree
+# alone: free from the start, the resizer made one the output buffer of
+# each forwarded clock at the top (33 ps in place of 11 ps in layout L8),
+# and every transmit bit then needed hold delay behind it.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+	HB4xp67_ASAP7_75t_R
 
 # The partition enters by its abstract: LEF of the routed block and the
 # Liberty view of the session's corner. The SRAM has a typical view only.
@@ -87,9 +94,18 @@ export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASA
 	-root_buf BUFx24_ASAP7_75t_SL -max_skew 40 -max_sink_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# The scan chains are walked by their leaves' clock arrival at the fast
+# corner, where shift hold binds, in bands of 2 ps.
+export SCAN_ORDER_CORNER = BC
+export SCAN_ORDER_BAND = 2
 export ALIGNED_CLOCKS = clk_cfg:clk_mc
 export ALIGN_BUFFER = BUFx4f_ASAP7_75t_SL
 export ALIGN_TOLERANCE = 10
+# Each SRAM leads the registers that launch into it (ps at FF), and the
+# clk_cfg status registers lead their clk_mc sources.
+export CLOCK_PLAN_SRAM = $(LAYOUT_SRAM)
+export CLOCK_PLAN_SRAM_LEAD = 10 35
+export CLOCK_PLAN_STATUS = clk_cfg clk_mc 10 20
 # The top's hold repair lands on the D pins that the partitions' boundary
 # paths share, so its margin is kept small.
 export HOLD_SLACK_MARGIN = 5
@@ -99,14 +115,25 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# The repair here sees both corners in one session, where the forwarded
+# clocks' latency mixes them, and its hold fixes piled up far beyond the ends
+# that missed (884 cells for 40 ends in the partition, 3,783 for 77 at the
+# top). It mends setup only, and the routed fix, one corner in each session,
+# mends hold.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export GRT_HOLD_SLACK_MARGIN = -1000
+
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # The last hold misses are mended on the routed database, each corner in a
 # session of its own, since with both corners loaded the forwarded clocks'
 # latency mixes them.
+# A margin of 0 or more also pads every end that meets hold narrowly (3,418
+# cells at the top's global route in layout L5), so the fix mends misses
+# only.
 export ECO_CORNERS = BC WC
-export ECO_HOLD_MARGIN = 0
+export ECO_HOLD_MARGIN = -0.01
 
 # FINISH
 export ADDITIONAL_GDS = $(LAYOUT_PARTITION_GDS)

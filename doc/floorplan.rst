@@ -271,8 +271,8 @@ on it.
        launch into nor capture from a partition
      - 1,184
      - -10.1 to +9.0
-     - -16 to -6
-     - within 28 of the mean
+     - as built (planned -16 to -6, not buildable, see below)
+     - as built
    * - SRAM clock pins, through each SRAM's clock gate
      - 16
      - -9.8 to -0.8
@@ -303,35 +303,60 @@ on it.
      - S3 at FF (ps)
      - plan at FF (ps)
      - plan at SS (ps)
-   * - core input capture that launches no output: endpoints of ``req_*``,
-       ``replay_rdata``, ``rsp_hold``, ``ctl_*``
-     - about 1,000
-     - -8.8 to +6.1
-     - -10 to -3
-     - -12 or later, late skew within 55
+   * - core output launch that takes no core input data: startpoints of
+       ``req_ready``, ``replay_*``, ``rsp_*``, ``sts_*``
+     - 341
+     - -8.8 to -0.3
+     - +3 to +22
+     - within 28
    * - all other registers
      - the rest of 13,474
      - -13.5 to +24.3
      - as built
      - as built
 
-A group is made early by taking its registers off their leaf net onto a
-buffer driven from a net higher in the tree, or, for an SRAM, by moving its
-clock gate's clock pin higher. The step measures each group after each move
-with both corners loaded, reports registers that fall in more than one group,
-and fails when a window cannot be met. It then reads the constraints again,
-so that the port budgets count from the reference register as it now lies.
-The scan reorder that follows keeps each chain's first flop, then walks the
-chain's leaf groups from the latest to the earliest, so that only the first
-link of a chain runs from an earlier to a later leaf.
+The plan as first reviewed clocked the partition's core input capture
+registers early instead. On the built tree a register can only be moved a
+whole buffer level, about 17 ps in the partition and 20 ps at the top, which
+overshot that group's window and the partition's 60 ps skew (DR24). The
+output registers move late instead, by a buffer of their own, which costs
+nothing in skew at the early end and takes setup from paths with 60.6 ps to
+spare at SS. Their hold on ``rsp_hold``, which stalls them, needs a little
+more delay on that one input.
+
+The step works on the tree as built, in four moves, each measured at both
+corners after it is made and taken back where it misses its window:
+
+* SRAMs: each SRAM's clock gate is hung one clock buffer higher, kept where
+  the SRAM then leads the registers that launch into it by 10 to 35 ps at FF
+  and every SRAM input still meets setup at SS.
+* Status registers: the ``clk_cfg`` registers that take ``clk_mc`` data are
+  moved, leaf by leaf, onto new buffers that tap the ``clk_cfg`` alignment
+  chain ahead of its tree, and the tap walks up the chain until they lead
+  their launch registers by 10 to 20 ps at FF. Where the chain's end already
+  leads by more, the taps hang behind one to four buffers of the leaves' kind
+  after it. The step stops with an error when the window is not met.
+* Partition output registers: each leaf's share of them hangs on a
+  ``BUFx4f`` of its own behind the leaf.
+
+The step writes each move to ``clock_plan.rpt`` and then reads the
+constraints again, so that the port budgets take the register nearest the
+new mean as their reference. The scan reorder that follows keeps each
+chain's first flop, then walks the chain's leaf groups from the latest to
+the earliest, so that only the first link of a chain runs from an earlier to
+a later leaf.
 
 Setup pays for each move. Figures below are S3's worst setup slack at SS on
 the paths concerned; the repair after the moves keeps them met.
 
-* Scheduler skid registers: the scheduler inputs have 34.7 ps (into a
-  ``head_*`` register), and the skid registers gain on their way to
-  ``head_*``. The shortest scheduler paths would need the register about
-  20 ps early, so some padding stays, in delay cells.
+* Scheduler skid registers: not moved. The reviewed plan moved them by
+  their clock gates, but no clock gate of the built netlist serves skid
+  registers alone: ``req_ready``, which the partition returns, enables the
+  same gates as the scheduler's valid, so each gate also clocks registers
+  that launch into or capture from a partition (``head_*``). Moving those
+  would break DR21. The scheduler's inputs therefore keep their padding, in
+  delay cells, and the partition's input budget counts on ``head_*`` as
+  built.
 * SRAM clocks: the worst SRAM input, an address that the partition launches,
   has 67.1 ps. The lead is capped by that slack per SRAM and by the block's
   120 ps skew, over which the project's clock measure counts the SRAM clock
@@ -339,20 +364,28 @@ the paths concerned; the repair after the moves keeps them met.
 * Status capture: ``clk_mc`` to ``clk_cfg`` paths have 325 ps, and the
   reverse paths 146 ps of setup and 29 to 44 ps of hold at FF without
   padding.
-* Partition core input capture: 20.6 ps at SS on the worst of them, so the
-  step keeps each register within its own slack and the repair mends the
-  rest.
+* Partition output registers: the core outputs have 60.6 ps at SS.
 
-The hold repair of both levels then uses the kit's delay cells
-``HB1xp67`` to ``HB4xp67`` in the R flavour, which the layouts barred until
-release 1.0.1. Per ps of hold delay at FF they take 1.4 to 2.1 times less
+The hold repair after the tree, at both levels, then uses the kit's delay
+cells ``HB1xp67`` to ``HB4xp67`` in the R flavour, which the layouts barred
+until release 1.0.1. They are freed for that repair alone (setup is repaired
+first, with them barred): freed for the whole flow in layout L8, the resizer
+made one the output buffer of each of the top's forwarded clocks, which put
+``tclk_out[N]`` 33 ps behind the partition's pin in place of 11 ps, and the
+top then padded every transmit bit behind it (1,159 cells on
+``phyN_tx_data`` against 284 in S3). Per ps of hold delay at FF they take 1.4 to 2.1 times less
 area and 2.1 to 4.4 times less power at the workload's activity than the
 ``BUFx2`` and ``BUFx4`` used so far, and ``HB1xp67_R`` costs no more setup
 at SS per ps than ``BUFx2_R``. The larger ones cost 12 to 29% more, which the
 repair weighs per end. The routed hold fix keeps to buffers, because a delay
-cell there once broke the transmit outputs' setup by 147 ps (layout L1). At
-the top, the global-route repair keeps no hold margin of its own and the
-routed hold fix, each corner in its own session, keeps 2 ps.
+cell there once broke the transmit outputs' setup by 147 ps (layout L1).
+
+The repair after global routing mends setup only. It times both corners in
+one session, and with a hold margin of 0 the router's repair also pads every
+end that meets hold narrowly: at the top of layout L5 it added 3,418 cells
+for the few ends that missed. The routed hold fix then mends the ends that
+miss, one corner in each session, with a margin just under zero, which
+leaves out that padding.
 
 Scan
 ----
@@ -369,15 +402,23 @@ invert at every flop.
 Once the clock tree is built, each chain is ordered again by the clock net at
 its flops' CLK pins (``flow/scan_reorder.tcl``, before hold repair). A chain
 keeps its ends, its clock and its flops. Its flops are grouped by leaf net,
-the groups are walked in the order of their mean position along the stitch's
-serpentine, and each group is walked nearest neighbour first. Neighbours on
-different leaf nets, often behind different clock gates, differ in arrival by
-up to 30 ps at FF, more than the SI pin's hold margin, while neighbours on
-one leaf net differ by a few picoseconds. On the partition of layout L3 the
-reorder brought the links between leaf nets from 10,842 to 1,479 of 16,457.
-The chain report gives each chain's remaining crossings, and the reorder
-stops with an error on a chain that is cut, loops, holds a flop of another
-clock or misses a scan flop.
+and the groups are walked from the latest clock arrival at FF to the earliest,
+each group nearest neighbour first. Neighbours on different leaf nets, often
+behind different clock gates, differ in arrival by up to 30 ps at FF, more
+than the SI pin's hold margin, while neighbours on one leaf net differ by a
+few picoseconds. A link towards a leaf that is clocked earlier needs little or
+no hold delay, and the shift mode's setup has more than 2 ns of slack. The
+arrivals are measured by the timer at SCAN_ORDER_CORNER after the tree, so a
+change of leaves ahead of the reorder is followed. A strict sort by arrival
+sends a chain back and forth across its strip, so the leaves are taken in
+bands of SCAN_ORDER_BAND (2 ps), and inside a band the nearest group comes
+next. On release 1.0.1's layouts at the tree stage this took the hold buffers
+that reach SI pins alone from 200 to 110 on the partition and from 317 to 128
+on the top, with 12% and 24% less wire between chain neighbours than the
+earlier order by position along the serpentine. The chain report gives each
+chain's remaining crossings, those towards a later leaf and its wire, and the
+reorder stops with an error on a chain that is cut, loops, holds a flop of
+another clock, misses a scan flop or has a flop without a clock arrival.
 
 The longest chain sets the shift time, so the top's chains are sized
 against the partition's. The partition's longest is chain 6, which holds

@@ -19,11 +19,15 @@ sdc = ["constraints/dlc_channel_shift.sdc"]
 name = "fakeram_256x128"
 
 # PORT BUDGETS
-# The north ports face the top's registers and SRAM wrappers, with every
-# clk_mc sink held within 60 ps of the partitions' mean arrival.
+# The north ports face the top's registers and SRAM wrappers. The input hold
+# budget comes from the top's launch registers as built and measured (at
+# -8.8 ps or later at FF) and the derates across the boundary, with 4 ps for
+# the partition's timing inside the top; the output budgets from a top sink
+# within 60 ps of the mean (Gurnard-DLC timing constraints, section Partition
+# budgets). The top's flat timing checks that the levels agree.
 [[timing.port]]
 name = ["req_valid", "req_cmd*", "req_wdata*", "replay_rdata*", "rsp_hold", "ctl_*"]
-input_ns = [-0.02, 0.3]
+input_ns = [-0.014, 0.3]
 
 [[timing.port]]
 name = ["req_ready", "replay_wr_addr*", "replay_rd_*", "rsp_valid", "rsp_rdata*", "rsp_err", "rsp_tag*"]
@@ -113,3 +117,16 @@ reason = "capture FIFO entries, written in rclk and read in clk_mc only behind t
 scheme = "qualified"
 from = ["u_tx_fifo.g_entry[*].data"]
 reason = "transmit FIFO entries, written in clk_mc and read in pclk only behind the synchronized Gray write pointer"
+
+# RELEASE 1.1 GOALS
+# Release 1.0.1 (run S3) less half of the hold buffers' measured share, since
+# the clock tree plan and the budgets derived from it address every group of
+# them: 276.61 um2 and 0.606 mW (Gurnard-DLC power and supply drop, section
+# Hold buffers).
+[[goal]]
+figure = "cell_area_um2"
+max = 11732.9
+
+[[goal]]
+figure = "power_mw"
+max = 31.46

@@ -127,3 +127,17 @@ name = "flush_done_compare"
 patch = "tests/faults/flush_done_compare.patch"
 command = "make bench"
 says = "flush_done high before the read side has taken or dropped every entry"
+
+# RELEASE 1.1 GOALS
+# Release 1.0.1 (run S3) less half of the hold buffers' measured share: the
+# top's own 856.49 um2 for the cell area, which counts the top's cells only,
+# and its 3.510 mW with four partitions' 0.606 mW each for the power, which
+# counts the partitions too (Gurnard-DLC power and supply drop, section Hold
+# buffers).
+[[goal]]
+figure = "cell_area_um2"
+max = 15053.7
+
+[[goal]]
+figure = "power_mw"
+max = 243.35

@@ -107,8 +107,10 @@ export CLOCK_PLAN_SRAM = $(LAYOUT_SRAM)
 export CLOCK_PLAN_SRAM_LEAD = 10 35
 export CLOCK_PLAN_STATUS = clk_cfg clk_mc 10 20
 # The top's hold repair lands on the D pins that the partitions' boundary
-# paths share, so its margin is kept small.
-export HOLD_SLACK_MARGIN = 5
+# paths share, so its margin is kept small. Flat timing reads the scheduler
+# inputs' hold up to 3.3 ps worse than the top alone (layout L10, -0.03 ps at
+# u_port1.head_wdata[89] at FF), so the top keeps 8 ps in place of 5.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE

@@ -70,7 +70,14 @@ set core_clock [at_mean_arrival clk_mc]
 set scheduler_inputs [get_ports -filter "direction == input" sch*]
 set scheduler_outputs [get_ports -filter "direction == output" sch*]
 set_input_delay {*}$core_clock -max 300.0 $scheduler_inputs
-set_input_delay {*}$core_clock -min 0.0 $scheduler_inputs
+# The layout's routed hold fix may ask for more than the budget on these
+# inputs (::scheduler_hold_allowance, in ps): flat timing takes the mean over
+# the partitions' registers too, which lies a few ps before the top's own.
+# Sign-off leaves it unset, so the budget stays at 0 ps.
+if {![info exists ::scheduler_hold_allowance]} {
+  set ::scheduler_hold_allowance 0.0
+}
+set_input_delay {*}$core_clock -min [expr {0.0 - $::scheduler_hold_allowance}] $scheduler_inputs
 set_output_delay {*}$core_clock -max 300.0 $scheduler_outputs
 set_output_delay {*}$core_clock -min 0.0 $scheduler_outputs
 

@@ -296,3 +296,26 @@ were fixed in the plan before the flow changed.
      - minor
      - The plan says that padding stays, in delay cells, on the direct paths.
      - ``make hold-cost`` after the run
+
+Building the plan changed it in four places, and the changed parts were
+worked through against the same cases but not given to a second reviewer:
+
+* The partition's core input capture registers are not moved (DR24, DR27,
+  DR31 concern that move). Its core output launch registers are clocked late
+  on buffers of their own instead, 3 to 22 ps above the mean at FF, and the
+  setup that this takes is paid from paths with 60.6 ps to spare at SS
+  (*Gurnard-DLC floorplan*, section Clock tree plan).
+* The scheduler skid registers are not moved, since no clock gate of the
+  built netlist serves them alone: ``req_ready`` enables the same gates as
+  the scheduler's valid, and moving those gates would move ``head_*`` too,
+  which DR21 forbids. Their inputs keep their hold padding, now in delay
+  cells.
+* Where the ``clk_cfg`` alignment chain's end already leads the status
+  registers' launch by more than 20 ps, the taps hang behind one to four
+  buffers of the leaves' kind after it (layout L10: 23.5 ps with none,
+  12.6 ps with four).
+* Flat timing takes the scheduler inputs' reference register from the mean
+  over the partitions' registers as well, which at FF lies 3.5 ps before the
+  top's own mean (layout L12). The routed hold fix of the top therefore pads
+  the scheduler inputs for 5 ps more than their budget, and sign-off keeps
+  the budget of 0 ps.

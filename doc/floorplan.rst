@@ -276,13 +276,16 @@ on it.
    * - SRAM clock pins, through each SRAM's clock gate
      - 16
      - -9.8 to -0.8
-     - 20 to 35 before the mean of the registers that launch its inputs
+     - 10 to 35 before the mean of the registers that launch its inputs
+       (built: 9.8 to 24.6, layout L13; the step warns below 10 and keeps
+       the move)
      - setup into the SRAM met, late arrival at most 110 below the latest
        sink
    * - status capture: ``clk_cfg`` registers fed from ``clk_mc``
      - 268
      - about +5 against their launch
-     - 10 to 20 before the mean of their launch registers
+     - 10 to 20 before the mean of their launch registers (built: 12.6,
+       layout L13)
      - ``clk_cfg`` port registers within 61 of its mean
    * - ``head_*`` and the other registers at the partition pins
      - 4,900

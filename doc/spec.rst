@@ -469,11 +469,12 @@ The ``clk_mc`` budget is 640 ps of insertion from the top port: at most
 330 ps of top trunk and 280 ps inside a partition, with 120 ps of skew across
 the block and 60 ps inside a partition. The top's own sinks (SRAM clock pins
 and registers) are delayed to the partitions' leaf arrival (DR8). Within
-that tree a few groups are clocked on purpose before the mean, so that the
-port budgets and the SRAMs need little hold delay: the top's scheduler skid
-registers, each SRAM 20 to 35 ps before the registers that launch its
-inputs, the ``clk_cfg`` status registers before their ``clk_mc`` sources, and
-the partition's core input registers (*Gurnard-DLC floorplan*, section Clock
+that tree a few groups are moved on purpose, so that the port budgets and
+the SRAMs need little hold delay: each SRAM's clock gate hangs one clock
+buffer higher, so that the SRAM leads the registers that launch its inputs
+by 10 to 35 ps at FF; the ``clk_cfg`` status registers lead their ``clk_mc``
+sources by 10 to 20 ps; and the partition's core output launch registers are
+clocked late on buffers of their own (*Gurnard-DLC floorplan*, section Clock
 tree plan). ``rclk`` is kept
 short (about 150 ps at the slow corner, limit 380 ps), because 100 ps of
 minimum input delay leaves little room for hold at the fast corner.

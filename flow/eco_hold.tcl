@@ -10,6 +10,19 @@ proc extract {} {
   read_spef $spef
 }
 extract
+
+# SCHEDULER HOLD ALLOWANCE
+# Where the level asks for it, the constraints are read again with the
+# scheduler inputs' hold allowance, on the routed tree, so that the fix pads
+# those inputs for the flat reading too.
+if {[info exists ::env(SCHEDULER_HOLD_ALLOWANCE)]} {
+  set ::clock_tree_built 1
+  set ::scheduler_hold_allowance $::env(SCHEDULER_HOLD_ALLOWANCE)
+  source $::env(LAYOUT_SDC)
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set_propagated_clock [all_clocks]
+  puts "ECO: scheduler inputs' minimum delay taken $::env(SCHEDULER_HOLD_ALLOWANCE) ps early."
+}
 report_worst_slack -min -digits 1
 
 # A database that meets hold here is left as it is, since the repair also

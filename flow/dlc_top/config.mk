@@ -107,9 +107,8 @@ export CLOCK_PLAN_SRAM = $(LAYOUT_SRAM)
 export CLOCK_PLAN_SRAM_LEAD = 10 35
 export CLOCK_PLAN_STATUS = clk_cfg clk_mc 10 20
 # The top's hold repair lands on the D pins that the partitions' boundary
-# paths share, so its margin is kept small. Flat timing reads the scheduler
-# inputs' hold up to 3.3 ps worse than the top alone (layout L10, -0.03 ps at
-# u_port1.head_wdata[89] at FF), so the top keeps 8 ps in place of 5.
+# paths share, so its margin is kept small: 8 ps (layout L12, 3,618 hold
+# buffers; L10 with 5 ps had 3,947).
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
@@ -136,6 +135,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # only.
 export ECO_CORNERS = BC WC
 export ECO_HOLD_MARGIN = -0.01
+# Flat timing takes the scheduler inputs' reference from the mean over the
+# partitions' registers too, 3.5 ps earlier at FF than the top's own (layout
+# L12: u_port1.head_cmd[37] met hold by 2.8 ps alone and missed by 0.6 ps
+# flat). The routed fix pads those inputs for 5 ps more than their budget.
+export SCHEDULER_HOLD_ALLOWANCE = 5
 
 # FINISH
 export ADDITIONAL_GDS = $(LAYOUT_PARTITION_GDS)

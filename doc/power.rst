@@ -394,6 +394,26 @@ resized 8,716 cells, 3,260 of them to a faster flavour, and the hold repair
 then padded every end that had fallen under the 5 ps margin. In the partition
 the same stage added 70.
 
+Goals of release 1.1
+--------------------
+
+Release 1.1's clock tree plan and the budgets derived from it address every
+cause row above: the scheduler inputs by the partition's input budget and
+delay cells, the SRAM write data by the SRAM clock leads, the scan inputs by
+the chain order, the output ports and the rest by delay cells in place of
+buffer chains. Each level's goal is release 1.0.1's figure less half of the
+hold buffers' measured share, rounded down, and stands as a ``[[goal]]`` in
+the level's sign-off configuration:
+
+* ``dlc_channel``: cell area 11,871.2 - 276.61 / 2 = 11,732.9 um2; power
+  31.77 - 0.606 / 2 = 31.467, so 31.46 mW.
+* ``dlc_top``: cell area, which counts the top's own cells, 15,482.0 -
+  856.49 / 2 = 15,053.7 um2; power, which counts the four partitions as well,
+  246.32 - (3.510 + 4 x 0.606) / 2 = 243.35 mW.
+
+The layouts that tried the plan, and their figures, are in the runs' record
+of release 1.1's layouts.
+
 Not measured
 ------------
 

@@ -381,6 +381,11 @@ Records
   the release runs S2r, and the hold buffers by cause.
 * ``s3_signoff.rst``: make signoff run S3 of release 1.0.1, with the
   release runs S3r.
+* ``s3r_top_release.rst``: the top's release check of release 1.0.1 (S3r1,
+  S3r2).
+* ``r11_layouts.rst``: layouts L8 to L14 of release 1.1's clock tree plan
+  and hold repair, flat timing against the top alone, and the partition's
+  power.
 
 Pictures: ``dlc_channel_place.png``, ``dlc_top_place.png`` and the small
 ``dlc_top_place_small.png`` are from run P1 (``make layout-pictures``);

@@ -1,0 +1,162 @@
+Release 1.1 layouts: the clock tree plan and the hold repair
+=============================================================
+
+Layouts L8 to L14 try the clock tree plan of release 1.1 (*Gurnard-DLC
+floorplan*, section Clock tree plan) and the changes to the hold repair. Each
+was made with ``LAYOUT_THREADS=4`` from the stage that its change touched.
+Hold buffers are counted by ``make hold-sources`` on the final netlists; cell
+area is that of the cells with signal pins, from the cell LEFs, as the
+sign-off counts it; power is the sign-off power check's ``power_mw`` (TT,
+workload activity) from ``signoff run ... --only power``. Release 1.0.1's
+figures are from make signoff run S3.
+
+The results of L8 to L12 and of the first L11a and L11b were lost with their
+machine before they were written down in full; the figures below for those
+runs are the ones read at the time. L11a and L11b were made again on commit
+1c4c2ae, and their figures here are from those second runs.
+
+.. list-table:: Partition, ``dlc_channel``
+   :header-rows: 1
+
+   * - run
+     - change against the run before
+     - hold buffers
+     - cell area (um2)
+     - power (mW)
+   * - S3
+     - release 1.0.1
+     - 3,402
+     - 11,871.2
+     - 31.77
+   * - L8
+     - clock plan, scan order by arrival, delay cells free in every repair
+     - 1,943
+     - not kept
+     - not run
+   * - L9
+     - delay cells free only for the hold repair after the tree; hold margin
+       5 ps
+     - 1,336
+     - 11,740.1
+     - not run
+   * - L10
+     - hold margin 10 ps; status taps behind buffers (top only)
+     - 1,438
+     - 11,729.8
+     - 31.601
+   * - L11a
+     - L10 with ``BUFx2`` (SL) for the late output group
+     - 1,412
+     - 11,751.6
+     - 31.570
+   * - L11b
+     - L10 without the late output group
+     - 1,442
+     - 11,763.0
+     - 31.492
+   * - L13
+     - L10's partition, rebuilt on commit eb381e9 (final DEF equal to L10's, SHA-256 1fa08d94...)
+     - 1,438
+     - 11,729.8
+     - 31.601
+   * - L13p
+     - L13 with power recovery after the setup repair (20 ps kept); the
+       repair took it back as saving nothing
+     - 1,438
+     - 11,713.4
+     - 31.523
+   * - L14
+     - L13p without the late output group
+     - see below
+     - see below
+     - see below
+
+.. list-table:: Top, ``dlc_top``
+   :header-rows: 1
+
+   * - run
+     - change against the run before
+     - hold buffers
+     - cell area (um2)
+     - flat timing
+   * - S3
+     - release 1.0.1
+     - 10,156
+     - 15,482.0
+     - PASS
+   * - L8
+     - as the partition; the resizer made ``HB1xp67`` the buffer of each
+       ``tclk_out`` port (33 ps in place of 11 ps)
+     - 4,500
+     - not kept
+     - not run
+   * - L9
+     - as the partition
+     - 4,026
+     - 14,888.3
+     - not run
+   * - L10
+     - hold margin 5 ps, status taps behind up to four buffers
+     - 3,947
+     - 14,833.7
+     - FAIL, FF hold -0.03 ps at ``u_port1.head_wdata[89]`` (+3.3 ps alone)
+   * - L12
+     - hold margin 8 ps
+     - 3,618
+     - not kept
+     - FAIL, FF hold -0.6 ps at ``u_port1.head_cmd[37]``
+   * - L13
+     - the routed hold fix pads the scheduler inputs 5 ps beyond their
+       budget (48 cells)
+     - 3,629
+     - 14,802.3
+     - PASS, FF hold 4.0 ps, SS setup 4.0 ps
+
+Flat timing and the top alone
+-----------------------------
+
+In L12 the end ``u_port1.head_cmd[37]`` met hold at FF by 2.84 ps in the top
+alone and missed by 0.62 ps flat, on the same path. The difference is the
+input delay's reference register: the top alone takes the register nearest
+the mean of the top's ``clk_mc`` registers (``u_port3.side_mem[13][2]``,
+clock at 228.02 ps), flat timing the one nearest the mean over the
+partitions' registers too (``u_port2.side_mem[15][49]``, 224.56 ps). The
+scheduler inputs thus change 3.46 ps earlier flat. Raising the top's hold
+margin from 5 to 8 ps (L12) did not cure it, since routing took the end from
+the margin down to 2.84 ps and the routed fix mended misses only. In L13
+the routed fix reads the scheduler inputs' minimum delay 5 ps early (6 ends
+were under 5 ps in L12) and added 48 cells; the top's worst setup at SS
+then fell to 3.2 ps alone and 4.0 ps flat.
+
+Measurements of L13 (``make route-check measure``, 5.4 minutes): route check
+PASS at both levels; ``clk_mc`` insertion 425.4 ps at SS, skew 66.2 ps across
+the block and 44.0 ps within each partition, trunks 166.7 to 186.3 ps;
+byte-group spread at most 11.3 ps; flat timing, utilization and SLVT share
+(12.1% at the top, routed) within their limits.
+
+Power of the partition
+----------------------
+
+Against S3, L13's partition spends 0.36 mW more in its clock network (6.54
+against 6.18 mW) and 0.47 mW less in combinational cells (9.80 against
+10.27), where the hold buffers are. The 29 buffers of the late output group
+report 0.205 mW, with the clock pins that they drive. Without the group
+(L11b) the clock network takes 6.40 mW and the hold buffers stay at 1,442,
+so the late group pays nothing back in hold cells. The cell area moves by
+up to 33 um2 between L10, L11a and L11b on the setup repair's own choices
+(``remap`` cells 592, 786 and 989), more than the hold buffers differ.
+
+Power recovery
+--------------
+
+L13p and L14 call the repair's power recovery after the setup repair after
+the tree, keeping 20 ps of setup (the partition's worst setup there is
+16.8 ps). Both times the repair took its changes back ("it saved no area,
+or it cost slack"); a try with 5 ps kept, begun on the layout of L14 and
+stopped before its power check, was taken back the same way. The recovery
+thus changed no cell, and L13p and L14 differ from L13 and L11b only where
+the repair's later choices fell otherwise: by 16 and 46 um2 of cell area and
+-0.08 mW of power for L13p. Since that spread is the repair's own, the
+recovery is not in the flow, and the partition's power goal stands open in
+``signoff/pending`` with the best figure of the three well-founded tries
+(L10, L11a, L11b).

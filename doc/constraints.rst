@@ -105,6 +105,15 @@ interface loose while every scan path is still timed.
 Inputs are driven by ``BUFx4_ASAP7_75t_R``. Outputs carry 5 fF at the top and
 4 fF at the partition.
 
+The mean that ``at_mean_arrival`` takes depends on what is loaded: the top
+alone has only its own registers, flat timing the partitions' too, and at
+FF the flat mean lies 3.5 ps earlier (layout L12). The ``sch*`` inputs thus
+change 3.5 ps earlier in flat timing. The constraints take an allowance
+(``::scheduler_hold_allowance``, in ps) that moves their minimum input delay
+earlier by as much. Only the layout's routed hold fix at the top sets it, to
+5 ps, so that the flat reading meets hold; sign-off, the hand-off and every
+report leave it unset, and the budget stays at 0 ps.
+
 Partition budgets
 -----------------
 

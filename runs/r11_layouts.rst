@@ -66,10 +66,10 @@ runs are the ones read at the time. L11a and L11b were made again on commit
      - 11,713.4
      - 31.523
    * - L14
-     - L13p without the late output group
-     - see below
-     - see below
-     - see below
+     - L13p without the late output group (L11b with the recovery call)
+     - 1,445
+     - 11,716.7
+     - 31.326
 
 .. list-table:: Top, ``dlc_top``
    :header-rows: 1
@@ -154,9 +154,19 @@ the tree, keeping 20 ps of setup (the partition's worst setup there is
 16.8 ps). Both times the repair took its changes back ("it saved no area,
 or it cost slack"); a try with 5 ps kept, begun on the layout of L14 and
 stopped before its power check, was taken back the same way. The recovery
-thus changed no cell, and L13p and L14 differ from L13 and L11b only where
-the repair's later choices fell otherwise: by 16 and 46 um2 of cell area and
--0.08 mW of power for L13p. Since that spread is the repair's own, the
-recovery is not in the flow, and the partition's power goal stands open in
-``signoff/pending`` with the best figure of the three well-founded tries
-(L10, L11a, L11b).
+thus changed no cell. After the tree's step, L14's database differs from
+L11b's in no cell but the hold buffers, whose names are numbered on from
+where the taken-back try left the counter (759 names on each side, 539 of
+the shared names on another delay cell). From there the hold repair and the
+later repairs chose otherwise, and L14 came out 46.3 um2 and 0.166 mW below
+L11b: under both goals (11,716.7 um2, 31.326 mW), where L11b missed both
+(11,763.0 um2, 31.492 mW). L13p against L13 moved by 16.4 um2 and 0.078 mW
+the same way.
+
+So a layout's power and cell area move by up to 0.17 mW and 46 um2 on the
+order in which the repair meets its ends, which is more than the partition's
+margin to its goals. L14 is not taken as the flow: its gain is that spread,
+not a cause removed, and a flow that keeps a call which changes nothing
+would claim otherwise. The partition's power goal stands open in
+``signoff/pending`` with the figures of the three well-founded tries (L10,
+L11a, L11b); L14 shows that it is within the flow's spread of being met.

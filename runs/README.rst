@@ -336,6 +336,12 @@ Measurements and function
   empty HOME and passed in 28 minutes (RTL group 27 min 54 s, layout group
   27 min 10 s), after make signoff S3 had ended. Its RTL group now runs the
   testbench with its bound checkers and its bad copies.
+* C11: a clean clone at 066c1d1 (release 1.1's flow, layout L13) ran
+  ``.ci/run`` with an empty HOME and passed in 27 minutes 23 s (RTL group
+  27 min 20 s, layout group 26 min 7 s), beside one layout and power trial
+  of four and three threads. Its layout group rebuilt both levels to L13's final DEFs
+  (SHA-256 1fa08d94... and 8ab67cee...) and passed flat timing. A first start in the same folder was
+  stopped after a second start collided with it; it decided nothing.
 * V2: the sign-off's function checks (``--only`` design and bench,
   coverage, mutants, gatesim) at both levels on the bench with the lower
   bound on the fall of ``phy_train_req`` and the late-burst pass, on the

@@ -170,3 +170,23 @@ not a cause removed, and a flow that keeps a call which changes nothing
 would claim otherwise. The partition's power goal stands open in
 ``signoff/pending`` with the figures of the three well-founded tries (L10,
 L11a, L11b); L14 shows that it is within the flow's spread of being met.
+
+The clock network against release 1.0.1
+----------------------------------------
+
+Release 1.0.1's partition, rebuilt at 92e7807 in this series with
+``make layout-channel-final LAYOUT_THREADS=4`` (S3b), gave S3's final DEF
+again (SHA-256 929636cd...), 3,402 hold buffers and 11,871.2 um2, and the
+power check of today's sign-off command read 31.766 mW on it (S3: 31.77),
+with 6.176 mW in the clock network. So the baseline stands, and the clock
+network's growth is the layouts' own.
+
+By instance (power check's ``instances.tsv``), S3b has 1,354 clock buffers
+drawing 6.085 mW, L11b 1,387 drawing 6.312 mW. The tree builder created
+1,285 buffers for L11b's placement against 1,256 for S3's, and it put 143
+clock buffers on ``BUFx24`` (the root buffer of ``-root_buf``), most of them
+at the roots of the clock gates' branches (``clkbuf_0__0164NN_``), where
+S3's tree has 5. The floorplans are equal; the placements differ in 26
+cells' masters and 3 names, after the partition's input hold budget changed,
+and the tree builder's choices follow from there. The hold buffers' own power fell from 0.606 to 0.241 mW in
+the same pair.

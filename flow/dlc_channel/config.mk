@@ -76,24 +76,21 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # SLVT buffers keep the tree inside its 280 ps, and the skew bound leaves
-# room in the partition's 60 ps for routing.
+# room in the partition's 60 ps for routing. The root buffer is also the one
+# behind each clock gate: as BUFx24 it stood at 143 of them in layout L11b
+# against 5 in S3, and the clock network drew 0.23 mW more, so it is BUFx12f
+# (layout L16: 1,203 clock buffers, none of them BUFx24).
 export CTS_ARGS = -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
-	-root_buf BUFx24_ASAP7_75t_SL -max_skew 30 -max_sink_slew 70
+	-root_buf BUFx12f_ASAP7_75t_SL -max_skew 30 -max_sink_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The scan chains are walked by their leaves' clock arrival at the fast
 # corner, where shift hold binds, in bands of 2 ps.
 export SCAN_ORDER_CORNER = BC
 export SCAN_ORDER_BAND = 2
-# The registers that launch the core outputs and take no core input data are
-# clocked late (window at FF, and the limit at SS, in ps from the mean), so
-# that the outputs hold longer after the edge. rsp_hold, which stalls them,
-# then needs a little more hold delay on its one input.
-export CLOCK_PLAN_LATE_PORTS = req_ready replay_wr_addr* replay_rd_en replay_rd_addr* rsp_valid rsp_rdata* \
-	rsp_err rsp_tag* sts_*
-export CLOCK_PLAN_LATE_AVOID = req_valid req_cmd* req_wdata* replay_rdata* ctl_*
-export CLOCK_PLAN_LATE_BUFFER = BUFx4f_ASAP7_75t_SL
-export CLOCK_PLAN_LATE_WINDOW = 3 22 28
+# The core output launch registers stay where the tree puts them: clocked
+# late on buffers of their own (layouts L10, L11a), they saved no hold
+# buffers against L11b without them and cost up to 0.11 mW of clock power.
 # At the 68% outline one gated branch came out 25 ps late, so the tree is
 # evened out once before repair.
 export TREE_BALANCE_TCL = $(LAYOUT_TREE_HOOK)

@@ -297,14 +297,15 @@ were fixed in the plan before the flow changed.
      - The plan says that padding stays, in delay cells, on the direct paths.
      - ``make hold-cost`` after the run
 
-Building the plan changed it in four places, and the changed parts were
+Building the plan changed it in five places, and the changed parts were
 worked through against the same cases but not given to a second reviewer:
 
 * The partition's core input capture registers are not moved (DR24, DR27,
-  DR31 concern that move). Its core output launch registers are clocked late
-  on buffers of their own instead, 3 to 22 ps above the mean at FF, and the
-  setup that this takes is paid from paths with 60.6 ps to spare at SS
-  (*Gurnard-DLC floorplan*, section Clock tree plan).
+  DR31 concern that move). Its core output launch registers were clocked
+  late on buffers of their own instead, 3 to 22 ps above the mean at FF
+  (layouts L10 and L11a); since that saved no hold buffers and cost clock
+  power, from layout L16 no partition register is moved (*Gurnard-DLC
+  floorplan*, section Clock tree plan).
 * The scheduler skid registers are not moved, since no clock gate of the
   built netlist serves them alone: ``req_ready`` enables the same gates as
   the scheduler's valid, and moving those gates would move ``head_*`` too,
@@ -319,3 +320,5 @@ worked through against the same cases but not given to a second reviewer:
   top's own mean (layout L12). The routed hold fix of the top therefore pads
   the scheduler inputs for 5 ps more than their budget, and sign-off keeps
   the budget of 0 ps.
+* The partition's clock tree takes ``BUFx12f`` as its root buffer, which the
+  tree builder also puts behind each clock gate (layout L16).

@@ -310,8 +310,8 @@ on it.
        ``req_ready``, ``replay_*``, ``rsp_*``, ``sts_*``
      - 341
      - -8.8 to -0.3
-     - +3 to +22
-     - within 28
+     - as built (tried at +3 to +22 in layouts L10 and L11a, dropped)
+     - as built
    * - all other registers
      - the rest of 13,474
      - -13.5 to +24.3
@@ -322,12 +322,16 @@ The plan as first reviewed clocked the partition's core input capture
 registers early instead. On the built tree a register can only be moved a
 whole buffer level, about 17 ps in the partition and 20 ps at the top, which
 overshot that group's window and the partition's 60 ps skew (DR24). The
-output registers move late instead, by a buffer of their own, which costs
-nothing in skew at the early end and takes setup from paths with 60.6 ps to
-spare at SS. Their hold on ``rsp_hold``, which stalls them, needs a little
-more delay on that one input.
+output registers were then moved late instead, by a buffer of their own
+(layouts L10 and L11a). That saved no hold buffers against the same layout
+without it (L11b: 1,442 against 1,438) and cost up to 0.11 mW of clock
+power, so from layout L16 the partition's registers stay as built. Its
+clock tree takes ``BUFx12f`` as the root buffer, which the tree builder
+also puts behind each clock gate: with ``BUFx24`` it stood at 143 gates in
+L11b against 5 in S3, and the clock network drew 0.23 mW more than S3's
+(*Gurnard-DLC power and supply drop*, section Goals of release 1.1).
 
-The step works on the tree as built, in four moves, each measured at both
+The step works on the tree as built, in three moves, each measured at both
 corners after it is made and taken back where it misses its window:
 
 * SRAMs: each SRAM's clock gate is hung one clock buffer higher, kept where
@@ -339,8 +343,9 @@ corners after it is made and taken back where it misses its window:
   their launch registers by 10 to 20 ps at FF. Where the chain's end already
   leads by more, the taps hang behind one to four buffers of the leaves' kind
   after it. The step stops with an error when the window is not met.
-* Partition output registers: each leaf's share of them hangs on a
-  ``BUFx4f`` of its own behind the leaf.
+* Partition output registers (layouts L10 and L11a only): each leaf's share
+  of them hung on a buffer of its own behind the leaf. The step keeps this
+  move, unused, behind ``CLOCK_PLAN_LATE_PORTS``.
 
 The step writes each move to ``clock_plan.rpt`` and then reads the
 constraints again, so that the port budgets take the register nearest the
@@ -367,7 +372,8 @@ the paths concerned; the repair after the moves keeps them met.
 * Status capture: ``clk_mc`` to ``clk_cfg`` paths have 325 ps, and the
   reverse paths 146 ps of setup and 29 to 44 ps of hold at FF without
   padding.
-* Partition output registers: the core outputs have 60.6 ps at SS.
+* Partition output registers (L10 and L11a): the core outputs have 60.6 ps
+  at SS.
 
 The hold repair after the tree, at both levels, then uses the kit's delay
 cells ``HB1xp67`` to ``HB4xp67`` in the R flavour, which the layouts barred

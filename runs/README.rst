@@ -389,7 +389,7 @@ Records
   release runs S3r.
 * ``s3r_top_release.rst``: the top's release check of release 1.0.1 (S3r1,
   S3r2).
-* ``r11_layouts.rst``: layouts L8 to L14 of release 1.1's clock tree plan
+* ``r11_layouts.rst``: layouts L8 to L16 of release 1.1's clock tree plan
   and hold repair, flat timing against the top alone, and the partition's
   power.
 

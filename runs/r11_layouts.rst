@@ -1,7 +1,7 @@
 Release 1.1 layouts: the clock tree plan and the hold repair
 =============================================================
 
-Layouts L8 to L14 try the clock tree plan of release 1.1 (*Gurnard-DLC
+Layouts L8 to L16 try the clock tree plan of release 1.1 (*Gurnard-DLC
 floorplan*, section Clock tree plan) and the changes to the hold repair. Each
 was made with ``LAYOUT_THREADS=4`` from the stage that its change touched.
 Hold buffers are counted by ``make hold-sources`` on the final netlists; cell
@@ -70,6 +70,12 @@ runs are the ones read at the time. L11a and L11b were made again on commit
      - 1,445
      - 11,716.7
      - 31.326
+   * - L16
+     - L13 without the late output group, with ``BUFx12f`` as the tree's root
+       buffer (commit 6d1bab8)
+     - 1,474
+     - 11,670.9
+     - 31.263
 
 .. list-table:: Top, ``dlc_top``
    :header-rows: 1
@@ -111,6 +117,11 @@ runs are the ones read at the time. L11a and L11b were made again on commit
      - 3,629
      - 14,802.3
      - PASS, FF hold 4.0 ps, SS setup 4.0 ps
+   * - L16
+     - L16's partition (commit 6d1bab8); the routed fix added 78 cells
+     - 3,626
+     - 14,869.0
+     - PASS, FF hold 1.2 ps, SS setup 17.7 ps
 
 Flat timing and the top alone
 -----------------------------
@@ -167,9 +178,8 @@ So a layout's power and cell area move by up to 0.17 mW and 46 um2 on the
 order in which the repair meets its ends, which is more than the partition's
 margin to its goals. L14 is not taken as the flow: its gain is that spread,
 not a cause removed, and a flow that keeps a call which changes nothing
-would claim otherwise. The partition's power goal stands open in
-``signoff/pending`` with the figures of the three well-founded tries (L10,
-L11a, L11b); L14 shows that it is within the flow's spread of being met.
+would claim otherwise. L16 below meets the goal by removing the clock
+network's extra power instead.
 
 The clock network against release 1.0.1
 ----------------------------------------
@@ -190,3 +200,24 @@ S3's tree has 5. The floorplans are equal; the placements differ in 26
 cells' masters and 3 names, after the partition's input hold budget changed,
 and the tree builder's choices follow from there. The hold buffers' own power fell from 0.606 to 0.241 mW in
 the same pair.
+
+Layout L16
+----------
+
+L16 removes both causes of the partition's clock power found above: the
+late output group (as L11b) and the ``BUFx24`` root buffer that the tree
+builder also put behind the clock gates. Its tree has 1,203 clock buffers
+(L11b 1,387, S3 1,354), none on ``BUFx24``. The partition came out at
+31.263 mW and 11,670.9 um2, under both goals (31.46 mW, 11,732.9 um2), with
+1,474 hold buffers. The margin, 0.20 mW and 62 um2, is larger than the
+spread seen between L11b and L14, though not by much for the power.
+
+Measurements of L16 at both levels (``make route-check measure``, 5.0
+minutes): route check PASS at both levels; flow timing at WC and BC met
+(``clk_mc`` setup 13.2 ps at WC and hold 2.6 ps at BC in the partition,
+22.9 ps and 2.9 ps at the top); flat timing met (``clk_mc`` hold 1.2 ps at FF on
+``u_port2.req_ready_port``, setup 17.7 ps at SS); ``clk_mc`` insertion
+404.1 ps at SS, skew 66.4 ps across the block and 53.6 ps within the
+partition (S3 55.0 ps), partition insertion 245.6 ps; byte-group spread at
+most 10.7 ps; routed utilization 66.2% in the partition; SLVT share 11.2%
+in the partition.

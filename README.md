@@ -34,17 +34,17 @@ notes to S3; they change no RTL, testbench, constraint, flow or layout file.
 
 Release 1.1 is in progress and not signed off. The commits after 2c54447
 change the clock tree plan, the partition's north input hold budget (-20 to
--14 ps), the scan order and the hold repair, so that the layouts carry
-fewer hold buffers (`doc/floorplan.rst`, Clock tree plan; `doc/power.rst`,
-Goals of release 1.1). Their layouts (L13, `runs/r11_layouts.rst`) carry
-1,438 hold buffers in the partition (3,402 in S3) and 3,629 at the top
-(10,156), with cell areas of 11,729.8 and 14,802.3 um2, and meet flat
-timing, the clock, skew, spread and utilization measurements and the
-router's checks. No whole sign-off run has judged them yet. The
-partition's power goal of 31.46 mW is missed: 31.601 mW for L13, and
-31.492 mW at best without the late output group (L11b), whose cell area
-then misses its goal; the item stands in `signoff/pending`. The table
-below still gives release 1.0.1's figures from S3.
+-14 ps), the scan order, the partition's clock tree root buffer and the
+hold repair, so that the layouts carry fewer hold buffers and draw less
+power (`doc/floorplan.rst`, Clock tree plan; `doc/power.rst`, Goals of
+release 1.1). Their layouts (L16, `runs/r11_layouts.rst`) carry 1,474 hold
+buffers in the partition (3,402 in S3) and 3,626 at the top (10,156), with
+cell areas of 11,670.9 and 14,869.0 um2 (15,482.0 in S3), and the partition
+draws 31.263 mW on the workload (31.77 in S3), under release 1.1's goals.
+They meet flat timing, the clock, skew, spread and utilization measurements
+and the router's checks. No whole sign-off run has judged them yet, and
+the top's power on them is not yet measured. The table below still gives
+release 1.0.1's figures from S3.
 
 Since release 1.0 (commit faad4a4):
 

@@ -273,6 +273,11 @@ Sign-off runs
      - whole, ``--release``, alone, after the partition's whole run
      - S3r1: SIGNOFF FAIL on ``levels`` and ``record`` only, since its clone held no partition run; S3r2: SIGNOFF PASS, 31 passed (``runs/s3r_top_release.rst``)
      - nothing; release 1.0.1's release check has passed at both levels
+   * - W16
+     - ``dlc_channel``, L16 (commit 6d1bab8)
+     - whole, without ``--record``
+     - SIGNOFF FAIL, 27 passed; ``goals`` failed only its pending item, a row for the power goal that was taken out during the run (power 31.263 mW, cell area 11,671 um2, both under their goals) (``runs/r11_layouts.rst``)
+     - a whole run of the partition with the row gone; the top's whole run on L16
 
 Measurements and function
 -------------------------
@@ -342,6 +347,12 @@ Measurements and function
   of four and three threads. Its layout group rebuilt both levels to L13's final DEFs
   (SHA-256 1fa08d94... and 8ab67cee...) and passed flat timing. A first start in the same folder was
   stopped after a second start collided with it; it decided nothing.
+* C12: a clean clone at 5d6e5f7 (layout L16's flow) ran ``.ci/run`` with
+  an empty HOME and passed in 32 minutes (RTL group 30 min 38 s, layout
+  group 31 min 48 s), beside the partition's whole run W16 on eight
+  threads, so over the 30 minutes that C11 kept. Its layout group rebuilt
+  both levels to L16's final DEFs (SHA-256 655e5b6f... and 7fc134b1...)
+  and passed flat timing and every measurement.
 * V2: the sign-off's function checks (``--only`` design and bench,
   coverage, mutants, gatesim) at both levels on the bench with the lower
   bound on the fall of ``phy_train_req`` and the late-burst pass, on the

@@ -221,3 +221,108 @@ minutes): route check PASS at both levels; flow timing at WC and BC met
 partition (S3 55.0 ps), partition insertion 245.6 ps; byte-group spread at
 most 10.7 ps; routed utilization 66.2% in the partition; SLVT share 11.2%
 in the partition.
+
+Whole run of L16's partition (W16)
+----------------------------------
+
+``signoff run signoff/dlc_channel.toml -j 8`` on L16's partition at commit
+6d1bab8 (the records of 5d6e5f7 aside), without ``--record``, beside CI
+rehearsal C12; 53 minutes. It ended in SIGNOFF FAIL on one item:
+``goals`` failed its pending item, since the row that listed ``power_mw`` as
+missed was still in ``signoff/pending`` when the run began ("nothing fails
+under the pending row dlc_channel:goals:power_mw: remove the row"). The row
+was taken out during the run. The goals themselves were met: ``power_mw``
+31.263 (goal 31.46) and ``cell_area_um2`` 11,671 (goal 11,732.9). The other
+27 checks passed, ``record`` among them (every figure within 2% of
+release 1.0.1's record), and ``levels``, ``frozen``, ``antenna``, ``macros``,
+``rebuilt`` and ``faults`` had nothing to judge. Excerpt::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail pending/power_mw: nothing fails under the pending row dlc_channel:goals:power_mw: remove the row
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=11671 ... power_mw=31.263 period_ns=0.66665 setup_slack_ns=0.025796 hold_slack_ns=0.001958 ...
+    SIGNOFF FAIL dlc_channel (not signed off): 27 passed; failed: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Before and after
+----------------
+
+Release 1.0.1 (S3) against L16. The partition's figures after are from W16
+and ``hold_cost.py`` on its power check (the rows of ``make hold-cost``);
+the top's are from layout L16 and its measurements, since no whole run of
+the top has judged L16 yet. Slack is the sign-off's worst at SS (setup) and
+FF (hold) for the partition, and the flow's at WC and BC for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dlc_channel`` S3
+     - ``dlc_channel`` L16 (W16)
+     - ``dlc_top`` S3
+     - ``dlc_top`` L16
+   * - hold buffers, scheduler inputs
+     - 1,475
+     - 382
+     - 5,494
+     - 1,738
+   * - hold buffers, SRAM write data
+     - 0
+     - 0
+     - 1,148
+     - 309
+   * - hold buffers, scan inputs alone
+     - 252
+     - 114
+     - 780
+     - 112
+   * - hold buffers, output ports
+     - 762
+     - 633
+     - 0
+     - 0
+   * - hold buffers, all others
+     - 913
+     - 345
+     - 2,734
+     - 1,467
+   * - hold buffers, all
+     - 3,402
+     - 1,474
+     - 10,156
+     - 3,626
+   * - hold buffers' area / power
+     - 276.61 um2 / 0.606 mW
+     - 121.32 um2 / 0.242 mW
+     - 856.49 um2 / 3.510 mW
+     - not measured
+   * - cell area (um2)
+     - 11,871.2
+     - 11,670.9
+     - 15,482.0
+     - 14,869.0
+   * - power (mW)
+     - 31.77
+     - 31.263
+     - 246.32 (119.26 own)
+     - not measured (L13: 116.61 own)
+   * - worst setup / hold (ps)
+     - 20.6 / 3.1
+     - 25.8 / 2.0
+     - 19.7 / 8.0
+     - 22.9 / 2.9 (flow)
+   * - ``clk_mc`` skew at SS (ps)
+     - 55.0 within the partition
+     - 53.6
+     - 71.5 across the block
+     - 66.4
+   * - ``clk_mc`` insertion at SS (ps)
+     - not in the record
+     - 245.6 alone
+     - 427.5
+     - 404.1
+
+The top's rows are those of ``make hold-sources``. Its last row grew against
+L10's 1,138: 733 of L16's 1,467 buffers sit on the partitions' transmit
+outputs to ``phyN_tx_*`` (292 in S3's row, 437 in L12's count of
+``phyN_tx_data`` alone), behind the partition's new tree. Those paths were not read in this series; they are the next cause
+to look at.

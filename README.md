@@ -42,8 +42,15 @@ buffers in the partition (3,402 in S3) and 3,626 at the top (10,156), with
 cell areas of 11,670.9 and 14,869.0 um2 (15,482.0 in S3), and the partition
 draws 31.263 mW on the workload (31.77 in S3), under release 1.1's goals.
 They meet flat timing, the clock, skew, spread and utilization measurements
-and the router's checks. No whole sign-off run has judged them yet, and
-the top's power on them is not yet measured. The table below still gives
+and the router's checks. The partition's whole sign-off run on L16 (W16)
+passed 27 checks and failed only `goals`, on a pending row for the power
+goal that was still in the checkout when it began and has since been
+removed; the goals themselves were met. The top's whole run on L16, a whole
+run of the partition without that row, `make signoff` from a fresh clone
+and the release checks are still to come, and the top's power on L16 is
+not yet measured (its own cells drew 116.61 mW on L13, against 119.26 mW in
+S3). CI rehearsal C12 passed on this flow in 32 minutes beside that run,
+C11 in 27 minutes on L13's. The table below still gives
 release 1.0.1's figures from S3.
 
 Since release 1.0 (commit faad4a4):

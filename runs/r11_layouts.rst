@@ -248,8 +248,10 @@ Before and after
 
 Release 1.0.1 (S3) against L16. The partition's figures after are from W16
 and ``hold_cost.py`` on its power check (the rows of ``make hold-cost``);
-the top's are from layout L16 and its measurements, since no whole run of
-the top has judged L16 yet. Slack is the sign-off's worst at SS (setup) and
+the top's are from layout L16, its measurements and a power check of its
+own (``signoff run signoff/dlc_top.toml -j 8 --only power``, 20 minutes,
+counting each partition with W16's 31.26 mW), since no whole run of the top
+has judged L16 yet. Slack is the sign-off's worst at SS (setup) and
 FF (hold) for the partition, and the flow's at WC and BC for the top.
 
 .. list-table::
@@ -304,7 +306,7 @@ FF (hold) for the partition, and the flow's at WC and BC for the top.
      - 31.77
      - 31.263
      - 246.32 (119.26 own)
-     - not measured (L13: 116.61 own)
+     - 242.36 (117.31 own; goal 243.35)
    * - worst setup / hold (ps)
      - 20.6 / 3.1
      - 25.8 / 2.0

@@ -47,9 +47,8 @@ passed 27 checks and failed only `goals`, on a pending row for the power
 goal that was still in the checkout when it began and has since been
 removed; the goals themselves were met. The top's whole run on L16, a whole
 run of the partition without that row, `make signoff` from a fresh clone
-and the release checks are still to come, and the top's power on L16 is
-not yet measured (its own cells drew 116.61 mW on L13, against 119.26 mW in
-S3). CI rehearsal C12 passed on this flow in 32 minutes beside that run,
+and the release checks are still to come. The top's power check alone on
+L16 read 242.36 mW for the block (246.32 in S3), under its goal of 243.35. CI rehearsal C12 passed on this flow in 32 minutes beside that run,
 C11 in 27 minutes on L13's. The table below still gives
 release 1.0.1's figures from S3.
 

@@ -162,8 +162,7 @@ Power recovery
 
 L13p and L14 call the repair's power recovery after the setup repair after
 the tree, keeping 20 ps of setup (the partition's worst setup there is
-16.8 ps). Both times the repair took its changes back ("it saved no area,
-or it cost slack"); a try with 5 ps kept, begun on the layout of L14 and
+16.8 ps). Both times the repair took its changes back; a try with 5 ps kept, begun on the layout of L14 and
 stopped before its power check, was taken back the same way. The recovery
 thus changed no cell. After the tree's step, L14's database differs from
 L11b's in no cell but the hold buffers, whose names are numbered on from

@@ -64,8 +64,8 @@ all: tables lint synth
 # runs three recipes at a time, so that the early sign-off of a placed level
 # overlaps its routing and the checks of the routed levels overlap each
 # other. Thread counts stay pinned in each recipe (sign-off runs and
-# simulations 3, the rest 4), so the groups ask for at most 15 threads once
-# the lint and the unit bench are built. The log of a group that fails is
+# simulations 3, the rest 4), so the groups ask for at most 18 threads while
+# both function runs go and 15 after the partition's has ended. The log of a group that fails is
 # printed whole.
 CI := build/ci
 CI_GROUPS := rtl layout
@@ -121,14 +121,24 @@ $(CODEC)/passed: $(CODEC)/inputs.sha
 # RTL, its line and branch coverage and the locked limits, at both levels,
 # and its mutants at the top, whose draw covers every module of the partition
 # too. The partition's coverage counts its own modules alone. Each run has its
-# own folder.
+# own folder and log. The two runs go side by side, since the top's mutants
+# set the length of the group; the target fails when either run fails, and
+# prints both logs.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FUNCTION_TOP := signoff run signoff/dlc_top.toml -j $(SIGNOFF_THREADS) \
+	--only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/dlc_top.function
+SIGNOFF_FUNCTION_CHANNEL := signoff run signoff/dlc_channel.toml -j $(SIGNOFF_THREADS) \
+	--only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dlc_channel.function
 
 signoff-function:
-	signoff run signoff/dlc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
-		--out $(SIGNOFF_OUT)/dlc_top.function
-	signoff run signoff/dlc_channel.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage \
-		--out $(SIGNOFF_OUT)/dlc_channel.function
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_FUNCTION_TOP) > $(SIGNOFF_OUT)/dlc_top.function.log 2>&1 & top=$$!; \
+	$(SIGNOFF_FUNCTION_CHANNEL) > $(SIGNOFF_OUT)/dlc_channel.function.log 2>&1 & channel=$$!; \
+	wait $$top && top_status=0 || top_status=$$?; \
+	wait $$channel && channel_status=0 || channel_status=$$?; \
+	cat $(SIGNOFF_OUT)/dlc_top.function.log $(SIGNOFF_OUT)/dlc_channel.function.log; \
+	echo "function sign-off: dlc_top exit $$top_status, dlc_channel exit $$channel_status"; \
+	test $$top_status = 0 && test $$channel_status = 0
 
 .PHONY: refmodel codec signoff-function
 

@@ -325,5 +325,28 @@ FF (hold) for the partition, and the flow's at WC and BC for the top.
 The top's rows are those of ``make hold-sources``. Its last row grew against
 L10's 1,138: 733 of L16's 1,467 buffers sit on the partitions' transmit
 outputs to ``phyN_tx_*`` (292 in S3's row, 437 in L12's count of
-``phyN_tx_data`` alone), behind the partition's new tree. Those paths were not read in this series; they are the next cause
-to look at.
+``phyN_tx_data`` alone), behind the partition's new tree.
+
+Those paths were read afterwards on L16's routed top at FF and SS (the
+flow's own timing session with the routed parasitics, bits 0, 100, 214 and
+218 of ``phy0_tx_data``, 218 and 236 of ``phy2_tx_data``, and the four
+worst ends of channels 0 and 2). 689 of the 733 buffers are single ``HB1xp67`` cells
+on ``phyN_tx_data`` bits (36 on ``phyN_tx_cmd_addr``, eight on the valid
+flags), so 689 of the 1,152 data bits carry one. A bit leaves the
+partition's pin 124 to 136 ps after ``pclk`` at the top's port at FF (17 ps
+of the top's ``pclk`` buffer and wire, the rest inside the partition's
+view) and passes one output buffer of 14 to 17 ps, about 158 to 162 ps in
+all. The forwarded clock reaches ``tclk_out[N]`` after 46.4 ps, so the
+window's -100 ps, 8 ps of uncertainty and 2.4 ps of common path ask for at
+least 152.0 ps, and the top's repair after the tree pads every end under
+its margin of 8 ps, that is under 160 ps. Bits that arrive between 152 and
+160 ps take one ``HB1xp67`` of 12.6 to 16.6 ps (``phy0_tx_data[214]``: 141.3
+ps at the pin, 18.8 ps of slack with the cell); the others need none
+(``phy0_tx_data[100]``, 17.4 ps without one). Setup on the bits read keeps
+160.9 ps or more at SS with or without the cell. The partition pads its
+transmit outputs against its own window of -105 ps with its margin of 10 ps
+at its pin, before the top's output buffer, so its pad and the top's
+margin overlap by a few ps on most bits. Aligning the two, or leaving the
+transmit ports out of the top's margin, would remove most of these cells;
+neither was tried in release 1.1, and the cells stay counted in its
+figures.

@@ -112,7 +112,11 @@ change 3.5 ps earlier in flat timing. The constraints take an allowance
 (``::scheduler_hold_allowance``, in ps) that moves their minimum input delay
 earlier by as much. Only the layout's routed hold fix at the top sets it, to
 5 ps, so that the flat reading meets hold; sign-off, the hand-off and every
-report leave it unset, and the budget stays at 0 ps.
+report leave it unset, and the budget stays at 0 ps. On layout L16 the gap
+is 5.8 ps at FF, more than the allowance, and flat hold is met by 1.2 ps
+because no end lies in the difference. Deriving the allowance for each
+layout, or taking the top's own reference in flat timing and dropping the
+allowance, is open (DR33 and DR34 in the design review).
 
 Partition budgets
 -----------------

@@ -297,8 +297,9 @@ were fixed in the plan before the flow changed.
      - The plan says that padding stays, in delay cells, on the direct paths.
      - ``make hold-cost`` after the run
 
-Building the plan changed it in five places, and the changed parts were
-worked through against the same cases but not given to a second reviewer:
+Building the plan changed it in five places. The changed parts were worked
+through against the same cases, and then reviewed as described after the
+list:
 
 * The partition's core input capture registers are not moved (DR24, DR27,
   DR31 concern that move). Its core output launch registers were clocked
@@ -322,3 +323,67 @@ worked through against the same cases but not given to a second reviewer:
   the budget of 0 ps.
 * The partition's clock tree takes ``BUFx12f`` as its root buffer, which the
   tree builder also puts behind each clock gate (layout L16).
+
+A fourth round reviewed these five changes on layout L16, working the same
+cases from L16's own reports (clock arrivals per register, the flow's
+routed timing at WC and BC, the clock plan report, flat timing and the
+partition's whole run W16). It showed no fault in the first, second, third
+and fifth change against any target. Its four findings are below. They
+were found after release 1.1's layouts were fixed, so none is fixed in
+release 1.1, and each stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR33
+     - The scheduler inputs' allowance of 5 ps was set from L12's gap of
+       3.5 ps between flat timing's mean arrival and the top's own. On L16
+       the gap is 5.8 ps at FF (226.8 against 232.6 ps) and 9.6 ps at SS,
+       so an end that the routed fix leaves exactly at its allowance would
+       read about -0.8 ps in flat timing. L16 passes at +1.2 ps only
+       because no end fell in that band.
+     - minor
+     - Derive the allowance for each run from the two means that ``make
+       measure-clocks`` reports, or see DR34.
+     - open; flat timing of each layout (``make measure-flat``)
+   * - DR34
+     - The allowance pads hold for a reference that neither sign-off nor
+       the hand-off constraints use. Both take the mean of the top's own
+       registers; only flat timing averages in the partitions'. The padding
+       lands on ``head_*`` D pins that the ``req_ready`` path of DR21 shares,
+       and the top's worst setup at SS fell to 3.2 ps on L13 after it.
+     - minor
+     - Let flat timing take the top's own reference registers, as the
+       hand-off constraints do, and then drop the allowance.
+     - open; top setup at SS on ``req_ready`` ends
+   * - DR35
+     - The top's hold repair after the tree puts one ``HB1xp67`` on 689 of
+       the 1,152 transmit data bits that the partition has already padded
+       against its own window. At SS such a cell adds 38 to 44 ps, so the
+       transmit window's setup fell from +27.3 ps (S3) to +12.4 ps on L16
+       (``phy0_tx_cmd_addr[20]``, flow report at WC; flat timing +12.6 ps),
+       while ``phy2_tx_data[218]`` meets hold at FF with +6.7 ps and none.
+     - minor
+     - Leave the transmit ports out of the top's hold margin after the tree,
+       or align that margin with the 5 ps that the partition's window
+       already keeps.
+     - open; top setup at SS and hold at FF on ``phyN_tx_*``
+   * - DR36
+     - The specification plans each SRAM's clock 10 to 35 ps ahead of its
+       launch registers at FF. On L16 five of the 16 miss it:
+       ``u_port1.u_replay_lo`` (1.2 ps) and ``u_port0.u_replay_lo`` (2.5 ps)
+       were kept where they were, since moving them would leave their input
+       setup at -16.5 and -0.5 ps at WC, and three moved SRAMs lead by 7.5,
+       8.4 and 9.2 ps. Hold into them is met with 309 hold buffers on SRAM
+       write data at the top.
+     - minor
+     - State the built leads and the two SRAMs that cannot move in the
+       plan, or stop the step below the window, as the status registers'
+       step does.
+     - open; the clock plan report of each layout

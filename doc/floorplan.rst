@@ -277,15 +277,16 @@ on it.
      - 16
      - -9.8 to -0.8
      - 10 to 35 before the mean of the registers that launch its inputs
-       (built: 9.8 to 24.6, layout L13; the step warns below 10 and keeps
-       the move)
+       (built on L16: 1.2 to 15.5; two SRAMs kept in place for their input
+       setup and three moved ones under 10, open as DR36)
      - setup into the SRAM met, late arrival at most 110 below the latest
        sink
    * - status capture: ``clk_cfg`` registers fed from ``clk_mc``
      - 268
      - about +5 against their launch
      - 10 to 20 before the mean of their launch registers (built: 12.6,
-       layout L13)
+       layout L13; on L16 the taps two buffers up the alignment chain lead
+       by 17.2 ps)
      - ``clk_cfg`` port registers within 61 of its mean
    * - ``head_*`` and the other registers at the partition pins
      - 4,900

@@ -472,7 +472,8 @@ and registers) are delayed to the partitions' leaf arrival (DR8). Within
 that tree a few groups are moved on purpose, so that the port budgets and
 the SRAMs need little hold delay: each SRAM's clock gate hangs one clock
 buffer higher, so that the SRAM leads the registers that launch its inputs
-by 10 to 35 ps at FF; and the ``clk_cfg`` status registers lead their
+by 10 to 35 ps at FF (met by 11 of the 16 on layout L16, see DR36 in
+the design review); and the ``clk_cfg`` status registers lead their
 ``clk_mc`` sources by 10 to 20 ps (*Gurnard-DLC floorplan*, section Clock
 tree plan). ``rclk`` is kept
 short (about 150 ps at the slow corner, limit 380 ps), because 100 ps of

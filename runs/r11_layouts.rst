@@ -342,8 +342,11 @@ least 152.0 ps, and the top's repair after the tree pads every end under
 its margin of 8 ps, that is under 160 ps. Bits that arrive between 152 and
 160 ps take one ``HB1xp67`` of 12.6 to 16.6 ps (``phy0_tx_data[214]``: 141.3
 ps at the pin, 18.8 ps of slack with the cell); the others need none
-(``phy0_tx_data[100]``, 17.4 ps without one). Setup on the bits read keeps
-160.9 ps or more at SS with or without the cell. The partition pads its
+(``phy0_tx_data[100]``, 17.4 ps without one). The cells cost setup at SS,
+where one adds 38 to 44 ps. The transmit window's worst setup at SS fell
+from +27.3 ps in S3 to +12.4 ps on L16 (``phy0_tx_cmd_addr[20]``, behind
+``hold35647``, in the flow's routed report at WC), while the bits read above
+keep 160 ps or more. The partition pads its
 transmit outputs against its own window of -105 ps with its margin of 10 ps
 at its pin, before the top's output buffer, so its pad and the top's
 margin overlap by a few ps on most bits. Aligning the two, or leaving the

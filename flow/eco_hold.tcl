@@ -25,9 +25,15 @@ if {[info exists ::env(SCHEDULER_HOLD_ALLOWANCE)]} {
 }
 report_worst_slack -min -digits 1
 
+# A level may ask for a floor above zero at a corner (ECO_HOLD_FLOOR, in ps).
+set floor 0.0
+if {[info exists ::env(ECO_HOLD_FLOOR)]} {
+  set floor $::env(ECO_HOLD_FLOOR)
+}
+
 # A database that meets hold here is left as it is, since the repair also
 # pads ends that meet hold narrowly.
-if {[sta::worst_slack_cmd min] >= 0} {
+if {[sta::worst_slack_cmd min] >= $floor * 1e-12} {
   puts "ECO: hold is met at this corner, nothing to change."
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
@@ -50,10 +56,11 @@ set_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# The repair leaves a few ends that it cannot mend. Each gets a buffer of
-# its own ahead of the failing pin.
+# The repair leaves a few ends that it cannot mend, and ends under the
+# floor are left to this step too, since the repair's margin pads far beyond
+# the ends that ask for it. Each gets a buffer of its own ahead of its pin.
 for {set round 0} {$round < 3} {incr round} {
-  set failing [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+  set failing [find_timing_paths -path_delay min -slack_max $floor -group_path_count 100 -endpoint_path_count 1]
   if {![llength $failing]} break
   foreach path $failing {
     set pin [get_property $path endpoint]

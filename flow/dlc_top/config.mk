@@ -133,13 +133,25 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # A margin of 0 or more also pads every end that meets hold narrowly (3,418
 # cells at the top's global route in layout L5), so the fix mends misses
 # only.
-export ECO_CORNERS = BC WC
+# The typical corner has a session too. clk_cfg's registers arrive in two
+# groups, the status registers on taps of the alignment chain and the rest
+# after the tree, and the register that times the cfg_* inputs is taken
+# at each corner. At TT it was a status register, and cfg_wdata[3] missed
+# hold by 2.7 ps, while FF and SS met (run S4). The router's own session
+# read that end 2.4 ps better, so the typical session gives each end under
+# 6 ps a buffer (12 ends on layout L16). The repair's own margin of 6 ps
+# there put in 917 cells.
+export ECO_CORNERS = BC TC WC
 export ECO_HOLD_MARGIN = -0.01
+export ECO_HOLD_FLOOR = $(if $(filter TC,$(CORNER)),6,0)
 # Flat timing takes the scheduler inputs' reference from the mean over the
 # partitions' registers too, 3.5 ps earlier at FF than the top's own (layout
 # L12: u_port1.head_cmd[37] met hold by 2.8 ps alone and missed by 0.6 ps
 # flat). The routed fix pads those inputs for 5 ps more than their budget.
-export SCHEDULER_HOLD_ALLOWANCE = 5
+# The typical session takes none, since its floor of 6 ps would then reach
+# the scheduler inputs too (1,322 cells in a trial on L16 with the repair's
+# margin at 6 ps).
+export SCHEDULER_HOLD_ALLOWANCE = $(if $(filter TC,$(CORNER)),0,5)
 
 # FINISH
 export ADDITIONAL_GDS = $(LAYOUT_PARTITION_GDS)

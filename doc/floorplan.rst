@@ -397,6 +397,18 @@ for the few ends that missed. The routed hold fix then mends the ends that
 miss, one corner in each session, with a margin just under zero, which
 leaves out that padding.
 
+At the top the fix also runs at the typical corner, since sign-off times
+hold at TT as well. The ``cfg_*`` inputs count from a reference register at
+the mean ``clk_cfg`` arrival, taken again at each corner, and with the
+status registers on taps of the alignment chain the reference at TT was an
+early status register (``u_regs.ack_errors[24]``, 69 ps before the capture
+register). Run S4 missed hold there by 2.7 ps on ``cfg_wdata[3]``, 2.4 ps
+worse than the router's own session read it. The typical session therefore
+mends the misses and then gives every end still under 6 ps one buffer of
+its own, without the scheduler allowance (20 cells in all on layout L17).
+It leaves the repair's margin as it is, because that margin set to 6 ps
+put in 917 cells for 20 ends.
+
 Scan
 ----
 

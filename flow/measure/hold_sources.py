@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Counts the hold buffers of a routed netlist by where their chains start and end.
 
-A hold buffer is an instance named holdN, as the layout's repair names them.
+A hold buffer is an instance named holdN, as the layout's repair names them,
+or hold_ecoN, as the routed fix names the buffers that it puts in itself.
 Buffers in a row form a chain; each chain is traced back through buffers and
 inverters to the cell, port, partition or SRAM that drives it, and forward
 to the pins that it reaches. Every buffer counts once, for its chain.
@@ -16,7 +17,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[\w$\[\].]+)\s*\((.*?)\);
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 PARTITION_OUTPUTS = ("phy_tx", "phy_train_req", "req_ready", "replay_", "rsp_", "sts_", "scan_out", "tclk_out")
-HOLD = re.compile(r"hold\d+$")
+HOLD = re.compile(r"hold(_eco)?\d+$")
 
 # CAUSE ROWS
 # A chain takes the first row whose rule its source and the pins it reaches

@@ -278,6 +278,11 @@ Sign-off runs
      - whole, without ``--record``
      - SIGNOFF FAIL, 27 passed; ``goals`` failed only its pending item, a row for the power goal that was taken out during the run (power 31.263 mW, cell area 11,671 um2, both under their goals) (``runs/r11_layouts.rst``)
      - a whole run of the partition with the row gone; the top's whole run on L16
+   * - S4
+     - both, L16 rebuilt by ``make signoff`` (commit 08070c5)
+     - whole, ``--record``, partition then top; the top's run stopped after ``mutants``
+     - ``dlc_channel`` SIGNOFF PASS, 26 passed; ``dlc_top`` ``slack`` failed on hold at TT (-2.7 ps, ``cfg_wdata[3]``), every other check until then passed; every own check passed (``runs/s4_signoff.rst``)
+     - the routed hold fix's typical session (layout L17)
 
 Measurements and function
 -------------------------
@@ -353,6 +358,14 @@ Measurements and function
   threads, so over the 30 minutes that C11 kept. Its layout group rebuilt
   both levels to L16's final DEFs (SHA-256 655e5b6f... and 7fc134b1...)
   and passed flat timing and every measurement.
+* C13: a clean clone at 5d6e5f7 ran ``.ci/run`` again beside W16 and passed
+  in 31 min 50 s (RTL group 30 min 38 s, layout group 31 min 48 s).
+* R14: CI's RTL group (``make ci-rtl``) alone in a clean clone at 9d13036,
+  where the two function sign-off runs go side by side, passed in 22 min 31
+  s beside S4's layouts on four threads (30 min 38 s in C13 with the runs
+  one after the other).
+* K1: ``signoff run signoff/dlc_top.toml --only slack`` on L17 in the main
+  checkout passed 36 of 36 items (``runs/s4_signoff.rst``).
 * V2: the sign-off's function checks (``--only`` design and bench,
   coverage, mutants, gatesim) at both levels on the bench with the lower
   bound on the fall of ``phy_train_req`` and the late-burst pass, on the
@@ -403,6 +416,8 @@ Records
 * ``r11_layouts.rst``: layouts L8 to L16 of release 1.1's clock tree plan
   and hold repair, flat timing against the top alone, and the partition's
   power.
+* ``s4_signoff.rst``: make signoff run S4 on L16, the top's hold miss at
+  TT and layout L17.
 
 Pictures: ``dlc_channel_place.png``, ``dlc_top_place.png`` and the small
 ``dlc_top_place_small.png`` are from run P1 (``make layout-pictures``);

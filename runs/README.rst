@@ -283,6 +283,11 @@ Sign-off runs
      - whole, ``--record``, partition then top; the top's run stopped after ``mutants``
      - ``dlc_channel`` SIGNOFF PASS, 26 passed; ``dlc_top`` ``slack`` failed on hold at TT (-2.7 ps, ``cfg_wdata[3]``), every other check until then passed; every own check passed (``runs/s4_signoff.rst``)
      - the routed hold fix's typical session (layout L17)
+   * - S5
+     - both, L16 and L17 rebuilt by ``make signoff`` (commit dddfe3b)
+     - whole, ``--record``, partition then top, and the hand-off views timed against the top's run
+     - SIGNOFF PASS at both levels (27 and 30 passed), every own check passed; ``HANDOFF TIMING FAIL`` on hold at FF (+2.9 ps against +0.07 ps, tolerance 2 ps) (``runs/s5_signoff.rst``)
+     - release 1.1 is not signed off; the FF hold crossing into ``u_regs.crc_errors[16]`` and the release checks
 
 Measurements and function
 -------------------------
@@ -418,6 +423,8 @@ Records
   power.
 * ``s4_signoff.rst``: make signoff run S4 on L16, the top's hold miss at
   TT and layout L17.
+* ``s5_signoff.rst``: make signoff run S5 on L16 and L17, with the
+  before-and-after table against release 1.0.1.
 
 Pictures: ``dlc_channel_place.png``, ``dlc_top_place.png`` and the small
 ``dlc_top_place_small.png`` are from run P1 (``make layout-pictures``);

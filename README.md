@@ -13,12 +13,54 @@ with 16 SRAMs of 256x128 at the top.
 
 ## Targets and results
 
-Both levels are laid out to GDS: the partition as layout L3 (188.352 x 95.58
-um, its 2:1 outline at 68% of its routed cells) and the top as layout L4
-(803.52 x 240.84 um). The RTL is frozen at commit 7db325d (see
-`doc/spec.rst`, RTL freeze).
+Both levels are laid out to GDS: the partition as layout L16 (188.352 x
+95.58 um, 66.2% utilized after routing) and the top as
+layout L17 (803.52 x 240.84 um), on the floorplans of release 1.0.1's L3 and
+L4. The RTL is frozen at commit 7db325d (see `doc/spec.rst`, RTL freeze).
 
-This is release 1.0.1, cut from commit 92e7807. Both levels are signed off
+Release 1.1 is not yet signed off. `make signoff` run S5, in a fresh clone
+of commit dddfe3b, rebuilt both layouts from synthesis to GDS (layouts L16
+for the partition and L17 for the top). Both levels ended in SIGNOFF PASS
+with release 1.1's goals, and every own check passed but the last,
+`make handoff-timing`: the hand-off views read the top's worst hold at FF
+at +2.9 ps against the sign-off run's +0.07 ps, 2.8 ps apart where 2 ps are
+allowed, so S5's summary failed (`runs/s5_signoff.rst`). The release checks
+have not run. The table below gives S5's figures, with release 1.0.1's in
+brackets where they changed. An earlier run, S4 on L16, signed the partition
+off and failed the top on hold at TT, which the routed hold fix then mended
+(`runs/s4_signoff.rst`).
+
+Since release 1.0.1 (commit 92e7807), release 1.1 removes most hold buffers
+at their cause (`doc/power.rst`, Goals of release 1.1; `runs/r11_layouts.rst`):
+
+- The clock tree plan hangs each SRAM's clock gate one buffer higher and
+  puts the `clk_cfg` status registers on taps of the alignment chain
+  (`doc/floorplan.rst`, Clock tree plan).
+- The partition's north input hold budget is -14 ps in place of -20 ps,
+  derived from the measured top tree (`doc/constraints.rst`).
+- The top's scan chains are walked by clock arrival, as the partition's are.
+- The hold repair after the tree may use the R flavour's delay cells; the
+  repair after global routing mends setup only; the routed fix mends misses
+  only, one corner in each session, FF, TT and SS at the top, and pads the
+  scheduler inputs 5 ps beyond their budget at FF and SS for flat timing.
+- The partition's clock tree takes BUFx12f at its roots.
+- CI runs the two function sign-off runs side by side.
+
+Hold buffers fell from 3,402 to 1,474 in the partition and from 10,156 to
+3,646 at the top, cell area from 11,871.2 to 11,670.9 um2 and from 15,482
+to 14,870.4 um2, and power on the workload from 31.77 to 31.26 mW and from
+246.32 to 242.36 mW, each under its goal. Open: the hand-off timing
+comparison at FF hold and the release checks; the
+four findings DR33 to DR36 of the review of the built plan
+(`doc/design_review.rst`), among them the transmit window's setup at SS,
++12.4 ps against +27.3 ps in S3, and five SRAMs outside the planned clock
+lead; the top's hold at FF on a `clk_mc` status register into `u_regs`,
+met by 0.07 ps in sign-off (3.8 ps in the router's session); the flat
+`clk_mc` hold at FF, met by 1.2 ps; the sign-off command's mutant check,
+which still counts the transmit FIFO's `flush_done` mutant as a survivor
+(`signoff/pending`).
+
+Release 1.0.1 was cut from commit 92e7807. Both levels were signed off
 from one run: `make signoff` run S3, in a fresh clone of that commit,
 rebuilt both layouts from synthesis to GDS, with every recorded figure
 equal to release 1.0's, and ended in SIGNOFF PASS at both levels, and every one of the
@@ -32,27 +74,7 @@ clone held no partition run; `make release-check` now stops at once in that case
 The commits from 92e7807 to 2c54447 add the runs' records and bring the
 notes to S3; they change no RTL, testbench, constraint, flow or layout file.
 
-Release 1.1 is in progress and not signed off. The commits after 2c54447
-change the clock tree plan, the partition's north input hold budget (-20 to
--14 ps), the scan order, the partition's clock tree root buffer and the
-hold repair, so that the layouts carry fewer hold buffers and draw less
-power (`doc/floorplan.rst`, Clock tree plan; `doc/power.rst`, Goals of
-release 1.1). Their layouts (L16, `runs/r11_layouts.rst`) carry 1,474 hold
-buffers in the partition (3,402 in S3) and 3,626 at the top (10,156), with
-cell areas of 11,670.9 and 14,869.0 um2 (15,482.0 in S3), and the partition
-draws 31.263 mW on the workload (31.77 in S3), under release 1.1's goals.
-They meet flat timing, the clock, skew, spread and utilization measurements
-and the router's checks. The partition's whole sign-off run on L16 (W16)
-passed 27 checks and failed only `goals`, on a pending row for the power
-goal that was still in the checkout when it began and has since been
-removed; the goals themselves were met. The top's whole run on L16, a whole
-run of the partition without that row, `make signoff` from a fresh clone
-and the release checks are still to come. The top's power check alone on
-L16 read 242.36 mW for the block (246.32 in S3), under its goal of 243.35. CI rehearsal C12 passed on this flow in 32 minutes beside that run,
-C11 in 27 minutes on L13's. The table below still gives
-release 1.0.1's figures from S3.
-
-Since release 1.0 (commit faad4a4):
+Release 1.0.1 changed, against release 1.0 (commit faad4a4):
 
 - The specification states when the transmit FIFO may report its flush
   done, and a checker bound into every `dlc_tx_fifo` checks it in the
@@ -72,50 +94,53 @@ Since release 1.0 (commit faad4a4):
 - The partition's sign-off configuration excludes the gearbox's
   unreachable else arm, as the top's does, and the notes' tables name S3.
 
-Open: the sign-off command's mutant check still counts that FIFO mutant as
-a survivor at the top (19 of 20 control mutants), because its bench may
-not bind a checker into the design and its mutant runs leave assertions
-out; the item stands in `signoff/pending` as a limit of the command, and
-the project's testbench catches the mutant. The limits of what was judged
-stand in the rows below and in `runs/s3_signoff.rst` (DRC on a fifth of
-the windows in each run, the SRAM figures on its typical-only model).
-Figures below are from S3 unless a row names another run, and `runs/`
-holds the records.
+The sign-off command's mutant check still counts that FIFO mutant as a
+survivor at the top (19 of 20 control mutants, again in S4 and S5), because
+its bench may not bind a checker into the design and its mutant runs leave
+assertions out; the item stands in `signoff/pending` as a limit of the
+command, and the project's testbench catches the mutant. The limits of what
+was judged stand in the rows below and in the run records (DRC on a fifth
+of the windows in each run, the SRAM figures on its typical-only model).
+Figures below are from S5 unless a row names another run, with release
+1.0.1's (S3) in brackets where they changed, and `runs/` holds the records.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | S3 | met in RTL simulation |
-| read latency without retry | at most 18 cycles | 9 | S3 | met in RTL simulation |
-| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 99.6% (partition) | S3 | met |
-| mutants caught | sign-off's bars | partition 30 of 30 and control 20 of 20; top 30 of 30 and control 19 of 20 | S3 | met; the top's survivor, the transmit FIFO's `flush_done` compare, is caught by the project's testbench (`doc/verification.rst`, Flush done) and stands open in `signoff/pending` as a limit of the sign-off command |
-| setup, both modes, all corners, partition / top | no negative slack | +20.6 / +19.7 ps | S3 | met; flat +11.0 ps `clk_mc` at SS (S3's measurements) |
-| hold, both modes, all corners, partition / top | no negative slack | +3.1 / +8.0 ps | S3 | met; flat +7.8 ps at FF (S3's measurements); the top's worst is a scan link in `u_regs`, and into an SRAM write-data pin +9.6 ps at FF (`doc/integration.rst`) |
-| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +23.1 ps SS, +149.3 ps FF, hold +81.1 ps SS, +3.1 ps FF | S3 | met (DR12) |
-| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +27.3 ps SS, +153.3 ps FF, hold +106.8 ps SS, +15.1 ps FF | S3 | met (DR12) |
-| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | setup +155.1 ps SS, +245.0 ps FF, hold +19.7 ps SS, +21.7 ps FF | S3 | met |
-| `clk_mc` insertion from the top port | at most 640 ps | 427.5 ps SS, 285.7 ps FF | S3 | met |
-| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 179.8 / 257.7 ps SS | S3 | met |
-| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 71.5 / 55.0 ps SS | S3 | met |
-| `rclk` insertion | at most 380 ps | 134.6 ps SS | S3 | met |
-| byte-group launch / capture spread | at most 60 ps | 8.7 / 10.9 ps | S3, skew report | met (`runs/skew_report.rst`) |
-| Gray pointer bus skew | at most 400 ps | 103.3 ps | S3, skew report | met |
-| SLVT share, partition / top | at most 32% | 11.9% / 10.9% routed | S3 | met |
-| partition utilization | 68% | 64.1% placed, 67.3% routed | S3 | met |
-| die area, partition / top | at most 18,200 / 194,000 um2 | 18,003 / 193,520 um2 | S3 | met (sign-off goals) |
+| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | S5 | met in RTL simulation |
+| read latency without retry | at most 18 cycles | 9 | S5 | met in RTL simulation |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 99.6% (partition) | S5 | met |
+| mutants caught | sign-off's bars | partition 30 of 30 and control 20 of 20; top 30 of 30 and control 19 of 20 | S5 | met; the top's survivor, the transmit FIFO's `flush_done` compare, is caught by the project's testbench (`doc/verification.rst`, Flush done) and stands open in `signoff/pending` as a limit of the sign-off command |
+| setup, both modes, all corners, partition / top | no negative slack | +25.8 / +12.8 ps (S3 +20.6 / +19.7) | S5 | met; the top's worst is the transmit window (DR35); flat +17.7 ps `clk_mc` at SS (S3 +11.0), S5's measurements |
+| hold, both modes, all corners, partition / top | no negative slack | +2.0 / +0.07 ps (S3 +3.1 / +8.0) | S5 | met; the top's worst is `u_port1.regs_crc_errors[0]` into the `clk_cfg` status register `u_regs.crc_errors[16]` at FF, which the router's session reads at +3.8 ps; flat +1.2 ps at FF (S3 +7.8), S5's measurements |
+| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +25.8 ps SS, +158.7 ps FF, hold +83.4 ps SS, +2.5 ps FF | S5 | met (DR12) |
+| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +12.8 ps SS, +158.2 ps FF, hold +92.4 ps SS, +7.0 ps FF (S3 +27.3, +153.3, +106.8, +15.1) | S5 | met (DR12); the top's hold cells on 689 data bits cost the setup at SS (DR35, open) |
+| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | no negative slack at any corner (S5's slack check); the window's own figures, +155.1 ps setup SS and +19.7 ps hold SS in S3, were not read again | S5 | met |
+| `clk_mc` insertion from the top port | at most 640 ps | 404.1 ps SS, 271.4 ps FF (S3 427.5, 285.7) | S5 | met |
+| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 169.7 / 245.6 ps SS (S3 179.8 / 257.7) | S5 | met |
+| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 66.4 / 53.6 ps SS (S3 71.5 / 55.0) | S5 | met |
+| `rclk` insertion | at most 380 ps | 132.6 ps SS (S3 134.6) | S5 | met |
+| byte-group launch / capture spread | at most 60 ps | 10.7 / 11.0 ps (S3 8.7 / 10.9) | S5, skew report | met (`runs/skew_report.rst`) |
+| Gray pointer bus skew | at most 400 ps | 91.4 ps (S3 103.3) | S5, skew report | met |
+| SLVT share, partition / top | at most 32% | 11.2% / 11.5% routed (S3 11.9% / 10.9%) | S5 | met |
+| partition utilization | 68% | 64.1% placed, 66.2% routed (S3 67.3% routed) | S5 | met |
+| die area, partition / top | at most 18,200 / 194,000 um2 | 18,003 / 193,520 um2 | S5 | met (sign-off goals) |
+| power on the workload at TT, partition / top | release 1.1 goals 31.46 / 243.35 mW | 31.26 / 242.36 mW (S3 31.77 / 246.32) | S5 | met (`doc/power.rst`) |
+| hold buffers, partition / top | release 1.1 at most 2,000 / 4,000 | 1,474 / 3,646 (S3 3,402 / 10,156) | S5 | met (`make hold-sources`) |
+| cell area, partition / top | release 1.1 goals 11,732.9 / 15,053.7 um2 | 11,671 / 14,870.4 um2 (S3 11,871.2 / 15,482) | S5 | met |
 | channels between partitions | at most 12 um | 10 um | L4 | met |
-| partition cells | 66,000 planned | 63,846 synthesized | S3 | planned size corrected to 64,000 |
-| top's own cells | 26,000 planned | 49,278 synthesized | S3 | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
-| final netlists equal to RTL, scan held off | proved | proved at both levels | C8 (final DEFs equal to S3's) | met; S3's sign-off also proved each final netlist equal to its synthesized netlist |
-| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | S3 | met |
-| no control output unknown after reset | four-state RTL | met | S3 | met |
-| router DRC, unrouted nets | none | 0 / 0 at both levels | S3 | met |
-| DRC and LVS (sign-off checks) | clean | clean at both levels (partition 38 of 190 windows, top 405 of 2,025 windows) | S3 | met; the deck runs on a fifth of the windows in each run, and a second draw of 405 top windows (`--seed 2`, `runs/s2_signoff.rst`) also passed |
-| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition VDD 0.64% / VSS 0.67%, top VDD 1.29% / VSS 1.28% | S3 | met at each level; the sums, VDD 1.93% and VSS 1.95%, are within 3% |
-| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most | S3 | met (DR13), an estimate on the typical-only SRAM view |
-| timing audit of the top (sdc, exceptions, constrained, clocks) | run | every check passed in both modes, 111 minutes into the run | S3 | met (`patience = 4`) |
-| `flush_done` of the transmit FIFO only once the read side has taken or dropped every entry written before it | specification, Crossing FIFOs and resets | checked in all 12 runs by a checker bound into every `dlc_tx_fifo`; the copy with the pointer compare held true fails | S3 | met in the project's testbench (`make bench`, `make bench-bad-copies`) |
-| `phyN_train_req` falls at least nine `clk_mc` cycles after `phyN_train_done` rises | interface, retraining handshake | checked by the PHY model in every run; the copy without the settle wait fails at 2.347 ns | S3 | met |
-| hand-off constraints read and timed without the sign-off command's files | worst setup and hold at SS and FF in both modes as in the sign-off run | within 0.69 ps over all ends and 13.3 ps on port paths (tolerances 2 and 20 ps); fails on three bad inputs | S3 | met (`make handoff-timing`, `doc/integration.rst`) |
+| partition cells | 66,000 planned | 63,846 synthesized | S5 | planned size corrected to 64,000 |
+| top's own cells | 26,000 planned | 49,284 synthesized (S3 49,278) | S5 | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
+| final netlists equal to RTL, scan held off | proved | proved at both levels on L16 | C12 | met on L16; S5's sign-off proved each final netlist of L16 and L17 equal to its synthesized netlist, and CI proves L17 against the RTL |
+| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | S5 | met |
+| no control output unknown after reset | four-state RTL | met | S5 | met |
+| router DRC, unrouted nets | none | 0 / 0 at both levels | S5 | met |
+| DRC and LVS (sign-off checks) | clean | clean at both levels (partition 38 of 190 windows, top 405 of 2,025 windows) | S5 | met; the deck runs on a fifth of the windows in each run, and a second draw of 405 top windows (`--seed 2`, `runs/s2_signoff.rst`) also passed on release 1.0's layout |
+| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition VDD 0.75% / VSS 0.69%, top VDD 1.12% / VSS 0.96% | S5 | met at each level; the sums, VDD 1.87% and VSS 1.65%, are within 3% |
+| SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most | S3 | met (DR13), an estimate on the typical-only SRAM view; not estimated again for release 1.1 |
+| timing audit of the top (sdc, exceptions, constrained, clocks) | run | every check passed in both modes, 97 minutes into the run | S5 | met (`patience = 4`) |
+| `flush_done` of the transmit FIFO only once the read side has taken or dropped every entry written before it | specification, Crossing FIFOs and resets | checked in all 12 runs by a checker bound into every `dlc_tx_fifo`; the copy with the pointer compare held true fails | S5 | met in the project's testbench (`make bench`, `make bench-bad-copies`) |
+| `phyN_train_req` falls at least nine `clk_mc` cycles after `phyN_train_done` rises | interface, retraining handshake | checked by the PHY model in every run; the copy without the settle wait fails at 2.347 ns | S5 | met |
+| hand-off constraints read and timed without the sign-off command's files | worst setup and hold at SS and FF in both modes as in the sign-off run | hold at FF +2.9 ps against +0.07 ps at sign-off, 2.8 ps apart (tolerance 2 ps); every other figure within 1.51 ps over all ends and 6.3 ps on port paths (S3 0.69 and 13.3) | S5 | not met (`make handoff-timing`, `doc/integration.rst`); open |
 
 ## Hand-off views
 
@@ -185,7 +210,8 @@ scan held off (`equiv-layout`), shifts every scan chain of the final
 netlists, runs the four-state reset check, and makes the measurements of
 `doc/measurements.rst`. The checks of the models and the RTL with the
 function sign-off form one group, and the layout with all that reads it
-another. The two run side by side, each in a make of its own with its log in
+another. In the first group the function sign-off runs of the two levels go
+side by side. The two groups run side by side, each in a make of its own with its log in
 `build/ci`, and the layout group runs three recipes at a time. `make ci`
 prints the time of each group and the whole log of a group that fails.
 `make model` runs the Murphi models and

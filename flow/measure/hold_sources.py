@@ -173,7 +173,7 @@ def main():
     if args.buffers:
         with open(args.buffers, "w") as table:
             table.write("instance\tcell\trow\tchain\n")
-            for inst, row, group in sorted(members, key=lambda member: int(member[0][4:])):
+            for inst, row, group in sorted(members, key=lambda member: int(re.search(r"\d+$", member[0]).group())):
                 table.write(f"{inst}\t{cells[inst]}\t{row}\t{group}\n")
 
 

@@ -53,7 +53,7 @@ to 14,870.4 um2, and power on the workload from 31.77 to 31.26 mW and from
 comparison at FF hold and the release checks; the
 four findings DR33 to DR36 of the review of the built plan
 (`doc/design_review.rst`), among them the transmit window's setup at SS,
-+12.4 ps against +27.3 ps in S3, and five SRAMs outside the planned clock
++12.8 ps in sign-off against +27.3 ps in S3, and five SRAMs outside the planned clock
 lead; the top's hold at FF on a `clk_mc` status register into `u_regs`,
 met by 0.07 ps in sign-off (3.8 ps in the router's session); the flat
 `clk_mc` hold at FF, met by 1.2 ps; the sign-off command's mutant check,

@@ -136,7 +136,8 @@
       "+test=ring",
       "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=failstall"
     ]
   },
   "spec": "doc/spec.rst",

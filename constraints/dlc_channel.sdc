@@ -49,7 +49,7 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # CORE PORTS (clk_mc)
-set core_inputs [get_ports {req_valid req_cmd* req_wdata* replay_rdata* rsp_hold ctl_*}]
+set core_inputs [get_ports {req_valid req_cmd* req_wdata* req_lost replay_rdata* rsp_hold ctl_*}]
 set core_outputs [get_ports {req_ready replay_wr_addr* replay_rd_en replay_rd_addr* rsp_valid rsp_rdata* rsp_err rsp_tag*}]
 set status_outputs [get_ports sts_*]
 set core_clock [at_mean_arrival clk_mc]

@@ -208,8 +208,8 @@ SS).
      - clock
      - input min, max
      - output min, max
-   * - ``req_valid``, ``req_cmd``, ``req_wdata``, ``replay_rdata``,
-       ``rsp_hold``, ``ctl_*``
+   * - ``req_valid``, ``req_cmd``, ``req_wdata``, ``req_lost``,
+       ``replay_rdata``, ``rsp_hold``, ``ctl_*``
      - ``clk_mc``, mean arrival
      - -14, 300
      -

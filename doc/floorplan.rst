@@ -89,7 +89,7 @@ halves, each half into nine slices, one for each PHY pin of a byte group.
      - middle
      - all other ports in name order, ``clk_mc`` at the centre
 
-There are 623 pins on the south edge and 968 on the north edge. A slice is
+There are 623 pins on the south edge and 969 on the north edge. A slice is
 9.17 um wide, so the south pins stand 0.29 um apart (0.25 um at the least,
 on their tracks), the north pins 0.19 um in a slice (0.11 um) and 0.075 um
 at the least in the north middle zone, against track pitches of 0.036 um

@@ -425,6 +425,11 @@ towards the top. All outputs leave flip-flops, except ``tclk_out``.
      - in
      - 1, 40, 256
      - request from the top's skid register
+   * - ``req_lost``
+     - in
+     - 1
+     - the request was accepted while the channel was link-failed and is
+       dropped, also when it reaches the partition after a restart
    * - ``req_ready``
      - out
      - 1

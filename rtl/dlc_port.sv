@@ -19,6 +19,7 @@ module dlc_port (
   output logic         req_valid,
   output logic [39:0]  req_cmd,
   output logic [255:0] req_wdata,
+  output logic         req_lost,       // accepted while the channel was link-failed
   input  logic         req_ready,
   input  logic [7:0]   replay_wr_addr,
   input  logic         replay_rd_en,
@@ -100,9 +101,11 @@ module dlc_port (
   logic         head_valid;
   logic [39:0]  head_cmd;
   logic [255:0] head_wdata;
+  logic         head_lost;
   logic         skid_valid;
   logic [39:0]  skid_cmd;
   logic [255:0] skid_wdata;
+  logic         skid_lost;
   logic         req_ready_out;
   logic         req_ready_port;   // same value, drives only the port
   logic         req_in_fire;
@@ -136,14 +139,19 @@ module dlc_port (
   // The data registers load without looking at sch_req_valid, which arrives
   // late and would otherwise fan out to every bit. What they take while no
   // request is offered is never marked valid.
+  // A request keeps the link-failed state of its acceptance. One that still
+  // waits here when a restart takes effect must be dropped by the partition,
+  // not performed by the restarted channel.
   always_ff @(posedge clk_mc) begin
     if (req_ready_out) begin
       skid_cmd   <= sch_req_cmd;
       skid_wdata <= sch_req_wdata;
+      skid_lost  <= sts_failed;
     end
     if (head_free) begin
       head_cmd   <= skid_valid ? skid_cmd : sch_req_cmd;
       head_wdata <= skid_valid ? skid_wdata : sch_req_wdata;
+      head_lost  <= skid_valid ? skid_lost : sts_failed;
     end
   end
 
@@ -151,6 +159,7 @@ module dlc_port (
   assign req_valid     = head_valid;
   assign req_cmd       = head_cmd;
   assign req_wdata     = head_wdata;
+  assign req_lost      = head_lost;
 
   // REPLAY PAIR
 

@@ -149,6 +149,7 @@ module dlc_top (
   logic [3:0]        req_valid;
   logic [3:0][39:0]  req_cmd;
   logic [3:0][255:0] req_wdata;
+  logic [3:0]        req_lost;
   logic [3:0]        req_ready;
   logic [3:0][7:0]   replay_wr_addr;
   logic [3:0]        replay_rd_en;
@@ -213,6 +214,7 @@ module dlc_top (
     .req_valid         (req_valid[0]),
     .req_cmd           (req_cmd[0]),
     .req_wdata         (req_wdata[0]),
+    .req_lost          (req_lost[0]),
     .req_ready         (req_ready[0]),
     .replay_wr_addr    (replay_wr_addr[0]),
     .replay_rd_en      (replay_rd_en[0]),
@@ -256,6 +258,7 @@ module dlc_top (
     .req_valid      (req_valid[0]),
     .req_cmd        (req_cmd[0]),
     .req_wdata      (req_wdata[0]),
+    .req_lost       (req_lost[0]),
     .req_ready      (req_ready[0]),
     .replay_wr_addr (replay_wr_addr[0]),
     .replay_rd_en   (replay_rd_en[0]),
@@ -318,6 +321,7 @@ module dlc_top (
     .req_valid         (req_valid[1]),
     .req_cmd           (req_cmd[1]),
     .req_wdata         (req_wdata[1]),
+    .req_lost          (req_lost[1]),
     .req_ready         (req_ready[1]),
     .replay_wr_addr    (replay_wr_addr[1]),
     .replay_rd_en      (replay_rd_en[1]),
@@ -361,6 +365,7 @@ module dlc_top (
     .req_valid      (req_valid[1]),
     .req_cmd        (req_cmd[1]),
     .req_wdata      (req_wdata[1]),
+    .req_lost       (req_lost[1]),
     .req_ready      (req_ready[1]),
     .replay_wr_addr (replay_wr_addr[1]),
     .replay_rd_en   (replay_rd_en[1]),
@@ -423,6 +428,7 @@ module dlc_top (
     .req_valid         (req_valid[2]),
     .req_cmd           (req_cmd[2]),
     .req_wdata         (req_wdata[2]),
+    .req_lost          (req_lost[2]),
     .req_ready         (req_ready[2]),
     .replay_wr_addr    (replay_wr_addr[2]),
     .replay_rd_en      (replay_rd_en[2]),
@@ -466,6 +472,7 @@ module dlc_top (
     .req_valid      (req_valid[2]),
     .req_cmd        (req_cmd[2]),
     .req_wdata      (req_wdata[2]),
+    .req_lost       (req_lost[2]),
     .req_ready      (req_ready[2]),
     .replay_wr_addr (replay_wr_addr[2]),
     .replay_rd_en   (replay_rd_en[2]),
@@ -528,6 +535,7 @@ module dlc_top (
     .req_valid         (req_valid[3]),
     .req_cmd           (req_cmd[3]),
     .req_wdata         (req_wdata[3]),
+    .req_lost          (req_lost[3]),
     .req_ready         (req_ready[3]),
     .replay_wr_addr    (replay_wr_addr[3]),
     .replay_rd_en      (replay_rd_en[3]),
@@ -571,6 +579,7 @@ module dlc_top (
     .req_valid      (req_valid[3]),
     .req_cmd        (req_cmd[3]),
     .req_wdata      (req_wdata[3]),
+    .req_lost       (req_lost[3]),
     .req_ready      (req_ready[3]),
     .replay_wr_addr (replay_wr_addr[3]),
     .replay_rd_en   (replay_rd_en[3]),

@@ -13,6 +13,7 @@ module dlc_window #(
   input  logic                  req_valid,
   input  logic [39:0]           req_cmd,
   input  logic [255:0]          req_wdata,
+  input  logic                  req_lost,       // accepted by the port while failed
   output logic                  req_ready,
   output logic [7:0]            replay_wr_addr,
   input  logic                  rsp_hold,
@@ -150,7 +151,7 @@ module dlc_window #(
       for (int s = 0; s < 2; s++) begin
         if (transfer && write_sel == 1'(s)) begin
           slot_valid[s] <= 1'b1;
-          slot_lost[s]  <= failed;
+          slot_lost[s]  <= failed || req_lost;
         end else if (take && read_sel == 1'(s)) begin
           slot_valid[s] <= 1'b0;
         end else if (failed) begin
@@ -167,12 +168,13 @@ module dlc_window #(
     end
   end
 
-  // Requests in the stage when the link fails, and those that arrive while it
-  // is failed, are all dropped, so a write that arrives then gets no slot.
+  // Requests in the stage when the link fails, those that arrive while it is
+  // failed and those that the port accepted while it was failed are all
+  // dropped, so such a write gets no slot.
   always_ff @(posedge clk_mc) begin
     if (rst) begin
       replay_wr_addr <= 8'd0;
-    end else if (transfer && req_cmd[39] && !failed) begin
+    end else if (transfer && req_cmd[39] && !failed && !req_lost) begin
       replay_wr_addr <= replay_wr_addr + 8'd1;
     end
   end

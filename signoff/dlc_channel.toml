@@ -26,7 +26,7 @@ name = "fakeram_256x128"
 # within 60 ps of the mean (Gurnard-DLC timing constraints, section Partition
 # budgets). The top's flat timing checks that the levels agree.
 [[timing.port]]
-name = ["req_valid", "req_cmd*", "req_wdata*", "replay_rdata*", "rsp_hold", "ctl_*"]
+name = ["req_valid", "req_cmd*", "req_wdata*", "req_lost", "replay_rdata*", "rsp_hold", "ctl_*"]
 input_ns = [-0.014, 0.3]
 
 [[timing.port]]

@@ -25,15 +25,33 @@ if {[info exists ::env(SCHEDULER_HOLD_ALLOWANCE)]} {
 }
 report_worst_slack -min -digits 1
 
-# A level may ask for a floor above zero at a corner (ECO_HOLD_FLOOR, in ps).
+# A level may ask for a floor above zero at a corner (ECO_HOLD_FLOOR, in ps),
+# and one for the ends of one capture clock (ECO_HOLD_CLOCK_FLOOR, clock and
+# ps).
 set floor 0.0
 if {[info exists ::env(ECO_HOLD_FLOOR)]} {
   set floor $::env(ECO_HOLD_FLOOR)
 }
+set floor_clock {}
+set clock_floor {}
+if {[info exists ::env(ECO_HOLD_CLOCK_FLOOR)] && [llength $::env(ECO_HOLD_CLOCK_FLOOR)]} {
+  lassign $::env(ECO_HOLD_CLOCK_FLOOR) floor_clock clock_floor
+}
+
+proc under_floor {floor clock_floor floor_clock count} {
+  set paths [find_timing_paths -path_delay min -slack_max $floor -group_path_count $count -endpoint_path_count 1]
+  if {$clock_floor ne "" && $clock_floor > $floor} {
+    lappend paths {*}[find_timing_paths -path_delay min -slack_max $clock_floor -to [get_clocks $floor_clock] \
+      -group_path_count $count -endpoint_path_count 1]
+  }
+  return $paths
+}
 
 # A database that meets hold here is left as it is, since the repair also
 # pads ends that meet hold narrowly.
-if {[sta::worst_slack_cmd min] >= $floor * 1e-12} {
+set below [llength [under_floor $floor $clock_floor $floor_clock 1]]
+puts "ECO: [expr {$below ? "ends" : "no end"}] under the floor at this corner."
+if {[sta::worst_slack_cmd min] >= $floor * 1e-12 && !$below} {
   puts "ECO: hold is met at this corner, nothing to change."
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
@@ -60,11 +78,13 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # floor are left to this step too, since the repair's margin pads far beyond
 # the ends that ask for it. Each gets a buffer of its own ahead of its pin.
 for {set round 0} {$round < 3} {incr round} {
-  set failing [find_timing_paths -path_delay min -slack_max $floor -group_path_count 100 -endpoint_path_count 1]
+  set failing [under_floor $floor $clock_floor $floor_clock 100]
   if {![llength $failing]} break
+  set mended [dict create]
   foreach path $failing {
     set pin [get_property $path endpoint]
-    if {[$pin is_top_level_port]} continue
+    if {[$pin is_top_level_port] || [dict exists $mended [get_full_name $pin]]} continue
+    dict set mended [get_full_name $pin] 1
     insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [list $pin] \
       -buffer_name hold_eco -net_name hold_eco
   }

@@ -144,6 +144,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_CORNERS = BC TC WC
 export ECO_HOLD_MARGIN = -0.01
 export ECO_HOLD_FLOOR = $(if $(filter TC,$(CORNER)),6,0)
+# For the same reason every clk_cfg end gets the 6 ps at each corner. The
+# status crossing u_port1.regs_crc_errors[0] to u_regs.crc_errors[16] met
+# hold at FF by 3.8 ps here and by 0.07 ps at sign-off (run S5), and the
+# hand-off views read it 2.8 ps better than sign-off.
+export ECO_HOLD_CLOCK_FLOOR = clk_cfg 6
 # Flat timing takes the scheduler inputs' reference from the mean over the
 # partitions' registers too, 3.5 ps earlier at FF than the top's own (layout
 # L12: u_port1.head_cmd[37] met hold by 2.8 ps alone and missed by 0.6 ps

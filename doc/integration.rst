@@ -205,6 +205,8 @@ margins at FF in run S3, ``clk_cfg`` may reach its port at most 23 ps after
 ``pclk`` tree, through one output buffer in the partition and one at the top,
 and is not inverted. The transmit data leave from flops deeper in the same
 tree, which sets the window after ``tclk_out`` given in the next section.
+The PHY keeps ``pclk`` and ``rclk`` running at all times, also while
+``prst_n`` or ``rrst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +373,8 @@ releases all of them at times between 4.03 and 5.42 ns.
        the link-failed state and the interrupt sources. ``IRQ_STATUS`` keeps
        the bits already set. Reads outstanding get no response. Each channel
        retrains before its first accept, and this retraining is not counted
-       in ``RETRAINS``.
+       in ``RETRAINS``. An address with a write that was not verified holds
+       old, new or corrupted data until it is written again.
    * - ``rst_cfg_n``
      - ``clk_cfg``
      - Returns the registers to their reset values, so the channels take

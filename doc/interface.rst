@@ -58,7 +58,7 @@ Every reset port is synchronized by two flip-flops in its own domain and then
 used as a synchronous reset. A reset must be held low for at least four
 cycles of the slowest clock that it serves (4 ns for ``prst_n``, ``rrst_n``,
 ``rst_n``; 5.4 ns for ``rst_cfg_n``). The PHY keeps ``pclk`` and ``rclk``
-running while ``prst_n`` or ``rrst_n`` is low.
+running at all times, also while ``prst_n`` or ``rrst_n`` is low.
 
 Scheduler port N (``clk_mc``)
 -----------------------------
@@ -136,8 +136,8 @@ per cycle. Reads and writes to different addresses may be interleaved freely.
 Outcome where requests meet:
 
 * A read to address A that is accepted after a write to A returns the data of
-  the last write to A accepted before it. The read is held back (ready low)
-  until every earlier write to A is verified.
+  the last write to A accepted before it. The read waits in the request
+  stage until every earlier write to A is verified.
 * A write to A that is accepted after a read to A does not change what that
   read returns. The write is held back until every earlier read to A is
   verified.
@@ -149,6 +149,10 @@ Outcome where requests meet:
 * While ``rst_n`` is low, while ``pclk[N]`` or ``rclk[N]`` is in reset, and
   until the retraining after that reset has ended, ``schN_req_ready`` is low.
   The first request offered in the cycle after ready rises is taken.
+* A reset of ``pclk[N]`` or ``rclk[N]`` asserted within eight ``clk_mc``
+  cycles of the failure or time-out that enters the link-failed state: the
+  channel either fails, and the reset only holds ready low, or retrains
+  after the reset.
 
 PHY port N
 ----------
@@ -385,8 +389,9 @@ returns the value from before the write.
      - 0
      - ``[15:0]`` writes dropped in the link-failed state
 
-Counters saturate at ``0xFFFF``. They are kept in the ``clk_mc`` domain of
-the channel and cleared by ``rst_n``, not by ``rst_cfg_n``.
+Bits outside the listed fields read as zero, and writes to them have no
+effect. Counters saturate at ``0xFFFF``. They are kept in the ``clk_mc``
+domain of the channel and cleared by ``rst_n``, not by ``rst_cfg_n``.
 
 Outcome where register requests meet:
 
@@ -399,6 +404,8 @@ Outcome where register requests meet:
   retraining that is already running keeps the limit that it started with
   only if the new value has not arrived yet.
 * A restart written while the channel is not link-failed has no effect.
+  A restart written within four ``clk_mc`` cycles before the channel enters
+  the link-failed state may restart it or have no effect.
 * ``rst_cfg_n`` alone returns the registers to their reset values, so the
   channels take the default limits. It starts no restart or clear, and the
   counters and channel states are kept.

@@ -311,7 +311,9 @@ Retry rules
    not count against ``retry_limit``. In the link-failed state a ``pclk`` or
    ``rclk`` reset only holds ready low while it lasts, and the channel stays
    failed. ``rst_n`` clears the failed state. Reads outstanding at ``rst_n``
-   get no response, since the scheduler is reset with the block.
+   get no response, since the scheduler is reset with the block. An address
+   with a write that was not verified holds old, new or corrupted data until
+   it is written again.
 
 The six-cycle wait of rule 4 is margin in a simulation without delays. The
 returned stop already orders the discard after the last capture write,
@@ -348,7 +350,8 @@ The time-out counts ``clk_mc`` cycles while the oldest unverified entry is
 issued, restarts when that entry changes, and fires when the count reaches
 ``TIMEOUT``. Verified reads waiting for delivery are not timed (DR11). A
 training wait fails when it lasts ``TRAIN_TIMEOUT`` cycles. A setting of 0
-turns either time-out off.
+turns either time-out off. A limit lowered below the count already reached
+fires at once.
 
 The limit is checked before each retraining, so with a limit of N the link
 fails at the (N+1)th failure in a row, and with 0 at the first. Only
@@ -357,8 +360,10 @@ entry is verified, by a restart and by ``rst_n``. Entering the link-failed
 state flushes the transmit side, lowers ``train_req`` and frees the lost
 writes' replay slots.
 ``RETRAINS`` counts the retrainings for failures, domain resets and restarts,
-but not the one after ``rst_n``. ``ACK_ERRORS`` counts only statuses that are
-not ignored.
+but not the one after ``rst_n``, also when a ``pclk`` or ``rclk`` reset
+begins before it starts. ``ACK_ERRORS`` counts only statuses that are not
+ignored. ``CRC_ERRORS``, like ``ACK_ERRORS``, counts only bursts that are not
+ignored.
 
 The link-failed state starts at once. ``sts_failed`` and ``sts_ready`` rise,
 ``LOST_WRITES`` adds every unverified write of the window in the first failed

@@ -88,19 +88,19 @@ reason = "Gray FIFO pointers and levels of the capture-stop, flush and retrainin
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_mc.meta"]
-reason = "clk_mc reset, asserted asynchronously and released through dlc_sync"
+reason = "clk_mc reset through dlc_sync, a two-flop chain without a clear whose output the domain uses as a synchronous reset, so assertion waits for two clock edges too and the clock must run while the reset is low"
 
 [[crossing]]
 scheme = "reset"
 from = ["prst_n"]
 to = ["u_reset_p.meta"]
-reason = "pclk reset, asserted asynchronously and released through dlc_sync"
+reason = "pclk reset through dlc_sync, a two-flop chain without a clear whose output the domain uses as a synchronous reset, so assertion waits for two clock edges too and the clock must run while the reset is low"
 
 [[crossing]]
 scheme = "reset"
 from = ["rrst_n"]
 to = ["u_reset_r.meta"]
-reason = "rclk reset, asserted asynchronously and released through dlc_sync"
+reason = "rclk reset through dlc_sync, a two-flop chain without a clear whose output the domain uses as a synchronous reset, so assertion waits for two clock edges too and the clock must run while the reset is low"
 
 [[crossing]]
 scheme = "reset"

@@ -87,13 +87,13 @@ reason = "a head write outside a run that has waited four cycles makes need true
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["u_regs.u_reset_sync.meta"]
-reason = "clk_cfg reset, asserted asynchronously and released through dlc_sync"
+reason = "clk_cfg reset through dlc_sync, a two-flop chain without a clear whose output the domain uses as a synchronous reset, so assertion waits for two clock edges too and the clock must run while the reset is low"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_port*.u_reset_sync.meta"]
-reason = "clk_mc reset of each scheduler port, asserted asynchronously and released through dlc_sync"
+reason = "clk_mc reset of each scheduler port through dlc_sync, a two-flop chain without a clear whose output the domain uses as a synchronous reset, so assertion waits for two clock edges too and the clock must run while the reset is low"
 
 [[crossing]]
 scheme = "other"

@@ -661,8 +661,12 @@ at SS and FF, four sessions side by side, after ``make handoff``. Each
 session's worst setup and hold slack is compared with the slack lines of
 ``FOLDER/timing/MODE/CORNER/sta.tsv`` from a sign-off run of the top, whose
 ``report.json`` figures must equal the worst lines. The figures are taken
-over all ends, over the paths from the input ports and over the paths to
-the output ports. The target writes
+over the ends whose worst path runs between registers, over the paths from
+the input ports and over the paths to the output ports. A port path is left
+out of the first figure even where it is the block's worst, since its long
+wire and its reference pin move it by more than 2 ps (layout L18 at SS: hold
+from ``cfg_wdata[6]`` +11.1 ps in the session, +5.0 ps at sign-off, on the
+same reference pin). The target writes
 ``build/handoff_work/timing/comparison.txt`` and fails on a missing session,
 an unreadable line or figure, or a difference beyond its tolerance. Run S3
 ran it at its end, against its own sign-off run of the top, and it gave:
@@ -693,7 +697,7 @@ exactly (func at SS, +19.694 ps of setup and +23.210 ps of hold), so the
 whole gap comes from the parasitics. ``dlc_top.spef`` is the flow's
 extraction, which holds 138.3 pF of wire capacitance where the sign-off
 command's own extraction holds 127.1 pF, 8.8% more, with 1.4% less
-resistance. The tolerance over all ends is 2 ps, about three times the
+resistance. The tolerance between registers is 2 ps, about three times the
 largest difference.
 
 Paths from and to the ports differ by up to 13.3 ps, from two causes:

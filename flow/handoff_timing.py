@@ -49,12 +49,14 @@ def read_handoff(path, mode, corner):
 
 # Sign-off run: slack lines of timing/MODE/CORNER/sta.tsv, "slack max|min ROLE
 # PORT NS END START" with tabs between, where PORT is 1 at an output port and
-# an input port starts without an instance pin.
+# an input port starts without an instance pin. The figures over all ends
+# take only the lines between registers, as the sessions do.
 def read_signoff(folder, mode, corner):
     path = folder / "timing" / mode / corner / "sta.tsv"
     if not path.is_file():
         raise Unread(f"{path} is missing")
     found = {}
+    overall = {}
     with open(path) as stream:
         for line_number, line in enumerate(stream, 1):
             if not line.startswith("slack\t"):
@@ -64,7 +66,11 @@ def read_signoff(folder, mode, corner):
                 raise Unread(f"{path}:{line_number}: cannot read '{line.strip()}'")
             check = "setup" if words[1] == "max" else "hold"
             value = number(words[4], f"{path}:{line_number}") * 1000
-            kinds = [check]
+            if check not in overall or value < overall[check]:
+                overall[check] = value
+            kinds = []
+            if "/" in words[6] and words[3] == "0":
+                kinds.append(check)
             if "/" not in words[6]:
                 kinds.append(f"input_{check}")
             if words[3] == "1":
@@ -89,8 +95,8 @@ def read_signoff(folder, mode, corner):
         if key not in figures:
             raise Unread(f"{report} has no figure {key}")
         value = number(str(figures[key]), f"{report} {key}") * 1000
-        if abs(value - found[check][0]) > 0.0015:
-            raise Unread(f"{report} gives {key} = {value:.3f} ps, sta.tsv {found[check][0]:.3f} ps")
+        if abs(value - overall[check]) > 0.0015:
+            raise Unread(f"{report} gives {key} = {value:.3f} ps, sta.tsv {overall[check]:.3f} ps")
     return found
 
 
@@ -100,7 +106,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="the sign-off run's output folder")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--tolerance", type=float, required=True, help="ps, for the worst setup and hold of all ends")
+    parser.add_argument("--tolerance", type=float, required=True, help="ps, for the worst setup and hold between registers")
     parser.add_argument("--port-tolerance", type=float, required=True, help="ps, for paths from and to the ports")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
@@ -132,7 +138,7 @@ def main():
     widths = [max(len(row[column]) for row in [head] + rows) for column in range(len(head))]
     lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [head] + rows]
     lines.append("")
-    lines.append(f"tolerance {args.tolerance} ps over all ends, {args.port_tolerance} ps on port paths; "
+    lines.append(f"tolerance {args.tolerance} ps between registers, {args.port_tolerance} ps on port paths; "
                  f"sign-off run {args.signoff}")
     lines += [f"ERROR {error}" for error in errors]
     lines.append("HANDOFF TIMING " + ("FAIL" if errors else "PASS"))

@@ -196,3 +196,35 @@ handoff-timing:
 	grep -q '^ERROR func SS setup: .* apart' $(HANDOFF_TIMING)/bad_figure/comparison.txt
 	! $(call handoff_compare,$(HANDOFF_TIMING)/bad_line) > /dev/null
 	grep -q '^ERROR .*shift_FF.txt gives no hold slack' $(HANDOFF_TIMING)/bad_line/comparison.txt
+
+# PHASE BETWEEN CLK_CFG AND CLK_MC
+# The crossings between the two clocks are timed on the hand-off views with
+# the sign-off run's own parasitics of each corner. Their margins give how
+# far clk_cfg may arrive from clk_mc at the ports (doc/integration.rst,
+# Clocks).
+CLOCK_PHASE := $(HANDOFF_WORK)/clock_phase
+
+# $(call phase_session,CORNER,FOLDER,SPEF) writes FOLDER/CORNER.txt
+phase_session = LIB_FILES="$(strip $(call handoff_liberty,$(1)))" NETLIST=$(HANDOFF)/dlc_top/dlc_top.v DESIGN=dlc_top \
+	SPEF=$(3) SDC=$(HANDOFF)/dlc_top/$(HANDOFF_SDC_func) CORNER=$(1) RESULT_FILE=$(2)/$(1).txt \
+	$(STA) -no_init -no_splash -exit flow/clock_phase.tcl > $(2)/$(1).log 2>&1
+
+.PHONY: clock-phase
+clock-phase:
+	@for file in $(HANDOFF)/dlc_top/dlc_top.v $(HANDOFF)/dlc_top/$(HANDOFF_SDC_func) \
+		$(SIGNOFF_TOP_OUT)/parasitics/SS.spef $(SIGNOFF_TOP_OUT)/parasitics/FF.spef; do \
+		test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
+	rm -rf $(CLOCK_PHASE) $(HANDOFF_LIBERTY) && mkdir -p $(CLOCK_PHASE)/bad
+	$(PYTHON) flow/handoff_liberty.py --out $(HANDOFF_LIBERTY) $(call HANDOFF_SEQUENTIAL,SS FF)
+	{ $(call phase_session,SS,$(CLOCK_PHASE),$(SIGNOFF_TOP_OUT)/parasitics/SS.spef) || tail -n 5 $(CLOCK_PHASE)/SS.log; } & \
+	{ $(call phase_session,FF,$(CLOCK_PHASE),$(SIGNOFF_TOP_OUT)/parasitics/FF.spef) || tail -n 5 $(CLOCK_PHASE)/FF.log; } & \
+	wait
+
+# bad input: a fast session without its hold line from clk_mc must fail
+	grep -v '^slack hold clk_mc ' $(CLOCK_PHASE)/FF.txt > $(CLOCK_PHASE)/bad/FF.txt
+	! $(PYTHON) flow/clock_phase.py --slow $(CLOCK_PHASE)/SS.txt --fast $(CLOCK_PHASE)/bad/FF.txt \
+		--table $(CLOCK_PHASE)/bad/phase.txt > /dev/null
+	grep -q 'gives no hold slack from clk_mc to clk_cfg' $(CLOCK_PHASE)/bad/phase.txt
+
+	$(PYTHON) flow/clock_phase.py --slow $(CLOCK_PHASE)/SS.txt --fast $(CLOCK_PHASE)/FF.txt \
+		--table $(CLOCK_PHASE)/phase.txt

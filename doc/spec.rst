@@ -577,6 +577,13 @@ trial netlist. Every later change to ``rtl/`` needs a reason from a report,
 a review or a failing test, and the sign-off runs that it invalidates are
 run again.
 
+One change of logic followed, at commit b0bd089, for a failing test: a
+request that the port accepted in the link-failed state and that still
+waited there when a restart took effect was performed by the restarted
+channel (run ``failstall`` of the testbench). The port now passes the
+failed state of each request's acceptance on as ``req_lost``, a new input
+of the partition, and both levels were laid out again (layout L18).
+
 At the floorplan's 68% the outlines are:
 
 .. list-table::

@@ -51,8 +51,15 @@ Runs
        its address, restart on a working channel
    * - ``test=random``
      - mixed traffic with random faults and stalls, two seeds
+   * - ``test=failstall``
+     - the link-failed state with responses stalled: a write, 16 reads of
+       other addresses and a read (then a write) of the written address
+       taken one a cycle, the last two still waiting in the port when the
+       restart is written; every such read completes with ``rsp_err`` and
+       zero data, the writes count in ``LOST_WRITES`` and none reaches the
+       PHY, and a later read returns the data from before the failure
 
-The twelve runs take about 25 s together, of which the ring run takes 4 s.
+The thirteen runs take about 25 s together, of which the ring run takes 4 s.
 The coder and decoder also have a unit bench (``tests/dlc_codec_tb.sv``)
 that runs the reference model's vectors and injects every single wrong
 symbol and every two-bit error of a protected group.
@@ -81,7 +88,7 @@ capture to restart after the handshake.
 Coverage
 --------
 
-The sign-off coverage check runs all twelve runs at the top, which holds
+The sign-off coverage check runs every run at the top, which holds
 every module, and counts the instances of a module as one. At the
 partition it counts the partition's own modules alone. The figures below
 are from the whole runs of make signoff S3 (commit 92e7807).

@@ -136,8 +136,7 @@
       "+test=ring",
       "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=failstall"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

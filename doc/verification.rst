@@ -30,7 +30,14 @@ Runs
    * - ``test=linkfail``
      - the retry limit, the training time-out in phases 2 and 4, requests in
        the link-failed state, a ``pclk`` and an ``rclk`` reset in that state,
-       a restart while ``train_done`` is still high, restart and the interrupt
+       a restart while ``train_done`` is still high, restart and the
+       interrupt; then, with responses stalled in the link-failed state, a
+       write, 16 reads of other addresses and a read (in a second pass a
+       write) of the written address taken one a cycle, the last two still
+       waiting in the port when the restart is written: every such read
+       completes with ``rsp_err`` and zero data, the writes count in
+       ``LOST_WRITES`` and none reaches the PHY, and a later read returns
+       the data from before the failure
    * - ``test=hazard``
      - DR1, read after write, write after read, DR2, a write behind a failing
        read, a walking-one address pattern, requests to other addresses
@@ -51,15 +58,8 @@ Runs
        its address, restart on a working channel
    * - ``test=random``
      - mixed traffic with random faults and stalls, two seeds
-   * - ``test=failstall``
-     - the link-failed state with responses stalled: a write, 16 reads of
-       other addresses and a read (then a write) of the written address
-       taken one a cycle, the last two still waiting in the port when the
-       restart is written; every such read completes with ``rsp_err`` and
-       zero data, the writes count in ``LOST_WRITES`` and none reaches the
-       PHY, and a later read returns the data from before the failure
 
-The thirteen runs take about 25 s together, of which the ring run takes 4 s.
+The twelve runs take about 25 s together, of which the ring run takes 4 s.
 The coder and decoder also have a unit bench (``tests/dlc_codec_tb.sv``)
 that runs the reference model's vectors and injects every single wrong
 symbol and every two-bit error of a protected group.

@@ -191,6 +191,21 @@ proc drive_scan_out {block port chain_net near} {
   }
 }
 
+# Each scan input enters its chain through a buffer of its own, so that no
+# port meets a flop directly where the hold repair leaves it alone.
+proc buffer_scan_in {block port near} {
+  set net [port_net $block $port]
+  set name [string map {\[ _ \] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "${name}_buf"]
+  set box [$near getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set chain_net [odb::dbNet_create $block "${name}_chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  return $chain_net
+}
+
 # Entry i of SCAN_CHAINS is the chain on scan_in and scan_out bit
 # SCAN_FIRST_BIT + i.
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -200,7 +215,7 @@ foreach clock $::env(SCAN_CHAINS) {
   dict incr used $clock
   set chain [lindex $chains($clock) [expr {[dict get $used $clock] - 1}]]
   set bit [expr {$::env(SCAN_FIRST_BIT) + $index}]
-  set previous [port_net $block "$::env(SCAN_IN)\[$bit\]"]
+  set previous [buffer_scan_in $block "$::env(SCAN_IN)\[$bit\]" [lindex $chain 0]]
   foreach inst $chain {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {

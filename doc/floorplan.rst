@@ -340,7 +340,9 @@ corners after it is made and taken back where it misses its window:
   and every SRAM input still meets setup at SS.
 * Status registers: the ``clk_cfg`` registers that take ``clk_mc`` data are
   moved, leaf by leaf, onto new buffers that tap the ``clk_cfg`` alignment
-  chain ahead of its tree, and the tap walks up the chain until they lead
+  chain ahead of its tree through one ``BUFx16f`` among them, which keeps
+  the taps' net within the clock slew limit, and the tap walks up the chain
+  until they lead
   their launch registers by 10 to 20 ps at FF. Where the chain's end already
   leads by more, the taps hang behind one to four buffers of the leaves' kind
   after it. The step stops with an error when the window is not met.

@@ -275,6 +275,28 @@ if {[info exists ::env(CLOCK_PLAN_STATUS)]} {
     incr index
   }
 
+  # The taps share one strong driver among them, which walks the chain in
+  # their place. On the chain's own buffer the taps' net missed the clock
+  # slew limit (0.44 ns against 0.32 at SS on layout L18, six buffers up).
+  set x 0
+  set y 0
+  foreach tap $taps {
+    lassign [$tap getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  set tap_driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PLAN_STATUS_DRIVER)] \
+    clk_plan_status_driver]
+  set tap_driver_net [odb::dbNet_create $block clk_plan_status_driver_net]
+  $tap_driver_net setSigType CLOCK
+  $tap_driver setLocation [expr {$x / [llength $taps]}] [expr {$y / [llength $taps]}]
+  $tap_driver setPlacementStatus PLACED
+  [$tap_driver findITerm Y] connect $tap_driver_net
+  foreach tap $taps {
+    [$tap findITerm A] connect $tap_driver_net
+  }
+  set taps [list $tap_driver]
+
   proc plan_tap {taps net} {
     foreach tap $taps {
       set input [$tap findITerm A]

@@ -106,6 +106,7 @@ export ALIGN_TOLERANCE = 10
 export CLOCK_PLAN_SRAM = $(LAYOUT_SRAM)
 export CLOCK_PLAN_SRAM_LEAD = 10 35
 export CLOCK_PLAN_STATUS = clk_cfg clk_mc 10 20
+export CLOCK_PLAN_STATUS_DRIVER = BUFx16f_ASAP7_75t_SL
 # The top's hold repair lands on the D pins that the partitions' boundary
 # paths share, so its margin is kept small: 8 ps (layout L12, 3,618 hold
 # buffers; L10 with 5 ps had 3,947).

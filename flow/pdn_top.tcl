@@ -22,8 +22,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # PARTITIONS
 # The top's M7 straps cross each partition and drop onto its M6 supply pins.
+# The core grid keeps 0.2 um from each partition's edge. Without it, an M6
+# strap in the channel began 48 nm inside the partition's corner, 39 nm
+# below its M6 blockage (layout L19, a spacing fault in the router's check).
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $::env(TOP_PARTITION) \
-  -halo {0 0 0 0}
+  -halo {0.2 0.2 0.2 0.2}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMS

@@ -31,19 +31,19 @@ Outlines
      - signal layers
      - run
    * - ``dlc_channel``
-     - 188.352 x 95.58
-     - 187.488 x 94.5
-     - 74,045
-     - 67.3%
+     - 188.784 x 95.58
+     - 187.92 x 94.5
+     - 72,680
+     - 66.6%
      - M2 to M6
-     - S3
+     - S8
    * - ``dlc_top``
-     - 803.52 x 240.84
-     - rows over 803.52 x 240.30, the die less one row at its north and south edges
-     - 90,283
-     - 18.3% of the core less the macros and halos
+     - 805.248 x 240.84
+     - rows over 805.248 x 240.30, the die less one row at its north and south edges
+     - 82,383
+     - 17.5% of the core less the macros and halos
      - M2 to M7
-     - S3
+     - S8
 
 M1 holds only the rails. The top uses every layer up to M7 across the whole
 die, the partitions included, so the chip can route over the block on M8
@@ -196,10 +196,16 @@ path between the two domains as synchronous. To line the ``clk_cfg``
 registers up with the top's ``clk_mc`` registers, the layout puts a chain of
 ``BUFx4f`` buffers ahead of the ``clk_cfg`` tree: 18 buffers on layout L4
 (17 on L3, where they left the mean arrivals 6.3 ps apart at the clock tree
-stage, slow corner). A phase error between the two clocks at the ports
-comes out of the margins of the crossing paths below. Going by the hold
-margins at FF in run S3, ``clk_cfg`` may reach its port at most 23 ps after
-``clk_mc`` and at most 38 ps before it.
+stage, slow corner). A phase error between the two clocks at the ports comes
+out of the margins of the paths between them. A late ``clk_cfg`` takes its
+lateness from the hold of the paths into ``clk_cfg`` at FF and from the
+setup of the paths out of it at SS, an early one from the other two. ``make
+clock-phase`` times those paths on the hand-off views with the sign-off
+run's own parasitics. Against run S8 it gives a hold of +5.9 ps at FF from
+``clk_mc`` into ``clk_cfg`` (``u_port1.regs_ack_errors[1]`` into
+``u_regs.ack_errors[17]``) and +33.5 ps the other way, with setup at SS of
++174.0 ps out of ``clk_cfg`` and +205.3 ps into it, so ``clk_cfg`` may reach
+its port at most 5.9 ps after ``clk_mc`` and at most 33.5 ps before it.
 
 ``tclk_out[N]`` is ``pclk[N]`` taken from the root of the partition's
 ``pclk`` tree, through one output buffer in the partition and one at the top,

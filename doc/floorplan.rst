@@ -55,6 +55,13 @@ partition to 68%.
      - 11,114.3
      - 187.488 x 94.5
      - 188.352 x 95.58 (18,002.7 um2)
+   * - with the link-failed repair (b0bd089)
+     - 64,064
+     - 16,465
+     - 9,931.2
+     - 11,131.5
+     - 187.92 x 94.5
+     - 188.784 x 95.58 (18,043.98 um2)
 
 Partition pins
 --------------

@@ -502,7 +502,8 @@ Floorplan
 The partition's outline holds its routed cells and taps at 68% and 2:1. It is
 sized from the synthesized cell area after the scan swap, grown by the 8.25%
 that a routed layout of the same netlist added for the clock tree, repair
-buffers and taps. For the frozen netlist that gives 188.352 x 95.58 um. The PHY pins of byte
+buffers and taps. For the frozen netlist that gave 188.352 x 95.58 um, and
+after the link-failed repair (b0bd089) 188.784 x 95.58 um. The PHY pins of byte
 group 0 lie on the west half of the south edge and those of group 1 on the
 east half, each pin's read and write bits together, with the clock pins at
 the middle. The scheduler, replay, response and settings pins lie on the

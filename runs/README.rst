@@ -288,6 +288,16 @@ Sign-off runs
      - whole, ``--record``, partition then top, and the hand-off views timed against the top's run
      - SIGNOFF PASS at both levels (27 and 30 passed), every own check passed; ``HANDOFF TIMING FAIL`` on hold at FF (+2.9 ps against +0.07 ps, tolerance 2 ps) (``runs/s5_signoff.rst``)
      - release 1.1 is not signed off; the FF hold crossing into ``u_regs.crc_errors[16]`` and the release checks
+   * - S6
+     - both, L18 rebuilt by ``make signoff`` (commit 377c4de), after the link-failed repair
+     - whole, ``--record``; stopped during the top's DRC
+     - ``dlc_channel`` SIGNOFF FAIL, 25 passed (electrical: ``scan_in[7]`` without a buffer; goals); ``dlc_top`` failed design (13 bench runs, at most 12) and electrical (clock slew at the status taps) before the stop; the own route check failed on one router DRC fault at the top (``runs/s6_s8_signoff.rst``)
+     - layouts L19 and L20
+   * - S8
+     - both, L19 and L20 rebuilt by ``make signoff`` (commit 92551c4)
+     - whole, ``--record``, partition then top, and the hand-off views timed against the top's run
+     - ``dlc_channel`` SIGNOFF OPEN, 26 passed, open only on its goals of cell area and power; ``dlc_top`` SIGNOFF FAIL, 28 passed, only on its power goal (244.2 mW, listed after the run) and ``levels`` (the partition's OPEN); every own check passed; ``HANDOFF TIMING FAIL`` at SS between registers (2.7 and 2.2 ps apart, tolerance 2 ps) (``runs/s6_s8_signoff.rst``)
+     - the partition's goals; the release checks
 
 Measurements and function
 -------------------------
@@ -371,6 +381,16 @@ Measurements and function
   one after the other).
 * K1: ``signoff run signoff/dlc_top.toml --only slack`` on L17 in the main
   checkout passed 36 of 36 items (``runs/s4_signoff.rst``).
+* K2: ``signoff run --only slack`` at both levels on L18 in the main
+  checkout, both passed; ``make handoff-timing`` and ``make clock-phase``
+  against the top's run (``runs/s6_s8_signoff.rst``).
+* K3: ``--only slack,electrical,power,goals`` (partition) and
+  ``--only slack,electrical`` (top) on L19; only the partition's goals
+  failed.
+* K4: ``signoff run signoff/dlc_top.toml --only slack,electrical,ir`` on
+  L20, every item passed; ``make route-check``, ``make equiv-layout`` and,
+  against S8's top run, ``make clock-phase`` on L19 and L20 in the main
+  checkout passed.
 * V2: the sign-off's function checks (``--only`` design and bench,
   coverage, mutants, gatesim) at both levels on the bench with the lower
   bound on the fall of ``phy_train_req`` and the late-burst pass, on the
@@ -423,11 +443,13 @@ Records
   power.
 * ``s4_signoff.rst``: make signoff run S4 on L16, the top's hold miss at
   TT and layout L17.
+* ``s6_s8_signoff.rst``: the link-failed repair, make signoff runs S6 and
+  S8, layouts L18 to L20 and the partition's area.
 * ``s5_signoff.rst``: make signoff run S5 on L16 and L17, with the
   before-and-after table against release 1.0.1.
 
 Pictures: ``dlc_channel_place.png``, ``dlc_top_place.png`` and the small
 ``dlc_top_place_small.png`` are from run P1 (``make layout-pictures``);
-``dlc_top_final_small.png`` is from L4 and ``dlc_channel_final.png`` from L3
-(``make layout-pictures-final``, the partition's picture alone for L3), scaled
-down for the repository.
+``dlc_top_final_small.png`` is from L20 and ``dlc_channel_final.png`` from L19
+(``make layout-pictures-final`` at commit 92551c4), scaled down for the
+repository.

@@ -9,26 +9,36 @@ retrains. The block is built in ASAP7 for 1.5 GHz at the slow corner, as a
 top (`dlc_top`) and a channel partition (`dlc_channel`) placed four times,
 with 16 SRAMs of 256x128 at the top.
 
-![Routed top level, layout L4](runs/dlc_top_final_small.png)
+![Routed top level, layout L20](runs/dlc_top_final_small.png)
 
 ## Targets and results
 
-Both levels are laid out to GDS: the partition as layout L16 (188.352 x
-95.58 um, 66.2% utilized after routing) and the top as
-layout L17 (803.52 x 240.84 um), on the floorplans of release 1.0.1's L3 and
-L4. The RTL is frozen at commit 7db325d (see `doc/spec.rst`, RTL freeze).
+Both levels are laid out to GDS: the partition as layout L19 (188.784 x
+95.58 um, 66.6% utilized after routing) and the top as layout L20 (805.248 x
+240.84 um), on the floorplans of release 1.0.1's L3 and L4. The RTL was
+frozen at commit 7db325d and changed once since, at commit b0bd089, for a
+failing test (see `doc/spec.rst`, RTL freeze): a request that the port
+accepted in the link-failed state and that still waited there when a
+restart took effect was performed by the restarted channel. The port now
+passes the failed state of each request's acceptance to the partition as
+`req_lost` (`doc/interface.rst`, Partition ports), and the testbench's
+linkfail run checks the case.
 
-Release 1.1 is not yet signed off. `make signoff` run S5, in a fresh clone
-of commit dddfe3b, rebuilt both layouts from synthesis to GDS (layouts L16
-for the partition and L17 for the top). Both levels ended in SIGNOFF PASS
-with release 1.1's goals, and every own check passed but the last,
-`make handoff-timing`: the hand-off views read the top's worst hold at FF
-at +2.9 ps against the sign-off run's +0.07 ps, 2.8 ps apart where 2 ps are
-allowed, so S5's summary failed (`runs/s5_signoff.rst`). The release checks
-have not run. The table below gives S5's figures, with release 1.0.1's in
-brackets where they changed. An earlier run, S4 on L16, signed the partition
-off and failed the top on hold at TT, which the routed hold fix then mended
-(`runs/s4_signoff.rst`).
+Release 1.1 is not signed off. `make signoff` run S8, in a fresh clone of
+commit 92551c4, rebuilt both layouts from synthesis to GDS. The partition
+ended in SIGNOFF OPEN: every check passed but its release 1.1 goals of cell
+area and power, 11,774 um2 and 31.716 mW against 11,733 um2 and 31.46 mW,
+which stand in `signoff/pending` as missed since the repair. The top ended in SIGNOFF FAIL, 28 passed,
+on its goal of power alone (244.2 mW against 243.35 mW, the four partitions'
+growth), which was listed in `signoff/pending` after the run, and on
+`levels`, which counts the partition's OPEN. Every own check passed but the
+last, `make handoff-timing`, which reads two figures at SS between
+registers 2.7 and 2.2 ps from sign-off, where 2 ps are allowed, so S8's
+summary ended in `13 steps, 3 failed`.
+The release checks have not run on these layouts. The table below gives
+S8's figures, with S5's (layouts L16 and L17, before the repair) in
+brackets where they changed. The runs between them, S6 and the layouts L18
+to L20, are in `runs/s6_s8_signoff.rst`.
 
 Since release 1.0.1 (commit 92e7807), release 1.1 removes most hold buffers
 at their cause (`doc/power.rst`, Goals of release 1.1; `runs/r11_layouts.rst`):
@@ -45,20 +55,23 @@ at their cause (`doc/power.rst`, Goals of release 1.1; `runs/r11_layouts.rst`):
   scheduler inputs 5 ps beyond their budget at FF and SS for flat timing.
 - The partition's clock tree takes BUFx12f at its roots.
 - CI runs the two function sign-off runs side by side.
+- Since S5: the routed fix gives every `clk_cfg` end at the top 6 ps of
+  hold at each corner; the `clk_cfg` status taps share one `BUFx16f`; each
+  scan input enters its chain through a buffer; the top's core grid keeps
+  0.2 um from the partitions; the hand-off timing comparison takes its
+  figure over all ends between registers only (`runs/s6_s8_signoff.rst`).
 
-Hold buffers fell from 3,402 to 1,474 in the partition and from 10,156 to
-3,646 at the top, cell area from 11,871.2 to 11,670.9 um2 and from 15,482
-to 14,870.4 um2, and power on the workload from 31.77 to 31.26 mW and from
-246.32 to 242.36 mW, each under its goal. Open: the hand-off timing
-comparison at FF hold and the release checks; the
-four findings DR33 to DR36 of the review of the built plan
-(`doc/design_review.rst`), among them the transmit window's setup at SS,
-+12.8 ps in sign-off against +27.3 ps in S3, and five SRAMs outside the planned clock
-lead; the top's hold at FF on a `clk_mc` status register into `u_regs`,
-met by 0.07 ps in sign-off (3.8 ps in the router's session); the flat
-`clk_mc` hold at FF, met by 1.2 ps; the sign-off command's mutant check,
-which still counts the transmit FIFO's `flush_done` mutant as a survivor
-(`signoff/pending`).
+Against release 1.0.1, hold buffers fell from 3,402 to 1,441 in the
+partition and from 10,156 to 3,690 at the top, cell area from 11,871.2 to
+11,774 um2 and from 15,482 to 14,836 um2, and power on the workload from
+31.77 to 31.72 mW and from 246.32 to 244.20 mW. The hold buffers and the top's cell area are under their goals, and the
+partition's area and both levels' power are not. Open: the hand-off timing
+comparison at SS; the goals above; the release checks; the four findings DR33 to
+DR36 of the review of the built plan (`doc/design_review.rst`), among them
+the transmit window's setup at SS (+8.5 ps in sign-off against +27.3 ps in
+S3) and five SRAMs outside the planned clock lead; the sign-off command's
+mutant check, which still counts the transmit FIFO's `flush_done` mutant as
+a survivor (`signoff/pending`).
 
 Release 1.0.1 was cut from commit 92e7807. Both levels were signed off
 from one run: `make signoff` run S3, in a fresh clone of that commit,
@@ -95,52 +108,53 @@ Release 1.0.1 changed, against release 1.0 (commit faad4a4):
   unreachable else arm, as the top's does, and the notes' tables name S3.
 
 The sign-off command's mutant check still counts that FIFO mutant as a
-survivor at the top (19 of 20 control mutants, again in S4 and S5), because
+survivor at the top (19 of 20 control mutants, again in S4, S5 and S8), because
 its bench may not bind a checker into the design and its mutant runs leave
 assertions out; the item stands in `signoff/pending` as a limit of the
 command, and the project's testbench catches the mutant. The limits of what
 was judged stand in the rows below and in the run records (DRC on a fifth
 of the windows in each run, the SRAM figures on its typical-only model).
-Figures below are from S5 unless a row names another run, with release
-1.0.1's (S3) in brackets where they changed, and `runs/` holds the records.
+Figures below are from S8 unless a row names another run, with S5's in
+brackets where they changed, and `runs/` holds the records.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | S5 | met in RTL simulation |
-| read latency without retry | at most 18 cycles | 9 | S5 | met in RTL simulation |
-| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 99.6% (partition) | S5 | met |
-| mutants caught | sign-off's bars | partition 30 of 30 and control 20 of 20; top 30 of 30 and control 19 of 20 | S5 | met; the top's survivor, the transmit FIFO's `flush_done` compare, is caught by the project's testbench (`doc/verification.rst`, Flush done) and stands open in `signoff/pending` as a limit of the sign-off command |
-| setup, both modes, all corners, partition / top | no negative slack | +25.8 / +12.8 ps (S3 +20.6 / +19.7) | S5 | met; the top's worst is the transmit window (DR35); flat +17.7 ps `clk_mc` at SS (S3 +11.0), S5's measurements |
-| hold, both modes, all corners, partition / top | no negative slack | +2.0 / +0.07 ps (S3 +3.1 / +8.0) | S5 | met; the top's worst is `u_port1.regs_crc_errors[0]` into the `clk_cfg` status register `u_regs.crc_errors[16]` at FF, which the router's session reads at +3.8 ps; flat +1.2 ps at FF (S3 +7.8), S5's measurements |
-| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +25.8 ps SS, +158.7 ps FF, hold +83.4 ps SS, +2.5 ps FF | S5 | met (DR12) |
-| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +12.8 ps SS, +158.2 ps FF, hold +92.4 ps SS, +7.0 ps FF (S3 +27.3, +153.3, +106.8, +15.1) | S5 | met (DR12); the top's hold cells on 689 data bits cost the setup at SS (DR35, open) |
-| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | no negative slack at any corner (S5's slack check); the window's own figures, +155.1 ps setup SS and +19.7 ps hold SS in S3, were not read again | S5 | met |
-| `clk_mc` insertion from the top port | at most 640 ps | 404.1 ps SS, 271.4 ps FF (S3 427.5, 285.7) | S5 | met |
-| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 169.7 / 245.6 ps SS (S3 179.8 / 257.7) | S5 | met |
-| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 66.4 / 53.6 ps SS (S3 71.5 / 55.0) | S5 | met |
-| `rclk` insertion | at most 380 ps | 132.6 ps SS (S3 134.6) | S5 | met |
-| byte-group launch / capture spread | at most 60 ps | 10.7 / 11.0 ps (S3 8.7 / 10.9) | S5, skew report | met (`runs/skew_report.rst`) |
-| Gray pointer bus skew | at most 400 ps | 91.4 ps (S3 103.3) | S5, skew report | met |
-| SLVT share, partition / top | at most 32% | 11.2% / 11.5% routed (S3 11.9% / 10.9%) | S5 | met |
-| partition utilization | 68% | 64.1% placed, 66.2% routed (S3 67.3% routed) | S5 | met |
-| die area, partition / top | at most 18,200 / 194,000 um2 | 18,003 / 193,520 um2 | S5 | met (sign-off goals) |
-| power on the workload at TT, partition / top | release 1.1 goals 31.46 / 243.35 mW | 31.26 / 242.36 mW (S3 31.77 / 246.32) | S5 | met (`doc/power.rst`) |
-| hold buffers, partition / top | release 1.1 at most 2,000 / 4,000 | 1,474 / 3,646 (S3 3,402 / 10,156) | S5 | met (`make hold-sources`) |
-| cell area, partition / top | release 1.1 goals 11,732.9 / 15,053.7 um2 | 11,671 / 14,870.4 um2 (S3 11,871.2 / 15,482) | S5 | met |
+| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | S8 | met in RTL simulation |
+| read latency without retry | at most 18 cycles | 9 | S8 | met in RTL simulation |
+| requests accepted in the link-failed state dropped, also when they wait in the port across a restart | interface, Outcome where requests meet | both passes of the stalled restart in the linkfail run; the RTL before b0bd089 fails the first | S8 | met in the project's testbench and the sign-off's bench check |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 99.6% (partition) | S8 | met |
+| mutants caught | sign-off's bars | partition 30 of 30 and control 20 of 20; top 30 of 30 and control 19 of 20 | S8 | met; the top's survivor, the transmit FIFO's `flush_done` compare, is caught by the project's testbench (`doc/verification.rst`, Flush done) and stands open in `signoff/pending` as a limit of the sign-off command |
+| setup, both modes, all corners, partition / top | no negative slack | +17.4 / +8.5 ps (S5 +25.8 / +12.8) | S8 | met; the top's worst is the transmit window (DR35); flat +19.2 ps `clk_mc` at SS (S5 +17.7), S8's measurements |
+| hold, both modes, all corners, partition / top | no negative slack | +1.9 / +3.3 ps (S5 +2.0 / +0.07) | S8 | met; the `clk_cfg` status crossings at the top from +5.9 ps at FF (`make clock-phase`); flat +3.5 ps at FF (S5 +1.2), S8's measurements |
+| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +21.8 ps SS, +158.9 ps FF, hold +85.0 ps SS, +2.9 ps FF (S5 +25.8, +158.7, +83.4, +2.5) | S8 | met (DR12) |
+| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +8.5 ps SS, +156.6 ps FF, hold +6.1 ps FF and at least +94.4 ps SS (S5 +12.8, +158.2, +7.0, +92.4) | S8 | met (DR12); the top's hold cells on the data bits cost the setup at SS (DR35, open) |
+| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | no negative slack at any corner (S8's slack check); the window's own figures, +155.1 ps setup SS and +19.7 ps hold SS in S3, were not read again | S8 | met |
+| `clk_mc` insertion from the top port | at most 640 ps | 391.3 ps SS, 262.1 ps FF (S5 404.1, 271.4) | S8 | met |
+| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 166.9 / 225.8 ps SS (S5 169.7 / 245.6) | S8 | met |
+| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 68.3 / 32.9 ps SS (S5 66.4 / 53.6) | S8 | met |
+| `rclk` insertion | at most 380 ps | 131.4 ps SS (S5 132.6) | S8 | met |
+| byte-group launch / capture spread | at most 60 ps | 6.2 / 11.5 ps (S5 10.7 / 11.0) | S8, skew report | met (`runs/skew_report.rst`) |
+| Gray pointer bus skew | at most 400 ps | 80.0 ps (S5 91.4) | S8, skew report | met |
+| SLVT share, partition / top | at most 32% | 12.6% / 12.0% routed (S5 11.2% / 11.5%) | S8 | met |
+| partition utilization | 68% | 64.3% placed, 66.6% routed (S5 64.1%, 66.2%) | S8 | met |
+| die area, partition / top | at most 18,200 / 194,000 um2 | 18,044 / 193,936 um2 (S5 18,003 / 193,520) | S8 | met (sign-off goals); the partition is one site column wider for its new port |
+| power on the workload at TT, partition / top | release 1.1 goals 31.46 / 243.35 mW | 31.72 / 244.20 mW (S5 31.26 / 242.36) | S8 | not met since the link-failed repair; open in `signoff/pending` (`runs/s6_s8_signoff.rst`, Partition area) |
+| hold buffers, partition / top | release 1.1 at most 2,000 / 4,000 | 1,441 / 3,690 (S5 1,474 / 3,646) | S8 | met (`make hold-sources`) |
+| cell area, partition / top | release 1.1 goals 11,732.9 / 15,053.7 um2 | 11,774 / 14,836 um2 (S5 11,671 / 14,870.4) | S8 | partition not met since the link-failed repair, open in `signoff/pending`; top met |
 | channels between partitions | at most 12 um | 10 um | L4 | met |
-| partition cells | 66,000 planned | 63,846 synthesized | S5 | planned size corrected to 64,000 |
-| top's own cells | 26,000 planned | 49,284 synthesized (S3 49,278) | S5 | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
-| final netlists equal to RTL, scan held off | proved | proved at both levels on L16 | C12 | met on L16; S5's sign-off proved each final netlist of L16 and L17 equal to its synthesized netlist, and CI proves L17 against the RTL |
-| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | S5 | met |
-| no control output unknown after reset | four-state RTL | met | S5 | met |
-| router DRC, unrouted nets | none | 0 / 0 at both levels | S5 | met |
-| DRC and LVS (sign-off checks) | clean | clean at both levels (partition 38 of 190 windows, top 405 of 2,025 windows) | S5 | met; the deck runs on a fifth of the windows in each run, and a second draw of 405 top windows (`--seed 2`, `runs/s2_signoff.rst`) also passed on release 1.0's layout |
-| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition VDD 0.75% / VSS 0.69%, top VDD 1.12% / VSS 0.96% | S5 | met at each level; the sums, VDD 1.87% and VSS 1.65%, are within 3% |
+| partition cells | 66,000 planned | 64,064 synthesized (S5 63,846) | S8 | planned size corrected to 64,000 |
+| top's own cells | 26,000 planned | 49,358 synthesized (S5 49,284) | S8 | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
+| final netlists equal to RTL, scan held off | proved | proved at both levels on L19 and L20 (`make equiv-layout`) | K4 | met; S8's sign-off proved each final netlist equal to its synthesized netlist |
+| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | S8 | met |
+| no control output unknown after reset | four-state RTL | met | S8 | met |
+| router DRC, unrouted nets | none | 0 / 0 at both levels | S8 | met |
+| DRC and LVS (sign-off checks) | clean | clean at both levels (partition 38 of 190 windows, top 405 of 2,025 windows) | S8 | met; the deck runs on a fifth of the windows in each run, and a second draw of 405 top windows (`--seed 2`, `runs/s2_signoff.rst`) also passed on release 1.0's layout |
+| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition VDD 0.73% / VSS 0.63%, top VDD 1.26% / VSS 1.31% | S8 | met at each level; the sums, VDD 1.99% and VSS 1.94%, are within 3% |
 | SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most | S3 | met (DR13), an estimate on the typical-only SRAM view; not estimated again for release 1.1 |
-| timing audit of the top (sdc, exceptions, constrained, clocks) | run | every check passed in both modes, 97 minutes into the run | S5 | met (`patience = 4`) |
-| `flush_done` of the transmit FIFO only once the read side has taken or dropped every entry written before it | specification, Crossing FIFOs and resets | checked in all 12 runs by a checker bound into every `dlc_tx_fifo`; the copy with the pointer compare held true fails | S5 | met in the project's testbench (`make bench`, `make bench-bad-copies`) |
-| `phyN_train_req` falls at least nine `clk_mc` cycles after `phyN_train_done` rises | interface, retraining handshake | checked by the PHY model in every run; the copy without the settle wait fails at 2.347 ns | S5 | met |
-| hand-off constraints read and timed without the sign-off command's files | worst setup and hold at SS and FF in both modes as in the sign-off run | hold at FF +2.9 ps against +0.07 ps at sign-off, 2.8 ps apart (tolerance 2 ps); every other figure within 1.51 ps over all ends and 6.3 ps on port paths (S3 0.69 and 13.3) | S5 | not met (`make handoff-timing`, `doc/integration.rst`); open |
+| timing audit of the top (sdc, exceptions, constrained, clocks) | run | every check passed in both modes, 56 minutes into the run | S8 | met (`patience = 4`) |
+| `flush_done` of the transmit FIFO only once the read side has taken or dropped every entry written before it | specification, Crossing FIFOs and resets | checked in all 12 runs by a checker bound into every `dlc_tx_fifo`; the copy with the pointer compare held true fails | S8 | met in the project's testbench (`make bench`, `make bench-bad-copies`) |
+| `phyN_train_req` falls at least nine `clk_mc` cycles after `phyN_train_done` rises | interface, retraining handshake | checked by the PHY model in every run; the copy without the settle wait fails | S8 | met |
+| hand-off constraints read and timed without the sign-off command's files | worst setup and hold at SS and FF in both modes as in the sign-off run | at SS between registers setup +29.8 ps against +27.1 ps and hold +11.3 ps against +13.5 ps, 2.7 and 2.2 ps apart (tolerance 2 ps); every other figure within 0.23 ps between registers and 2.5 ps on port paths | S8 | not met (`make handoff-timing`, `doc/integration.rst`); open, the flow's SPEF against the sign-off's own extraction |
 
 ## Hand-off views
 
@@ -171,7 +185,9 @@ core and scan budgets count from register clock pins of `dlc_top.v`, which
 `make handoff` resolves from the procedure of the sign-off command that our
 own constraints call. `make handoff-timing SIGNOFF_TOP_OUT=...` reads the
 views back at SS and FF in both modes and compares the slack with a sign-off
-run of the top (`doc/integration.rst`, section Timing views).
+run of the top (`doc/integration.rst`, section Timing views), and
+`make clock-phase SIGNOFF_TOP_OUT=...` takes from the same run how far
+`clk_cfg` may arrive from `clk_mc` (`doc/integration.rst`, Clocks).
 
 ## Layout of the repository
 

@@ -28,14 +28,14 @@ Release 1.1 is not signed off. `make signoff` run S8, in a fresh clone of
 commit 92551c4, rebuilt both layouts from synthesis to GDS. The partition
 ended in SIGNOFF OPEN: every check passed but its release 1.1 goals of cell
 area and power, 11,774 um2 and 31.716 mW against 11,733 um2 and 31.46 mW,
-which stand in `signoff/pending` as missed since the repair. The top ended in SIGNOFF FAIL, 28 passed,
-on its goal of power alone (244.2 mW against 243.35 mW, the four partitions'
-growth), which was listed in `signoff/pending` after the run, and on
-`levels`, which counts the partition's OPEN. Every own check passed but the
-last, `make handoff-timing`, which reads two figures at SS between
-registers 2.7 and 2.2 ps from sign-off, where 2 ps are allowed, so S8's
-summary ended in `13 steps, 3 failed`.
-The release checks have not run on these layouts. The table below gives
+which stand in `signoff/pending` as missed since the repair. The top
+ended in SIGNOFF FAIL, 28 passed, on its goal of power alone (244.2 mW
+against 243.35 mW, the four partitions' growth), which was listed in
+`signoff/pending` after the run, with `levels` open on the partition's
+OPEN. Every own check passed but the last, `make handoff-timing`, which
+reads two figures at SS between registers 2.7 and 2.2 ps from sign-off,
+where 2 ps are allowed, so S8's summary ended in `13 steps, 3 failed`. The
+release checks have not run on these layouts. The table below gives
 S8's figures, with S5's (layouts L16 and L17, before the repair) in
 brackets where they changed. The runs between them, S6 and the layouts L18
 to L20, are in `runs/s6_s8_signoff.rst`.

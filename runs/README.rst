@@ -381,6 +381,9 @@ Measurements and function
   one after the other).
 * K1: ``signoff run signoff/dlc_top.toml --only slack`` on L17 in the main
   checkout passed 36 of 36 items (``runs/s4_signoff.rst``).
+* C14: a clean clone at 8639549 (layouts L19 and L20) ran ``.ci/run``
+  with an empty HOME and passed in 16 min 4 s (RTL group 16 min 2 s,
+  layout group 14 min 32 s), on a machine otherwise idle.
 * K2: ``signoff run --only slack`` at both levels on L18 in the main
   checkout, both passed; ``make handoff-timing`` and ``make clock-phase``
   against the top's run (``runs/s6_s8_signoff.rst``).

@@ -435,8 +435,9 @@ towards the top. All outputs leave flip-flops, except ``tclk_out``.
    * - ``req_lost``
      - in
      - 1
-     - the request was accepted while the channel was link-failed and is
-       dropped, also when it reaches the partition after a restart
+     - the request waited in the top's port in a cycle of the link-failed
+       state, whether it was accepted before the failure or during it, and
+       is dropped, also when it reaches the partition after a restart
    * - ``req_ready``
      - out
      - 1

@@ -369,9 +369,10 @@ The link-failed state starts at once. ``sts_failed`` and ``sts_ready`` rise,
 ``LOST_WRITES`` adds every unverified write of the window in the first failed
 cycle, and requests are taken and dropped while the transmit flush runs. The
 requests in the stage when the link fails are dropped too. The port passes
-each request on with ``req_lost``, the failed state at its acceptance, so a
-request accepted while the channel is failed is dropped even when it reaches
-the stage only after a restart and its retraining. Reads still wait
+each request on with ``req_lost``, which is set once the request has waited
+in the port's head or skid register in any failed cycle. A request accepted
+before the failure or while it lasts is therefore dropped even when it
+reaches the stage only after a restart and its retraining. Reads still wait
 while ``rsp_hold`` is high and until the window's reads have been answered,
 one a cycle. Lost writes take no replay slot, and every slot counts as free.
 A restart waits until the window has drained. During the retraining after a

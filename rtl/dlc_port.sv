@@ -19,7 +19,7 @@ module dlc_port (
   output logic         req_valid,
   output logic [39:0]  req_cmd,
   output logic [255:0] req_wdata,
-  output logic         req_lost,       // accepted while the channel was link-failed
+  output logic         req_lost,       // waited here while the channel was link-failed
   input  logic         req_ready,
   input  logic [7:0]   replay_wr_addr,
   input  logic         replay_rd_en,
@@ -139,20 +139,24 @@ module dlc_port (
   // The data registers load without looking at sch_req_valid, which arrives
   // late and would otherwise fan out to every bit. What they take while no
   // request is offered is never marked valid.
-  // A request keeps the link-failed state of its acceptance. One that still
-  // waits here when a restart takes effect must be dropped by the partition,
-  // not performed by the restarted channel.
   always_ff @(posedge clk_mc) begin
     if (req_ready_out) begin
       skid_cmd   <= sch_req_cmd;
       skid_wdata <= sch_req_wdata;
-      skid_lost  <= sts_failed;
     end
     if (head_free) begin
       head_cmd   <= skid_valid ? skid_cmd : sch_req_cmd;
       head_wdata <= skid_valid ? skid_wdata : sch_req_wdata;
-      head_lost  <= skid_valid ? skid_lost : sts_failed;
     end
+  end
+
+  // A request that waits here in any cycle of the link-failed state is
+  // marked lost, whether it came before the failure or during it. The
+  // restart takes effect with the port still full, so the partition must
+  // drop these requests rather than perform them on the restarted channel.
+  always_ff @(posedge clk_mc) begin
+    skid_lost <= (~req_ready_out & skid_lost) | sts_failed;
+    head_lost <= (head_free ? skid_valid & skid_lost : head_lost) | sts_failed;
   end
 
   assign sch_req_ready = req_ready_port;

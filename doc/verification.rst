@@ -37,7 +37,10 @@ Runs
        waiting in the port when the restart is written: every such read
        completes with ``rsp_err`` and zero data, the writes count in
        ``LOST_WRITES`` and none reaches the PHY, and a later read returns
-       the data from before the failure
+       the data from before the failure; last, two passes in which an
+       unanswered read of that address times out with the same stall, while
+       the write behind it and three more requests wait in the request stage
+       and the port: each is dropped as if taken in the link-failed state
    * - ``test=hazard``
      - DR1, read after write, write after read, DR2, a write behind a failing
        read, a walking-one address pattern, requests to other addresses

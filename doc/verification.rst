@@ -40,7 +40,10 @@ Runs
        the data from before the failure; last, two passes in which an
        unanswered read of that address times out with the same stall, while
        the write behind it and three more requests wait in the request stage
-       and the port: each is dropped as if taken in the link-failed state
+       and the port: each is dropped as if taken in the link-failed state;
+       and a third in which two reads of that address wait in the request
+       stage, so a read and a write stay in the port's head and skid
+       registers from before the failure until after the restart
    * - ``test=hazard``
      - DR1, read after write, write after read, DR2, a write behind a failing
        read, a walking-one address pattern, requests to other addresses

@@ -48,14 +48,7 @@ partition to 68%.
      - after scan swap (um2)
      - core (um)
      - die (um)
-   * - frozen netlist (RTL freeze)
-     - 63,846
-     - 16,465
-     - 9,914.0
-     - 11,114.3
-     - 187.488 x 94.5
-     - 188.352 x 95.58 (18,002.7 um2)
-   * - with the link-failed repair (b0bd089)
+   * - delivered netlist
      - 64,064
      - 16,465
      - 9,931.2
@@ -137,11 +130,11 @@ The top's outline follows from the partition's abstract and the SRAM's size
 
    * - dimension
      - rule
-     - derived for the partition of layout L3 (um)
+     - derived for the delivered partition (um)
    * - width
      - four partitions, three channels of 10 um (12 um at most), 10 um at
        each side
-     - 803.52
+     - 805.248
    * - partition row
      - 6 um above the south edge, for the PHY port buffers
      - 6.48 to 102.06
@@ -157,8 +150,8 @@ The top's outline follows from the partition's abstract and the SRAM's size
      - 240.84
 
 The figures above are what ``flow/floorplan.py`` derives from the partition
-of layout L3, with the north band at its 40 um, where the top's own cells
-need less. The top of layout L3 is laid out on them (193,520 um2).
+of layout L19, with the north band at its 40 um, where the top's own cells
+need less. The top of layout L21 is laid out on them (193,936 um2).
 
 Over each byte group of a partition stands a pair of SRAMs whose pin edges
 face each other across a 20 um wrapper channel: the west macro mirrored

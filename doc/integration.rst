@@ -36,14 +36,14 @@ Outlines
      - 72,680
      - 66.6%
      - M2 to M6
-     - S8
+     - S9
    * - ``dlc_top``
      - 805.248 x 240.84
      - rows over 805.248 x 240.30, the die less one row at its north and south edges
-     - 82,383
+     - 82,722
      - 17.5% of the core less the macros and halos
      - M2 to M7
-     - S8
+     - S9
 
 M1 holds only the rails. The top uses every layer up to M7 across the whole
 die, the partitions included, so the chip can route over the block on M8
@@ -201,11 +201,11 @@ out of the margins of the paths between them. A late ``clk_cfg`` takes its
 lateness from the hold of the paths into ``clk_cfg`` at FF and from the
 setup of the paths out of it at SS, an early one from the other two. ``make
 clock-phase`` times those paths on the hand-off views with the sign-off
-run's own parasitics. Against run S8 it gives a hold of +5.9 ps at FF from
-``clk_mc`` into ``clk_cfg`` (``u_port1.regs_ack_errors[1]`` into
-``u_regs.ack_errors[17]``) and +33.5 ps the other way, with setup at SS of
-+174.0 ps out of ``clk_cfg`` and +205.3 ps into it, so ``clk_cfg`` may reach
-its port at most 5.9 ps after ``clk_mc`` and at most 33.5 ps before it.
+run's own parasitics. Against run S9 it gives a hold of +2.9 ps at FF from
+``clk_mc`` into ``clk_cfg`` (``u_port1.regs_crc_errors[15]`` into
+``u_regs.crc_errors[31]``) and +33.7 ps the other way, with setup at SS of
++172.8 ps into ``clk_cfg`` and +172.1 ps out of it, so ``clk_cfg`` may reach
+its port at most 2.9 ps after ``clk_mc`` and at most 33.7 ps before it.
 
 ``tclk_out[N]`` is ``pclk[N]`` taken from the root of the partition's
 ``pclk`` tree, through one output buffer in the partition and one at the top,

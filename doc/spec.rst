@@ -503,8 +503,7 @@ Floorplan
 The partition's outline holds its routed cells and taps at 68% and 2:1. It is
 sized from the synthesized cell area after the scan swap, grown by the 8.25%
 that a routed layout of the same netlist added for the clock tree, repair
-buffers and taps. For the frozen netlist that gave 188.352 x 95.58 um, and
-after the link-failed repair (b0bd089) 188.784 x 95.58 um. The PHY pins of byte
+buffers and taps, which gives 188.784 x 95.58 um. The PHY pins of byte
 group 0 lie on the west half of the south edge and those of group 1 on the
 east half, each pin's read and write bits together, with the clock pins at
 the middle. The scheduler, replay, response and settings pins lie on the
@@ -516,10 +515,9 @@ The top places the four partitions in a row along its south edge, 10 um
 apart. North of each stand its four SRAMs in two mirrored pairs whose pin
 edges face a wrapper channel, and the scheduler port above them on the north
 edge. The register file and the ``clk_mc`` and ``clk_cfg`` ports lie at the
-middle of the north edge. The top routes up to M7. On the former partition
-(layout L2) it is 827.7 x 243.5 um, and on the partition of layout L3 it
-derives to 803.5 x 240.8 um.
-The derivation is in *Gurnard-DLC floorplan*.
+middle of the north edge. The top routes up to M7. Its outline derives from
+the partition's to 805.248 x 240.84 um. The derivation is in *Gurnard-DLC
+floorplan*.
 
 Size
 ----
@@ -569,24 +567,14 @@ count by about half, and is not a planned size. Both levels are inside it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7db325d. The first full pass (layouts L1 and
-L2, sign-off runs R1 to R3, T1, T2a and T2b) called for two changes, and both are
-in checks only: the assertions of ``dlc_port``, ``dlc_regs``,
+The RTL is frozen at commit 816c933. Any change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the sign-off runs that it
+invalidates are run again. The assertions of ``dlc_port``, ``dlc_regs``,
 ``dlc_channel``, ``dlc_window`` and ``dlc_retry_ctrl`` stay off until the
 first reset has acted, since sign-off's netlist simulation starts from
-random and all-ones states (runs R1 and T1). No logic changed after the
-trial netlist. Every later change to ``rtl/`` needs a reason from a report,
-a review or a failing test, and the sign-off runs that it invalidates are
-run again.
+random and all-ones states.
 
-One change of logic followed, at commit b0bd089, for a failing test: a
-request that the port accepted in the link-failed state and that still
-waited there when a restart took effect was performed by the restarted
-channel (run ``failstall`` of the testbench). The port now passes the
-failed state of each request's acceptance on as ``req_lost``, a new input
-of the partition, and both levels were laid out again (layout L18).
-
-At the floorplan's 68% the outlines are:
+At the floorplan's 68% the delivered outlines are:
 
 .. list-table::
    :header-rows: 1
@@ -595,12 +583,12 @@ At the floorplan's 68% the outlines are:
      - die (um)
      - utilization, placed and routed
    * - ``dlc_channel``
-     - 188.352 x 95.58
-     - 64.1%, 67.3% (layout L3)
+     - 188.784 x 95.58 (layout L19)
+     - 64.3%, 66.6%
    * - ``dlc_top``
-     - 803.52 x 240.84 (layout L3)
-     - 15.9%, 18.3% of the core less the macros and halos (run M3)
+     - 805.248 x 240.84 (layout L21)
+     - 15.9%, 17.5% of the core less the macros and halos
 
-The partition's outline comes from its scan-swapped cell area (11,114 um2)
+The partition's outline comes from its scan-swapped cell area (11,131.5 um2)
 plus 8.25% at 68%. The top's comes from the four partitions in a row with
 their SRAM pairs, and its own cells fill little of it.

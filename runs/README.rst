@@ -298,6 +298,11 @@ Sign-off runs
      - whole, ``--record``, partition then top, and the hand-off views timed against the top's run
      - ``dlc_channel`` SIGNOFF OPEN, 26 passed, open only on its goals of cell area and power; ``dlc_top`` SIGNOFF FAIL, 28 passed, only on its power goal (244.2 mW, listed after the run) and ``levels`` (the partition's OPEN); every own check passed; ``HANDOFF TIMING FAIL`` at SS between registers (2.7 and 2.2 ps apart, tolerance 2 ps) (``runs/s6_s8_signoff.rst``)
      - the partition's goals; the release checks
+   * - S9
+     - both, L19 and L21 rebuilt by ``make signoff`` (commit d0532ae), after the port's lost marks were mended
+     - whole, ``--record``, partition then top, and the hand-off views timed against the top's run
+     - ``dlc_channel`` SIGNOFF OPEN, 26 passed, open only on its goals of cell area and power; ``dlc_top`` SIGNOFF OPEN, 28 passed, open on its listed power goal (243.8 mW) and ``levels``; every own check passed; ``HANDOFF TIMING FAIL`` in three figures (SS setup 5.0 ps, FF setup 4.0 ps and FF hold 2.2 ps apart) (``runs/s9_signoff.rst``)
+     - the goals; the hand-off timing; the release checks
 
 Measurements and function
 -------------------------
@@ -394,6 +399,10 @@ Measurements and function
   L20, every item passed; ``make route-check``, ``make equiv-layout`` and,
   against S8's top run, ``make clock-phase`` on L19 and L20 in the main
   checkout passed.
+* K5: on L21 in the main checkout, ``signoff run signoff/dlc_top.toml
+  --only slack,electrical`` and, alone, ``--only drc`` passed; ``make
+  equiv-layout-top`` and ``make route-check`` passed
+  (``runs/s9_signoff.rst``).
 * V2: the sign-off's function checks (``--only`` design and bench,
   coverage, mutants, gatesim) at both levels on the bench with the lower
   bound on the fall of ``phy_train_req`` and the late-burst pass, on the
@@ -448,11 +457,12 @@ Records
   TT and layout L17.
 * ``s6_s8_signoff.rst``: the link-failed repair, make signoff runs S6 and
   S8, layouts L18 to L20 and the partition's area.
+* ``s9_signoff.rst``: the port's lost marks in the link-failed state,
+  layout L21 and make signoff run S9.
 * ``s5_signoff.rst``: make signoff run S5 on L16 and L17, with the
   before-and-after table against release 1.0.1.
 
 Pictures: ``dlc_channel_place.png``, ``dlc_top_place.png`` and the small
 ``dlc_top_place_small.png`` are from run P1 (``make layout-pictures``);
-``dlc_top_final_small.png`` is from L20 and ``dlc_channel_final.png`` from L19
-(``make layout-pictures-final`` at commit 92551c4), scaled down for the
-repository.
+``dlc_top_final_small.png`` is from L21 and ``dlc_channel_final.png`` from L19
+(``make layout-pictures-final``), scaled down for the repository.

@@ -16,16 +16,16 @@ dlc_channel,timed_endpoints,67526
 dlc_channel,wire_length_um,542414
 dlc_top,bench_bursts_per_kcycle,529
 dlc_top,bench_read_latency_cycles,9
-dlc_top,cell_area_um2,14835.9
+dlc_top,cell_area_um2,14843.8
 dlc_top,core_area_um2,193501
 dlc_top,die_area_um2,193936
 dlc_top,excepted_endpoints,100
 dlc_top,exceptions,7
-dlc_top,hold_slack_ns,0.003318
+dlc_top,hold_slack_ns,0.001626
 dlc_top,max_delays_ns,1.68
 dlc_top,period_ns,0.66665
-dlc_top,power_mw,244.196
-dlc_top,setup_slack_ns,0.008493
-dlc_top,synth_cells,49358
-dlc_top,timed_endpoints,112338
-dlc_top,wire_length_um,916631
+dlc_top,power_mw,243.8
+dlc_top,setup_slack_ns,0.007746
+dlc_top,synth_cells,49355
+dlc_top,timed_endpoints,112330
+dlc_top,wire_length_um,917880

@@ -9,36 +9,28 @@ retrains. The block is built in ASAP7 for 1.5 GHz at the slow corner, as a
 top (`dlc_top`) and a channel partition (`dlc_channel`) placed four times,
 with 16 SRAMs of 256x128 at the top.
 
-![Routed top level, layout L20](runs/dlc_top_final_small.png)
+![Routed top level, layout L21](runs/dlc_top_final_small.png)
 
 ## Targets and results
 
 Both levels are laid out to GDS: the partition as layout L19 (188.784 x
-95.58 um, 66.6% utilized after routing) and the top as layout L20 (805.248 x
-240.84 um), on the floorplans of release 1.0.1's L3 and L4. The RTL was
-frozen at commit 7db325d and changed once since, at commit b0bd089, for a
-failing test (see `doc/spec.rst`, RTL freeze): a request that the port
-accepted in the link-failed state and that still waited there when a
-restart took effect was performed by the restarted channel. The port now
-passes the failed state of each request's acceptance to the partition as
-`req_lost` (`doc/interface.rst`, Partition ports), and the testbench's
-linkfail run checks the case.
+95.58 um, 66.6% utilized after routing) and the top as layout L21 (805.248 x
+240.84 um). The RTL is frozen at commit 816c933 (`doc/spec.rst`, RTL
+freeze).
 
-Release 1.1 is not signed off. `make signoff` run S8, in a fresh clone of
-commit 92551c4, rebuilt both layouts from synthesis to GDS. The partition
-ended in SIGNOFF OPEN: every check passed but its release 1.1 goals of cell
-area and power, 11,774 um2 and 31.716 mW against 11,733 um2 and 31.46 mW,
-which stand in `signoff/pending` as missed since the repair. The top
-ended in SIGNOFF FAIL, 28 passed, on its goal of power alone (244.2 mW
-against 243.35 mW, the four partitions' growth), which was listed in
-`signoff/pending` after the run, with `levels` open on the partition's
-OPEN. Every own check passed but the last, `make handoff-timing`, which
-reads two figures at SS between registers 2.7 and 2.2 ps from sign-off,
-where 2 ps are allowed, so S8's summary ended in `13 steps, 3 failed`. The
-release checks have not run on these layouts. The table below gives
-S8's figures, with S5's (layouts L16 and L17, before the repair) in
-brackets where they changed. The runs between them, S6 and the layouts L18
-to L20, are in `runs/s6_s8_signoff.rst`.
+Release 1.1 is not signed off. `make signoff` run S9, in a fresh clone of
+commit d0532ae, rebuilt both layouts from synthesis to GDS and ended in
+`13 steps, 3 failed`. The partition ended in SIGNOFF OPEN: every check
+passed but its release 1.1 goals of cell area and power, 11,774 um2 and
+31.716 mW against 11,733 um2 and 31.46 mW. The top ended in SIGNOFF OPEN,
+28 passed, open on its goal of power (243.8 mW against 243.35 mW) and on
+`levels`, which follows the partition's verdict. The three goals stand in
+`signoff/pending` as missed. Every own check passed but `make
+handoff-timing`, whose views read setup at SS 5.0 ps and at FF 4.0 ps, and
+hold at FF 2.2 ps, away from sign-off, where 2 ps are allowed. The release
+checks have not run on these layouts, since they need a partition run that
+passed. The table below gives S9's figures, and `runs/s9_signoff.rst` holds
+the run.
 
 Since release 1.0.1 (commit 92e7807), release 1.1 removes most hold buffers
 at their cause (`doc/power.rst`, Goals of release 1.1; `runs/r11_layouts.rst`):
@@ -55,20 +47,25 @@ at their cause (`doc/power.rst`, Goals of release 1.1; `runs/r11_layouts.rst`):
   scheduler inputs 5 ps beyond their budget at FF and SS for flat timing.
 - The partition's clock tree takes BUFx12f at its roots.
 - CI runs the two function sign-off runs side by side.
-- Since S5: the routed fix gives every `clk_cfg` end at the top 6 ps of
-  hold at each corner; the `clk_cfg` status taps share one `BUFx16f`; each
-  scan input enters its chain through a buffer; the top's core grid keeps
-  0.2 um from the partitions; the hand-off timing comparison takes its
-  figure over all ends between registers only (`runs/s6_s8_signoff.rst`).
+- The routed fix gives every `clk_cfg` end at the top 6 ps of hold at each
+  corner, the `clk_cfg` status taps share one `BUFx16f`, each scan input
+  enters its chain through a buffer, and the top's core grid keeps 0.2 um
+  from the partitions. The hand-off timing comparison takes its figure over
+  all ends between registers only.
+- A request that waits in the scheduler port or the request stage in any
+  cycle of the link-failed state is dropped, also when it reaches the
+  partition after a restart. The port passes this to the partition as
+  `req_lost` (`doc/interface.rst`, Partition ports).
 
 Against release 1.0.1, hold buffers fell from 3,402 to 1,441 in the
-partition and from 10,156 to 3,690 at the top, cell area from 11,871.2 to
-11,774 um2 and from 15,482 to 14,836 um2, and power on the workload from
-31.77 to 31.72 mW and from 246.32 to 244.20 mW. The hold buffers and the top's cell area are under their goals, and the
-partition's area and both levels' power are not. Open: the hand-off timing
-comparison at SS; the goals above; the release checks; the four findings DR33 to
+partition and from 10,156 to 3,572 at the top, cell area from 11,871.2 to
+11,774 um2 and from 15,482 to 14,844 um2, and power on the workload from
+31.77 to 31.72 mW and from 246.32 to 243.80 mW. The hold buffers and the
+top's cell area are under their goals, and the partition's area and both
+levels' power are not. Open: the hand-off timing comparison; the goals
+above; the release checks; the four findings DR33 to
 DR36 of the review of the built plan (`doc/design_review.rst`), among them
-the transmit window's setup at SS (+8.5 ps in sign-off against +27.3 ps in
+the transmit window's setup at SS (+7.7 ps in sign-off against +27.3 ps in
 S3) and five SRAMs outside the planned clock lead; the sign-off command's
 mutant check, which still counts the transmit FIFO's `flush_done` mutant as
 a survivor (`signoff/pending`).
@@ -108,53 +105,53 @@ Release 1.0.1 changed, against release 1.0 (commit faad4a4):
   unreachable else arm, as the top's does, and the notes' tables name S3.
 
 The sign-off command's mutant check still counts that FIFO mutant as a
-survivor at the top (19 of 20 control mutants, again in S4, S5 and S8), because
+survivor at the top (19 of 20 control mutants, again in S4, S5, S8 and S9), because
 its bench may not bind a checker into the design and its mutant runs leave
 assertions out; the item stands in `signoff/pending` as a limit of the
 command, and the project's testbench catches the mutant. The limits of what
 was judged stand in the rows below and in the run records (DRC on a fifth
 of the windows in each run, the SRAM figures on its typical-only model).
-Figures below are from S8 unless a row names another run, with S5's in
-brackets where they changed, and `runs/` holds the records.
+Figures below are from S9 unless a row names another run, and `runs/`
+holds the records.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | S8 | met in RTL simulation |
-| read latency without retry | at most 18 cycles | 9 | S8 | met in RTL simulation |
-| requests accepted in the link-failed state dropped, also when they wait in the port across a restart | interface, Outcome where requests meet | both passes of the stalled restart in the linkfail run; the RTL before b0bd089 fails the first | S8 | met in the project's testbench and the sign-off's bench check |
-| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 99.6% (partition) | S8 | met |
-| mutants caught | sign-off's bars | partition 30 of 30 and control 20 of 20; top 30 of 30 and control 19 of 20 | S8 | met; the top's survivor, the transmit FIFO's `flush_done` compare, is caught by the project's testbench (`doc/verification.rst`, Flush done) and stands open in `signoff/pending` as a limit of the sign-off command |
-| setup, both modes, all corners, partition / top | no negative slack | +17.4 / +8.5 ps (S5 +25.8 / +12.8) | S8 | met; the top's worst is the transmit window (DR35); flat +19.2 ps `clk_mc` at SS (S5 +17.7), S8's measurements |
-| hold, both modes, all corners, partition / top | no negative slack | +1.9 / +3.3 ps (S5 +2.0 / +0.07) | S8 | met; the `clk_cfg` status crossings at the top from +5.9 ps at FF (`make clock-phase`); flat +3.5 ps at FF (S5 +1.2), S8's measurements |
-| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +21.8 ps SS, +158.9 ps FF, hold +85.0 ps SS, +2.9 ps FF (S5 +25.8, +158.7, +83.4, +2.5) | S8 | met (DR12) |
-| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +8.5 ps SS, +156.6 ps FF, hold +6.1 ps FF and at least +94.4 ps SS (S5 +12.8, +158.2, +7.0, +92.4) | S8 | met (DR12); the top's hold cells on the data bits cost the setup at SS (DR35, open) |
-| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | no negative slack at any corner (S8's slack check); the window's own figures, +155.1 ps setup SS and +19.7 ps hold SS in S3, were not read again | S8 | met |
-| `clk_mc` insertion from the top port | at most 640 ps | 391.3 ps SS, 262.1 ps FF (S5 404.1, 271.4) | S8 | met |
-| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 166.9 / 225.8 ps SS (S5 169.7 / 245.6) | S8 | met |
-| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 68.3 / 32.9 ps SS (S5 66.4 / 53.6) | S8 | met |
-| `rclk` insertion | at most 380 ps | 131.4 ps SS (S5 132.6) | S8 | met |
-| byte-group launch / capture spread | at most 60 ps | 6.2 / 11.5 ps (S5 10.7 / 11.0) | S8, skew report | met (`runs/skew_report.rst`) |
-| Gray pointer bus skew | at most 400 ps | 80.0 ps (S5 91.4) | S8, skew report | met |
-| SLVT share, partition / top | at most 32% | 12.6% / 12.0% routed (S5 11.2% / 11.5%) | S8 | met |
-| partition utilization | 68% | 64.3% placed, 66.6% routed (S5 64.1%, 66.2%) | S8 | met |
-| die area, partition / top | at most 18,200 / 194,000 um2 | 18,044 / 193,936 um2 (S5 18,003 / 193,520) | S8 | met (sign-off goals); the partition is one site column wider for its new port |
-| power on the workload at TT, partition / top | release 1.1 goals 31.46 / 243.35 mW | 31.72 / 244.20 mW (S5 31.26 / 242.36) | S8 | not met since the link-failed repair; open in `signoff/pending` (`runs/s6_s8_signoff.rst`, Partition area) |
-| hold buffers, partition / top | release 1.1 at most 2,000 / 4,000 | 1,441 / 3,690 (S5 1,474 / 3,646) | S8 | met (`make hold-sources`) |
-| cell area, partition / top | release 1.1 goals 11,732.9 / 15,053.7 um2 | 11,774 / 14,836 um2 (S5 11,671 / 14,870.4) | S8 | partition not met since the link-failed repair, open in `signoff/pending`; top met |
+| sustained throughput, lowest channel and phase | at least 500 bursts per 1000 cycles | 529 | S9 | met in RTL simulation |
+| read latency without retry | at most 18 cycles | 9 | S9 | met in RTL simulation |
+| requests that wait in the port or the request stage in the link-failed state dropped, also across a restart | specification, Retry rules; interface, Outcome where requests meet | five passes of the linkfail run: requests accepted in the failed state (two passes), and requests accepted before the failure with a read, then a write, last, and with the port full for the whole failed period (three passes); the RTL before 816c933 fails the last three | S9 | met in the project's testbench and the sign-off's bench check |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.7% (top), 99.7% / 99.6% (partition) | S9 | met |
+| mutants caught | sign-off's bars | partition 30 of 30 and control 20 of 20; top 30 of 30 and control 19 of 20 | S9 | met; the top's survivor, the transmit FIFO's `flush_done` compare, is caught by the project's testbench (`doc/verification.rst`, Flush done) and stands open in `signoff/pending` as a limit of the sign-off command |
+| setup, both modes, all corners, partition / top | no negative slack | +17.4 / +7.7 ps | S9 | met; the top's worst is the transmit window (DR35); flat +19.2 ps `clk_mc` at SS, S9's measurements |
+| hold, both modes, all corners, partition / top | no negative slack | +1.9 / +1.6 ps | S9 | met; the top's worst at FF is into an SRAM data pin, on the SRAM's typical-only view; the `clk_cfg` status crossings at the top from +2.9 ps at FF (`make clock-phase`); flat +3.9 ps at FF, S9's measurements |
+| PHY transmit window, partition (`phy_tx_*` against `tclk_out`) | output delay -105 to 655 ps, no negative slack at SS and FF | setup +21.8 ps SS, +158.9 ps FF, hold +85.0 ps SS, +2.9 ps FF | S9 | met (DR12) |
+| PHY transmit window, top (`phyN_tx_*` against `tclk_out[N]`) | output delay -100 to 650 ps, no negative slack at SS and FF | setup +7.7 ps SS, +155.8 ps FF, hold +6.9 ps FF and +94.8 ps SS | S9 | met (DR12); the top's hold cells on the data bits cost the setup at SS (DR35, open) |
+| PHY receive window, partition (`phy_rx_*` against `rclk`) | input delay 80 to 670 ps, no negative slack at SS and FF | no negative slack at any corner (S9's slack check); the window's own figures, +155.1 ps setup SS and +19.7 ps hold SS in S3, were not read again | S9 | met |
+| `clk_mc` insertion from the top port | at most 640 ps | 391.8 ps SS, 262.6 ps FF | S9 | met |
+| `clk_mc` top trunk / inside a partition | 330 / 280 ps | 172.2 / 225.8 ps SS | S9 | met |
+| `clk_mc` skew across the block / in a partition | 120 / 60 ps | 47.6 / 32.9 ps SS | S9 | met |
+| `rclk` insertion | at most 380 ps | 131.5 ps SS | S9 | met |
+| byte-group launch / capture spread | at most 60 ps | 6.2 / 11.5 ps | S9, skew report | met (`runs/skew_report.rst`) |
+| Gray pointer bus skew | at most 400 ps | 80.0 ps | S9, skew report | met |
+| SLVT share, partition / top | at most 32% | 12.6% / 11.4% routed | S9 | met |
+| partition utilization | 68% | 64.3% placed, 66.6% routed | S9 | met |
+| die area, partition / top | at most 18,200 / 194,000 um2 | 18,044 / 193,936 um2 | S9 | met (sign-off goals) |
+| power on the workload at TT, partition / top | release 1.1 goals 31.46 / 243.35 mW | 31.72 / 243.80 mW | S9 | not met; open in `signoff/pending` (`runs/s6_s8_signoff.rst`, Partition area) |
+| hold buffers, partition / top | release 1.1 at most 2,000 / 4,000 | 1,441 / 3,572 | S9 | met (`make hold-sources`) |
+| cell area, partition / top | release 1.1 goals 11,732.9 / 15,053.7 um2 | 11,774 / 14,844 um2 | S9 | partition not met, open in `signoff/pending`; top met |
 | channels between partitions | at most 12 um | 10 um | L4 | met |
-| partition cells | 66,000 planned | 64,064 synthesized (S5 63,846) | S8 | planned size corrected to 64,000 |
-| top's own cells | 26,000 planned | 49,358 synthesized (S5 49,284) | S8 | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
-| final netlists equal to RTL, scan held off | proved | proved at both levels on L19 and L20 (`make equiv-layout`) | K4 | met; S8's sign-off proved each final netlist equal to its synthesized netlist |
-| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | S8 | met |
-| no control output unknown after reset | four-state RTL | met | S8 | met |
-| router DRC, unrouted nets | none | 0 / 0 at both levels | S8 | met |
-| DRC and LVS (sign-off checks) | clean | clean at both levels (partition 38 of 190 windows, top 405 of 2,025 windows) | S8 | met; the deck runs on a fifth of the windows in each run, and a second draw of 405 top windows (`--seed 2`, `runs/s2_signoff.rst`) also passed on release 1.0's layout |
-| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition VDD 0.73% / VSS 0.63%, top VDD 1.26% / VSS 1.31% | S8 | met at each level; the sums, VDD 1.99% and VSS 1.94%, are within 3% |
+| partition cells | 66,000 planned | 64,064 synthesized | S9 | planned size corrected to 64,000 |
+| top's own cells | 26,000 planned | 49,355 synthesized | S9 | planned size corrected to 49,000 (`doc/spec.rst`, Size) |
+| final netlists equal to RTL, scan held off | proved | proved for the partition on L19 (K4) and the top on L21 (K5) (`make equiv-layout`) | K4, K5 | met; S9's sign-off proved each final netlist equal to its synthesized netlist |
+| scan shift through every chain | all chains, none longer than the partition's longest | 8 partition chains, 43 at the top, longest 2,347 flops | S9 | met |
+| no control output unknown after reset | four-state RTL | met | S9 | met |
+| router DRC, unrouted nets | none | 0 / 0 at both levels | S9 | met |
+| DRC and LVS (sign-off checks) | clean | clean at both levels (partition 38 of 190 windows, top 405 of 2,025 windows) | S9 | met; the deck runs on a fifth of the windows in each run, and a second draw of 405 top windows (`--seed 2`, `runs/s2_signoff.rst`) also passed on release 1.0's layout |
+| static IR drop per rail, partition + top | 3% in all, 1% / 2% a level | partition VDD 0.73% / VSS 0.63%, top VDD 1.33% / VSS 1.90% | S9 | met at each level; the sums, VDD 2.06% and VSS 2.53%, are within 3%; the top's VSS worst is a clock buffer in an SRAM wrapper channel, whose cause was not looked into |
 | SRAM power, workload at TT | at most 3.5 mW a macro | 1.22 mW at most | S3 | met (DR13), an estimate on the typical-only SRAM view; not estimated again for release 1.1 |
-| timing audit of the top (sdc, exceptions, constrained, clocks) | run | every check passed in both modes, 56 minutes into the run | S8 | met (`patience = 4`) |
-| `flush_done` of the transmit FIFO only once the read side has taken or dropped every entry written before it | specification, Crossing FIFOs and resets | checked in all 12 runs by a checker bound into every `dlc_tx_fifo`; the copy with the pointer compare held true fails | S8 | met in the project's testbench (`make bench`, `make bench-bad-copies`) |
-| `phyN_train_req` falls at least nine `clk_mc` cycles after `phyN_train_done` rises | interface, retraining handshake | checked by the PHY model in every run; the copy without the settle wait fails | S8 | met |
-| hand-off constraints read and timed without the sign-off command's files | worst setup and hold at SS and FF in both modes as in the sign-off run | at SS between registers setup +29.8 ps against +27.1 ps and hold +11.3 ps against +13.5 ps, 2.7 and 2.2 ps apart (tolerance 2 ps); every other figure within 0.23 ps between registers and 2.5 ps on port paths | S8 | not met (`make handoff-timing`, `doc/integration.rst`); open, the flow's SPEF against the sign-off's own extraction |
+| timing audit of the top (sdc, exceptions, constrained, clocks) | run | every check passed in both modes, 53 minutes into the run | S9 | met (`patience = 4`) |
+| `flush_done` of the transmit FIFO only once the read side has taken or dropped every entry written before it | specification, Crossing FIFOs and resets | checked in all 12 runs by a checker bound into every `dlc_tx_fifo`; the copy with the pointer compare held true fails | S9 | met in the project's testbench (`make bench`, `make bench-bad-copies`) |
+| `phyN_train_req` falls at least nine `clk_mc` cycles after `phyN_train_done` rises | interface, retraining handshake | checked by the PHY model in every run; the copy without the settle wait fails | S9 | met |
+| hand-off constraints read and timed without the sign-off command's files | worst setup and hold at SS and FF in both modes as in the sign-off run | between registers, setup at SS +31.7 ps against +26.7 ps and at FF +311.4 ps against +315.4 ps, hold at FF +3.8 ps against +1.6 ps (another end, an SRAM data pin at sign-off): 5.0, 4.0 and 2.2 ps apart (tolerance 2 ps); every other figure within 2 ps between registers and 9.5 ps on port paths | S9 | not met (`make handoff-timing`, `doc/integration.rst`); open, the flow's SPEF against the sign-off's own extraction at SS, the SRAM end at FF not examined |
 
 ## Hand-off views
 

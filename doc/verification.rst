@@ -366,6 +366,19 @@ Known misses
   model never raises ``train_done``. No run times a training out within nine
   cycles of ``train_done`` rising, so such a fall is neither produced nor
   judged.
+* In the linkfail passes with a failure from stalled requests, the PHY
+  model drops the answer to R(A) instead of sending it late, so an answer
+  that arrives in the link-failed state is not produced. Where each request
+  waits when the link fails is inferred from ``schN_req_ready`` and the
+  order of the requests, not read inside the design. Only channel 1 and a
+  read in the port's head with a write in its skid register are run, not
+  the reverse.
+* Copies of ``dlc_port`` with only the head or only the skid register's
+  lost mark taken in every failed cycle fail the third of those passes, but
+  they were run by hand and are not among ``make bench-bad-copies``.
+* make takes the bad copies' input stamps for intermediate files and
+  deletes them, so ``make bench-bad-copies`` runs again on every call
+  (about 6 s).
 * A wrong symbol on the DBI pin at UI 8 that moves level 1 to 2 changes only
   the unused ``info[16]`` and is not reported. Data and flags stay correct.
 * From a random start state, the assertion on the response FIFO's

@@ -33,7 +33,8 @@ passed. The table below gives S9's figures, and `runs/s9_signoff.rst` holds
 the run.
 
 Since release 1.0.1 (commit 92e7807), release 1.1 removes most hold buffers
-at their cause (`doc/power.rst`, Goals of release 1.1; `runs/r11_layouts.rst`):
+at their cause (`doc/power.rst`, Goals of release 1.1; `runs/r11_layouts.rst`)
+and drops every request that waits in the block in the link-failed state:
 
 - The clock tree plan hangs each SRAM's clock gate one buffer higher and
   puts the `clk_cfg` status registers on taps of the alignment chain

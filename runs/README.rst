@@ -389,6 +389,10 @@ Measurements and function
 * C14: a clean clone at 8639549 (layouts L19 and L20) ran ``.ci/run``
   with an empty HOME and passed in 16 min 4 s (RTL group 16 min 2 s,
   layout group 14 min 32 s), on a machine otherwise idle.
+* C15: a clean clone at d0532ae (layouts L19 and L21) ran ``.ci/run``
+  with an empty HOME and passed in 15 min 45 s (RTL group 15 min 44 s,
+  layout group 13 min 26 s), its top DEF equal to L21's; sign-off run S9
+  had ended before it started.
 * K2: ``signoff run --only slack`` at both levels on L18 in the main
   checkout, both passed; ``make handoff-timing`` and ``make clock-phase``
   against the top's run (``runs/s6_s8_signoff.rst``).
